@@ -1,0 +1,210 @@
+hackberry-d2d design review
+===========================
+
+The plan was reviewed before design work by reading the requirements and the
+plan, working concrete cases through them step by step and recomputing the
+pin, area and timing budgets. Rows 1 to 13 come from that review and rows 14
+to 17 from a second reading of the corrected plan. Every fault was shown by a
+worked case, none by a simulation, and every fix is part of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 9 29 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A single bit error on a DBI lane inverts eight data bits at the
+       receiver, and eight flips leave even parity intact. About one
+       single-bit error in nine was delivered wrong, and in slice 0 the
+       corrupted acknowledgment field could free flits that never arrived.
+     - serious
+     - The parity lane of each UI also covers its four DBI bits, added after
+       the inversion decision. All fields of a flit with a parity error are
+       ignored.
+     - Top testbench, bit-error run with single-bit errors on data, DBI and
+       parity lanes. Every error is NAKed and replayed and none is delivered.
+   * - 2
+     - After one parity error every later out-of-sequence flit was NAKed, and
+       every NAK restarted the replay, whose duplicates were NAKed again. The
+       link settled at about 25 flits per 1,000 slots and did not recover.
+     - serious
+     - One NAK per gap, then silent discard. Duplicates are discarded without
+       a NAK. A replay restarts only on a NAK with another start, NAKs outside
+       the window are ignored, the acknowledgment is stamped again on replay,
+       and a replay timer covers a lost NAK.
+     - Murphi message model with a progress check. Top testbench, single and
+       back-to-back error runs, rate measured after recovery.
+   * - 3
+     - Deskew to the latest lane leaves that lane at delay 0. A lane trained
+       at slip 15 that drifts one UI late needs delay -1, which does not
+       exist, so it stays a word off and every flit fails parity. A lane at
+       delay 3 fails the same way in the other direction.
+     - serious
+     - Bit slip over three words of history (slip -1 to 17). Training places
+       every lane at slip 0 to 15, a one-UI drift is followed inside the bit
+       slip, and the deskew word pointer never moves. Drift beyond one UI is
+       a loss of alignment and retrains.
+     - Slice and top testbenches, drift run with lanes trained at slips 0 and
+       15 and at deskew 0 and 3 words, each drifting one UI both ways with
+       clean traffic.
+   * - 4
+     - A reset of one domain cleared only its own FIFO pointer. The partner's
+       synchronizer could catch a torn Gray value or keep the old pointer, and
+       then read stale entries as new words with good flags under a good
+       header.
+     - serious
+     - Each reset clears both sides of every FIFO it touches, carried into
+       the partner domain by a reset synchronizer that asserts at once.
+       Pointer, synchronizer stages and valid or ready flags clear together,
+       and the link retrains.
+     - Top testbench, reset runs of each domain alone in mid-traffic at
+       random pointer values and at every cycle of a transfer between clocks.
+       The scoreboard checks that no stale word is delivered.
+   * - 5
+     - The common TX write ran from slice 3 to the link control at the west
+       end and back, then to about 6,100 flip-flops, in one 709 ps cycle.
+       That is about 665 ps with derate and uncertainty, which leaves under
+       45 ps against 120 ps of skew across the hierarchy.
+     - serious
+     - ``txf_ready`` signals room for two entries, and the common write is
+       registered once and reaches each column a cycle later. The common RX
+       read is decided in the middle of the band, about 210 um from either
+       end.
+     - Placed timing of both loops at the slow corner, in the run record of
+       the first placed top.
+   * - 6
+     - ``fab_rx_ready`` cannot drive 2,016 load enables in its cycle, and a
+       registered ready duplicates a flit, loses one or halves the rate. A
+       two-entry receive buffer also turned a three-cycle stall into a lost
+       round trip of flits.
+     - serious
+     - A four-entry receive buffer absorbs five stalled core cycles at full
+       rate. Its pins are driven by a 2:1 multiplexer of two registers,
+       selected by captured copies of ``fab_rx_ready``, one per column.
+     - Top testbench, workload run with random stalls of up to four cycles
+       and no drop, and a long-stall run that recovers by replay without
+       loss. Placed timing of the fabric pins.
+   * - 7
+     - With the slices flush on the die edge, every top PHY port met a slice
+       pin directly, and 4,736 switching ports would have had no buffer of
+       their own at the top.
+     - serious
+     - A strip of top rows about 2 um deep between the die edge and the
+       slices holds one buffer per port. The PHY budgets include it.
+     - Sign-off electrical check at the top. The floorplan check in CI holds
+       the strip and the pin sides.
+   * - 8
+     - ``LANES`` = 24 was allowed, which makes a 512-bit quarter flit 1 1/3
+       words, and a rate goal counted in PHY clocks could not be met at an
+       accepted width.
+     - serious
+     - ``LANES`` is 32 or 16 only. The rate goal counts flits per 1,000 flit
+       slots of the line (at least 990).
+     - Cell count of the first synthesis and the choice of ``LANES`` in its
+       run record. Workload figure ``flits_per_kslot``.
+   * - 9
+     - FIFO entry paths bounded at 1.4 ns could still be settling when the
+       fastest pointer path through the synchronizer arrives (about 1.52 ns,
+       less 180 ps of skew), so a read could take a half-written entry.
+     - serious, latent
+     - Entry paths are bounded at one destination period (0.7 ns into
+       core_clk, 1.0 ns into tx_clk). Only register-port data is bounded
+       longer.
+     - The bounds in the SDC, met at sign-off in both modes, and the
+       flat-timing table of crossings.
+   * - 10
+     - ASAP7 scan flip-flops have no reset pin, so every asynchronously reset
+       flip-flop would leave the chains, and the area estimate counted all of
+       them as scan cells.
+     - minor
+     - The datapath has synchronous reset or none. Only reset synchronizers,
+       pointers and their synchronizer stages are reset asynchronously, and
+       they are kept out of the chains and listed.
+     - Scan shift simulation through every chain, and the chain coverage
+       figure in the scan record.
+   * - 11
+     - An IR-drop split of 1% in a slice and 2% at the top put the margin
+       where it is least needed. A slice fed at its straps drops a few tenths
+       of a percent, while the path from the bumps through thin M9 at about
+       2.3 W/mm2 can take 2% to 4%.
+     - minor
+     - 0.5% in the slice and 2.5% at the top, with the top fed from the bump
+       positions.
+     - Sign-off IR-drop check at both levels with the bump sources.
+   * - 12
+     - Latency measured from slice 0's pins includes the wait for the latest
+       slice (up to a word) besides the synchronizer's core cycle, so the
+       one-cycle spread goal would fail a correct design.
+     - minor
+     - Latency counts from the arrival of the flit's last quarter at its
+       slice pins, and drift is held still during the 20 retrainings.
+     - Top testbench, retraining run printing ``rx_latency_spread_ps``.
+   * - 13
+     - The cell ceiling in the sign-off limits is twice the planned count,
+       so the size check passes a design up to three times the plan.
+     - noted
+     - No change. The ceiling is loose because synthesis settings alone move
+       the count by about half. The size is held by the project's own count
+       of placed cells against 310,000 and by the ``LANES`` rule.
+     - Cell count per level in every run record and in the README's table of
+       targets.
+   * - 14
+     - An elastic entry can be overwritten before the common read takes it,
+       and nothing notices. Slice 2 writes word n at 0 ns and slice 3 at
+       0.95 ns. Slice 3's pointer takes 0.5 ns and just misses a core edge,
+       so its synchronizer loads at 2.16 ns and 2.87 ns, ``rxf_valid`` is
+       registered at 3.58 ns and the common read fires at 4.29 ns. Slice 2
+       rewrote its entry with word n+4 at 4.00 ns.
+     - serious
+     - Each slice copies an entry into a two-word holding buffer in core_clk
+       as soon as its own synchronized pointer shows it, and the common read
+       takes its words from there.
+     - Elastic entry bound (0.7 ns) and Gray bus bound (500 ps) in the SDC,
+       met at sign-off. Top testbench runs with random rx_clk phases. A
+       zero-delay simulation cannot show the original failure, because it
+       needs a pointer path that misses a core edge.
+   * - 15
+     - A TX FIFO can run empty in one slice, which then lags the others by a
+       word. ``txf_ready`` (room for two) leaves two of the eight entries
+       unused, while the loop through both pointer synchronizers and the
+       registered common write is about 7 ns at one read per ns.
+     - serious
+     - ``txf_room`` (room for one) is added. The flit layer writes when every
+       slice has room for two, or every slice has room for one and no write
+       was issued in the previous cycle. The TX side starts reading only once
+       four entries are held, and an underrun is detected and retrains.
+     - Slice testbench, TX FIFO run. Top testbench, workload run, in which
+       the underrun bits of ``EVENTS`` stay 0.
+   * - 16
+     - An asynchronous reset of a FIFO's running read side lets a corrupted
+       flit through. ``rx_rst_n2`` falls 0.25 ns before a core edge at which
+       all slices are read, slice 2's read pointer clears at once and its
+       data multiplexer moves while the common read still fires.
+       ``core_rst_n`` disturbs the TX read pointers ahead of parity
+       generation in the same way.
+     - serious
+     - Data registers are never reset. The holding buffer is a shift
+       register whose head register drives ``rxf_data``, so clearing its
+       valid flags never changes the data in mid-cycle. T2 forces bad parity
+       while the TX-side reset is asserted, and the minimum reset length
+       includes those cycles (specification, section "Resets").
+     - Top testbench, reset runs at every cycle of a transfer between
+       clocks, in which the scoreboard checks that no stale or torn word is
+       delivered. A zero-delay simulation shows the mid-cycle race only in
+       part.
+   * - 17
+     - Neither die can tell when the other has finished training. A die that
+       leaves training on its own lock stops the markers that the far die
+       still needs, and a die that waits for the far die's INIT waits
+       forever, as does the far die.
+     - serious
+     - LOCKED markers are exchanged, and a die leaves training only when its
+       receiver is aligned and every slice has seen LOCKED (specification,
+       section "Alignment of the four slices", step 5).
+     - Murphi message model. Top testbench, retraining run, with a far-die
+       model that leaves training by the same rule.
