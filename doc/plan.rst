@@ -383,3 +383,331 @@ an acknowledge bit back. Status travels the other way the same way: the
 levels ``sts_rx_locked`` and ``sts_rx_far_locked`` and event counts for loss
 of alignment from rx_clk, and event counts for underruns from tx_clk, which
 the core side turns into one-cycle pulses.
+
+Budgets
+-------
+
+Cell counts, areas and path delays in this section are estimates until the
+first synthesis and layout replace them. The limits they are held against are
+the requirements'.
+
+PHY pins
+~~~~~~~~
+
+The PHY pins are timed against the clock at the pin. Receive data is launched
+on the falling edge of rx_clk and is valid at the pins 50 ps to 400 ps after
+it. It therefore changes between 0.55 ns and 0.90 ns after the rising edge
+and is stable from 0.90 ns to 1.55 ns. A capture register whose clock arrives
+an insertion L after the clock pin, and whose data path from the lane pin is
+d, must meet both checks below with 30 ps of setup and 8 ps of hold
+uncertainty.
+
+=====  ========================================  =============
+check  condition                                 bound on L
+=====  ========================================  =============
+setup  0.90 + d + 0.030 + t_su <= 1.0 + L        L >= 0.06 ns
+hold   0.55 + d >= L + 0.008 + t_h               L <= 0.55 ns
+=====  ========================================  =============
+
+The bounds take d under 0.1 ns and a setup time t_su of about 25 ps. The
+insertion limit of 0.38 ns binds before hold does. Any L from 0.06 ns to
+0.38 ns therefore captures correctly, and the middle of the eye lies near
+0.25 ns. A tree built for a mean insertion of about 0.25 ns, with 60 ps of
+skew, keeps every capture register at least 0.10 ns from either bound. At the
+top, the clock and every lane each pass one port buffer in the strip below
+the slices. L and d grow alike and the window does not move.
+
+Transmit data must be at the pin 350 ps before the rising edge of tx_clk and
+must hold for 30 ps after it. With 30 ps of setup uncertainty it has to leave
+within 1.0 - 0.35 - 0.030 = 0.62 ns of the edge at the clock pin. At the top
+that time holds the following path, shown at the slice's insertion limit.
+
+====================================  ========
+item                                  ns
+====================================  ========
+top clock port buffer                 0.035
+tx_clk insertion in the slice         0.380
+clock to output of the launch row     0.050
+slice output buffer                   0.035
+wire across the strip                 0.010
+top port buffer                       0.035
+total                                 0.545
+====================================  ========
+
+The 5% derate adds about 25 ps, which leaves about 50 ps at the limit. The
+tx_clk tree is therefore built short, at about 0.25 ns or less, which adds at
+least 0.13 ns of margin. Hold is met by the clock-to-output delay alone.
+
+Fabric pins
+~~~~~~~~~~~
+
+The fabric ports are timed from the mean core_clk arrival at their registers,
+with 355 ps of input and output delay outside the port. Of the 709 ps period,
+after 21 ps of setup uncertainty, 333 ps remain inside for a port buffer, a
+short wire and one register. Every ``fab_*`` port has its register right
+behind its port buffer, in the rows along the north edge. ``fab_tx_valid``
+and ``fab_rx_ready`` are captured before they steer anything.
+``fab_rx_data`` leaves through a 2:1 multiplexer of two output registers,
+whose select is a captured copy of ``fab_rx_ready`` in each column. Its
+path is one clock-to-output delay, the multiplexer and the port buffer.
+
+Receive latency
+~~~~~~~~~~~~~~~
+
+Receive latency runs from the arrival of a flit's last quarter at its slice
+pins to ``fab_rx_valid``, with programmed deskew delay excluded. The path is
+a fixed chain of stages.
+
+================================================  =========  ========
+stage                                             clock      ns, max
+================================================  =========  ========
+lane pins to R1 (arrival 0.55 ns after an edge,   rx_clk     0.83
+capture at the next edge plus 0.38 ns)
+R2 to R5 (bit slip, deskew at delay 0, decode,    rx_clk     4.00
+elastic write and write pointer)
+write pointer to the first synchronizer stage     core_clk   1.21
+(0.5 ns Gray bus, then up to one period)
+second synchronizer stage                         core_clk   0.71
+holding buffer head and ``rxf_valid``             core_clk   0.71
+common read into the flit register                core_clk   0.71
+header check, receive buffer output register      core_clk   0.71
+total                                                        8.88
+================================================  =========  ========
+
+A lane trained at slip 0 or 1 selects its word from the older of the captured
+words, which adds one rx_clk cycle when that lane is the latest, for 9.88 ns.
+Either total is under the 11 ns limit. The holding buffer adds no stage,
+because the common read is decided from registered valid flags and the
+head of the holding buffer is that register. The wait for a core edge after
+the Gray bus lies anywhere within one core cycle, depending on the phase of
+rx_clk to core_clk. With drift held still, it is the only part of the
+latency that moves between retrainings.
+
+Retry window
+~~~~~~~~~~~~
+
+A DATA flit stays in the retry buffer from its common write until an
+acknowledgment of it returns. The TX path from the common write to the pins
+is about 9.9 ns: 1.4 ns through the common write and column registers, 5.0 ns
+in the TX FIFO and 3.5 ns through T1 to T4 and the output path. The flit
+layer writes faster than tx_clk reads and is held back only by the room
+flags, which see the read pointer about two words late. A flit therefore
+finds about five entries ahead of it. The RX path to the common read is the
+receive latency less the output register, about 8.2 ns.
+
+=====================================================  ======
+leg                                                    ns
+=====================================================  ======
+flit, common write to the pins                         9.9
+far die, pins to the common read                       8.2
+far die, header check and stamping at its next write   1.4
+acknowledgment, common write to the pins               9.9
+pins to the common read                                8.2
+acknowledgment processing (``ack_base`` moves)         0.7
+total, PHYs and channel excluded                       38.3
+=====================================================  ======
+
+At one flit a nanosecond, the 64-flit window lasts 64 ns. The link keeps
+its full rate as long as both PHYs and the channel add up to no more than
+about 26 ns, both ways together. A lane trained at slip 0 or 1 on either die takes up to 2 ns of
+that. The replay timer must outlast the whole round trip, or it replays
+flits whose acknowledgment is on its way. Its reset value of 256 core cycles
+(182 ns) allows about 140 ns of PHYs and channel.
+
+Size
+~~~~
+
+=========================  ===========  ===============  =========  ============
+level                      flip-flops   cells as placed  instances  total cells
+=========================  ===========  ===============  =========  ============
+``d2d_slice``              16,000       72,000           4          288,000
+``hackberry_d2d``, own     24,000       46,000           1          46,000
+port                                                                334,000
+=========================  ===========  ===============  =========  ============
+
+A slice's largest stores are the TX FIFO (4,112 flip-flops, 8 entries of
+514 bits), the deskew FIFOs (2,368, 37 lanes of four 16-bit words), the
+elastic storage (2,080, 16 entries of 130 bits) and the holding buffer
+(1,028, two words of 514 bits). The lane pipeline, the bit slip history and
+the 74 LFSRs take most of the rest. The top's flip-flops are the fabric skid
+buffer, the flit registers, the four-entry receive buffer (8,064) and the
+SRAM data registers.
+
+The requirements put the port at about 310,000 cells as placed, and the
+estimate is 8% above. The first synthesis counts the cells, and ``LANES`` is
+then set to 32 or 16, whichever gives a total nearer to 310,000. At 16 a
+slice halves to about 36,000 cells and the port comes to about 190,000,
+before the flit layer's second word phase. ``LANES`` therefore stays at 32
+unless the count at 32 comes to more than about 395,000 cells.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+A scan flip-flop is taken at 0.36 um2 and other cells at 0.12 um2 on average.
+A slice then holds 12,480 um2 of cells, or 17,300 um2 at 72% utilization,
+which a slice of 102 x 170 um provides. Four slices with 8 um channels make
+the port 4 x 102 + 3 x 8 = 432 um wide, and the 1.8:1 outline makes it 240 um
+tall. Above the 2 um strip and the 170 um slices that leaves a flit-layer
+band of 432 x 68 um (29,380 um2). The eight SRAMs take 12,450 um2 of it, and
+the top's 11,280 um2 of cells fill the rest to about 67%. The port is about
+0.104 mm2.
+
+The slice's width also has to hold its pins. The south edge carries 1,186 PHY
+pins on 102 um, one every 86 nm. M3 and M5 take them in turn, and each
+layer has a pin every 172 nm.
+
+IR drop and power
+~~~~~~~~~~~~~~~~~
+
+The static drop from the bumps to any cell must stay within 3% of the supply
+on each rail. The drops of the two levels add, and the limit is split
+between them. A slice may drop 0.5% from its M6 supply pins, and the top
+2.5% from the bump sources to the slice pins. The top takes the larger share because it carries
+the whole port's current through the thin M9 and M8 at about 2.3 W/mm2, about
+0.24 W over the outline, while a slice's straps carry its own current only a
+short way from its pins. The SRAMs have only a typical timing view, so each
+is assumed to draw 5 mW (40 mW for the eight), and every IR and power figure
+that rests on them is an estimate.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+At most 32% of the cells at each level may be SLVT cells. The paths expected
+to need them are the DBI decision and inversion of a whole word in T3, the
+common read loop across the band and the fabric pins.
+
+Clock targets
+~~~~~~~~~~~~~
+
+===========  ================================  ==================  ================
+clock        skew                              insertion, max      counted from
+===========  ================================  ==================  ================
+tx_clk       60 ps within its slice            0.38 ns             slice clock pin
+rx_clk       60 ps within its slice            0.38 ns             slice clock pin
+core_clk     120 ps across the hierarchy       0.65 ns             block clock pin
+===========  ================================  ==================  ================
+
+The tx_clk and rx_clk limits follow from the PHY budgets above. The core_clk
+skew is spent on the paths that cross a slice boundary, and the tightest of
+them is the common read loop. It starts at the four slices' registered
+``rxf_valid``, is decided in the middle of the band and returns to every
+``rxf_read``, about 210 um each way. After uncertainty and skew it has
+0.709 - 0.021 - 0.120 = 0.568 ns for clock-to-output, wire and the decision.
+
+Floorplan
+---------
+
+The port is a rectangle of about 432 x 240 um with the PHY along the south
+edge.
+
+=====  ====================================================  ==========
+edge   pins                                                  layers
+=====  ====================================================  ==========
+south  ``tx_lane_*``, ``rx_lane_*``, ``tx_clk0..3``,         M3, M5
+       ``rx_clk0..3``, each on the track of its slice pin
+north  ``fab_*`` in flit bit order, ``core_clk`` in the      M3, M5
+       middle
+west   ``reg_*``, ``core_rst_n``, ``tx_rst_n``,              M4, M6
+       ``rx_rst_n0..3``
+east   ``scan_in``, ``scan_out``, ``scan_en``,               M4, M6
+       ``test_mode``
+=====  ====================================================  ==========
+
+==================  ===================  ==================
+object              lower left (um)      size (um)
+==================  ===================  ==================
+port buffer strip   (0, 0)               432 x 2
+``u_slice<k>``      (110k, 2)            102 x 170
+flit-layer band     (0, 172)             432 x 68
+==================  ===================  ==================
+
+The slices stand in lane order with slice 0 at the west and 8 um channels
+between them. The strip below them holds one buffer for each PHY port,
+clocks included, so that no top port meets a slice pin directly. Each top
+PHY port lies on the same track as its slice pin 2 um above it.
+
+Slice
+~~~~~
+
+The south edge of a slice holds its PHY pins. TX lanes fill the west half
+with ``tx_clk`` in their middle and RX lanes the east half with ``rx_clk``
+in theirs, each in lane order, byte group by byte group with the group's DBI
+lanes. The parity lane sits next to the clock pin, because its bit combines
+all four byte groups. TX launch and RX capture registers are placed in the
+rows right behind their pins.
+
+The TX datapath runs south from the core band to the pins in the west half,
+and the RX datapath north from the pins to the elastic storage in the east
+half, each byte group above its own lanes. The core band along the north
+edge holds the TX FIFO storage, the elastic buffer's read side, the holding
+buffer and the synchronizers. The pointer registers of both FIFOs are placed
+next to their synchronizers to keep the Gray buses short.
+
+The north edge carries the core-side pins: ``txf_*`` above the TX half and
+``rxf_*`` above the RX half, each in byte group order, with ``ctl_*``,
+``sts_*``, ``core_clk``, the resets and the scan pins between them. Signal
+pins are on M3 and M5, and the supply pins on M6.
+
+Flit-layer band
+~~~~~~~~~~~~~~~
+
+The band is divided into four columns, one above each slice. Column k
+carries flit bits [512k+511:512k] from the fabric registers at the north
+edge, through flit assembly and the SRAM read registers, to the slice's
+``txf_*`` pins, and back from ``rxf_*`` through the flit registers and the
+receive buffer to ``fab_rx_data``. The ``fab_*`` pins of those bits lie
+above the same column, and the 2,048-bit paths run straight north and
+south.
+
+SRAMs 2k and 2k+1 hold slice k's bits and stand on either side of column k,
+halfway up the band. All pins of the SRAM are on one long side, the west
+side as drawn. SRAM 2k at the west is mirrored about its vertical axis and
+SRAM 2k+1 at the east is not, and both pin sides then face the datapath of
+the column, which runs between them and is about 35 um wide. The slice interface registers lie in the rows below the
+SRAMs and the fabric registers in the rows above. The SRAMs block M1 to M4
+only, and the band routes over them on M5 to M7.
+
+Link control, the retry pointers and the register file lie at the west end,
+above slice 0, which carries the header, and next to the register port. The
+common write is registered there and again in each column. The common read
+is decided in the middle of the band, between columns 1 and 2.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+=================  ==========  ===============================================
+level              signals     power
+=================  ==========  ===============================================
+``d2d_slice``      M1 to M6    rails on M1 and M2, straps on M5 and M6,
+                               supply pins on M6
+``hackberry_d2d``  M1 to M7    grid on M8 and M9, fed from bump sources on
+                               M9, down to the slices' M6 pins through M7
+=================  ==========  ===============================================
+
+M7 is the top's only layer over the slices, and M8 and M9 carry power alone.
+The grid is fed from the bump positions over the whole outline, so that no
+part of the port draws its current along the thin layers from an edge.
+
+Clock trees
+-----------
+
+The tx_clk and rx_clk trees are built inside each slice from its clock pin on
+the south edge. The pin sits in the middle of its lane group, and the tree
+reaches the launch or capture rows in both directions. The tx_clk tree is
+kept short and the rx_clk tree is built for about 0.25 ns, the middle of the
+capture window. At the top each ``tx_clk<k>`` and ``rx_clk<k>`` port passes
+its buffer in the strip straight to the slice pin, and the top builds no tree
+for these clocks.
+
+``core_clk`` enters the top in the middle of the north edge. The top's tree
+drives the band's registers and the ``core_clk`` pin of every slice. Each
+slice pin is balanced as a sink whose insertion is the slice's internal
+core_clk insertion, read from its timing view, so that the registers of the
+top and of all four slices lie within 120 ps of each other. A new
+slice layout brings a new timing view, and the top tree is then built again.
+
+In scan shift mode every tree carries the 4.0 ns test clock as it is.
+
+Flat timing of the routed top with the routed slices measures what neither
+level's own timing sees: the core_clk skew between the top and the slices,
+and the delay and skew of every Gray bus at both corners.
