@@ -458,21 +458,23 @@ Receive latency runs from the arrival of a flit's last quarter at its slice
 pins to ``fab_rx_valid``, with programmed deskew delay excluded. The path is
 a fixed chain of stages.
 
-================================================  =========  ========
-stage                                             clock      ns, max
-================================================  =========  ========
-lane pins to R1 (arrival 0.55 ns after an edge,   rx_clk     0.83
-capture at the next edge plus 0.38 ns)
-R2 to R5 (bit slip, deskew at delay 0, decode,    rx_clk     4.00
-elastic write and write pointer)
-write pointer to the first synchronizer stage     core_clk   1.21
-(0.5 ns Gray bus, then up to one period)
-second synchronizer stage                         core_clk   0.71
-holding buffer head and ``rxf_valid``             core_clk   0.71
-common read into the flit register                core_clk   0.71
-header check, receive buffer output register      core_clk   0.71
-total                                                        8.88
-================================================  =========  ========
+====================================  =========  ========
+stage                                 clock      ns, max
+====================================  =========  ========
+lane pins to R1                       rx_clk     0.83
+R2 to R5, elastic write               rx_clk     4.00
+Gray bus to first synchronizer stage  core_clk   1.21
+second synchronizer stage             core_clk   0.71
+holding buffer and ``rxf_valid``      core_clk   0.71
+common read into the flit register    core_clk   0.71
+header check, receive buffer output   core_clk   0.71
+total                                            8.88
+====================================  =========  ========
+
+The first stage is longest for data that arrives 0.55 ns after an edge and
+is captured at the next edge plus 0.38 ns of insertion. R2 to R5 include the
+deskew FIFO at delay 0. The Gray bus takes up to 0.5 ns, and its change then
+waits up to one core period for an edge.
 
 A lane trained at slip 0 or 1 selects its word from the older of the captured
 words, which adds one rx_clk cycle when that lane is the latest, for 9.88 ns.
@@ -507,12 +509,12 @@ acknowledgment processing (``ack_base`` moves)         0.7
 total, PHYs and channel excluded                       38.3
 =====================================================  ======
 
-At one flit a nanosecond, the 64-flit window lasts 64 ns. The link keeps
-its full rate as long as both PHYs and the channel add up to no more than
-about 26 ns, both ways together. A lane trained at slip 0 or 1 on either die takes up to 2 ns of
-that. The replay timer must outlast the whole round trip, or it replays
-flits whose acknowledgment is on its way. Its reset value of 256 core cycles
-(182 ns) allows about 140 ns of PHYs and channel.
+At one flit a nanosecond, the 64-flit window lasts 64 ns. The link keeps its
+full rate as long as both PHYs and the channel add up to no more than about
+26 ns, both ways together. A lane trained at slip 0 or 1 on either die takes
+up to 2 ns of that. The replay timer must outlast the whole round trip, or
+it replays flits whose acknowledgment is on its way. Its reset value of 256
+core cycles (182 ns) allows about 140 ns of PHYs and channel.
 
 Size
 ~~~~
@@ -562,12 +564,12 @@ IR drop and power
 The static drop from the bumps to any cell must stay within 3% of the supply
 on each rail. The drops of the two levels add, and the limit is split
 between them. A slice may drop 0.5% from its M6 supply pins, and the top
-2.5% from the bump sources to the slice pins. The top takes the larger share because it carries
-the whole port's current through the thin M9 and M8 at about 2.3 W/mm2, about
-0.24 W over the outline, while a slice's straps carry its own current only a
-short way from its pins. The SRAMs have only a typical timing view, so each
-is assumed to draw 5 mW (40 mW for the eight), and every IR and power figure
-that rests on them is an estimate.
+2.5% from the bump sources to the slice pins. The top takes the larger share
+because it carries the whole port's current through the thin M9 and M8 at
+about 2.3 W/mm2, about 0.24 W over the outline, while a slice's straps carry
+its own current only a short way from its pins. The SRAMs have only a
+typical timing view, so each is assumed to draw 5 mW (40 mW for the eight),
+and every IR and power figure that rests on them is an estimate.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -663,9 +665,10 @@ SRAMs 2k and 2k+1 hold slice k's bits and stand on either side of column k,
 halfway up the band. All pins of the SRAM are on one long side, the west
 side as drawn. SRAM 2k at the west is mirrored about its vertical axis and
 SRAM 2k+1 at the east is not, and both pin sides then face the datapath of
-the column, which runs between them and is about 35 um wide. The slice interface registers lie in the rows below the
-SRAMs and the fabric registers in the rows above. The SRAMs block M1 to M4
-only, and the band routes over them on M5 to M7.
+the column, which runs between them and is about 35 um wide. The slice
+interface registers lie in the rows below the SRAMs and the fabric registers
+in the rows above. The SRAMs block M1 to M4 only, and the band routes over
+them on M5 to M7.
 
 Link control, the retry pointers and the register file lie at the west end,
 above slice 0, which carries the header, and next to the register port. The
