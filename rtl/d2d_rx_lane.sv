@@ -1,0 +1,234 @@
+module d2d_rx_lane
+  import d2d_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        test_enable,
+  input  logic [15:0] pin_word,
+
+  input  logic [3:0]  word_count,
+  input  logic [4:0]  sweep_shift_next,
+  input  logic        sweep_settling,
+  input  logic        restart,
+  output logic        locked,
+  output logic [3:0]  marker_count,
+
+  input  logic [2:0]  entry_enable,
+  input  logic        delay_load,
+  input  logic [1:0]  delay_next,
+  output logic [15:0] aligned_word,
+  output logic        aligned_marker,
+  output logic        aligned_locked,
+
+  input  logic        track,
+  input  logic        marker_seen,
+  output logic        loss
+);
+
+  typedef enum logic [1:0] {
+    SEARCH    = 2'd0,
+    CANDIDATE = 2'd1,
+    TRAINED   = 2'd2
+  } state_t;
+
+  // match position, with the trained position first
+  localparam logic [1:0] POSITION_NONE   = 2'd0;
+  localparam logic [1:0] POSITION_CENTRE = 2'd1;
+  localparam logic [1:0] POSITION_EARLY  = 2'd2;
+  localparam logic [1:0] POSITION_LATE   = 2'd3;
+
+  state_t      state;
+  logic [4:0]  shift;
+  logic [1:0]  drift;
+  logic        settling;
+
+  // capture and history
+  logic [15:0] capture;
+  logic [15:0] previous;
+  logic [2:0]  older;
+
+  always_ff @(posedge clk) begin
+    capture  <= pin_word;
+    previous <= capture;
+    older    <= previous[15:13];
+  end
+
+  // 18-bit span of the window for slips s-1, s and s+1, where shift is s+1
+  logic [34:0] window;
+  logic [17:0] span;
+  logic [15:0] early_word;
+  logic [15:0] centre_word;
+  logic [15:0] late_word;
+
+  assign window      = {capture, previous, older};
+  assign span        = 18'(window >> shift);
+  assign early_word  = span[15:0];
+  assign centre_word = span[16:1];
+  assign late_word   = span[17:2];
+
+  // bit slip and marker match
+  logic [15:0] slipped;
+  logic        hit_early;
+  logic        hit_centre;
+  logic        hit_late;
+  logic        found_marker;
+  logic        found_locked;
+
+  always_ff @(posedge clk) begin
+    slipped      <= centre_word;
+    hit_early    <= (early_word == MARKER_PATTERN) | (early_word == LOCKED_PATTERN);
+    hit_centre   <= (centre_word == MARKER_PATTERN) | (centre_word == LOCKED_PATTERN);
+    hit_late     <= (late_word == MARKER_PATTERN) | (late_word == LOCKED_PATTERN);
+    found_marker <= (early_word == MARKER_PATTERN) | (centre_word == MARKER_PATTERN)
+                  | (late_word == MARKER_PATTERN);
+    found_locked <= (early_word == LOCKED_PATTERN) | (centre_word == LOCKED_PATTERN)
+                  | (late_word == LOCKED_PATTERN);
+  end
+
+  // lock search, candidates at slips 0 to 15 only
+  logic       take_early;
+  logic       take_centre;
+  logic       take_late;
+  logic       found;
+  logic       usable;
+  logic [4:0] candidate;
+
+  assign take_early  = hit_early & (shift >= 5'd2);
+  assign take_centre = hit_centre & (shift >= 5'd1) & (shift <= 5'd16);
+  assign take_late   = hit_late & (shift <= 5'd15);
+  assign found       = take_early | take_centre | take_late;
+  assign candidate   = take_early  ? shift - 5'd1 :
+                       take_centre ? shift :
+                                     shift + 5'd1;
+  assign usable      = !settling && !(state == SEARCH && sweep_settling);
+
+  // drift at a marker once the slice tracks
+  logic [1:0] position_r4;
+  logic       move_early;
+  logic       move_late;
+
+  assign move_early = track && marker_seen && state == TRAINED
+                   && position_r4 == POSITION_EARLY && drift != 2'b11;
+  assign move_late  = track && marker_seen && state == TRAINED
+                   && position_r4 == POSITION_LATE && drift != 2'b01;
+  assign loss       = track && marker_seen && state == TRAINED
+                   && (position_r4 == POSITION_NONE
+                    || (position_r4 == POSITION_EARLY && drift == 2'b11)
+                    || (position_r4 == POSITION_LATE && drift == 2'b01));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || restart) begin
+      state        <= SEARCH;
+      shift        <= sweep_shift_next;
+      drift        <= 2'b00;
+      settling     <= 1'b1;
+      marker_count <= 4'd0;
+    end else begin
+      settling <= 1'b0;
+      case (state)
+        SEARCH: begin
+          if (usable && found) begin
+            state        <= CANDIDATE;
+            shift        <= candidate;
+            marker_count <= word_count;
+            settling     <= candidate != shift;
+          end else begin
+            shift <= sweep_shift_next;
+          end
+        end
+        CANDIDATE: begin
+          if (usable && word_count == marker_count && hit_centre) begin
+            state <= TRAINED;
+          end else if (usable && found) begin
+            shift        <= candidate;
+            marker_count <= word_count;
+            settling     <= candidate != shift;
+          end else if (usable && word_count == marker_count) begin
+            state    <= SEARCH;
+            shift    <= sweep_shift_next;
+            settling <= 1'b1;
+          end
+        end
+        default: begin
+          if (move_early) begin
+            shift <= shift - 5'd1;
+            drift <= drift - 2'd1;
+          end else if (move_late) begin
+            shift <= shift + 5'd1;
+            drift <= drift + 2'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign locked = state == TRAINED;
+
+  // deskew storage, written in turn, one gated entry each word
+  logic [1:0]  position;
+  logic [19:0] bundle;
+
+  assign position = hit_centre ? POSITION_CENTRE :
+                    hit_early  ? POSITION_EARLY :
+                    hit_late   ? POSITION_LATE :
+                                 POSITION_NONE;
+  assign bundle   = {position, found_locked, found_marker, slipped};
+
+  logic [19:0] stored [3];
+
+  for (genvar i = 0; i < 3; i++) begin : g_entry
+    logic        entry_clk;
+    logic [19:0] entry;
+
+    d2d_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[i]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= bundle;
+    end
+
+    assign stored[i] = entry;
+  end
+
+  // read back the word written delay words ago
+  logic [1:0]  delay;
+  logic [2:0]  pick;
+  logic [19:0] selected;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      delay <= 2'd0;
+    end else if (delay_load) begin
+      delay <= delay_next;
+    end
+  end
+
+  always_comb begin
+    case (delay)
+      2'd1:    pick = {entry_enable[0], entry_enable[2], entry_enable[1]};
+      2'd2:    pick = {entry_enable[1], entry_enable[0], entry_enable[2]};
+      default: pick = entry_enable;
+    endcase
+    selected = '0;
+    if (delay == 2'd0) begin
+      selected = bundle;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (pick[i]) selected = selected | stored[i];
+      end
+    end
+  end
+
+  // deskew output register and the position for the drift decision
+  logic [1:0] aligned_position;
+
+  always_ff @(posedge clk) begin
+    {aligned_position, aligned_locked, aligned_marker, aligned_word} <= selected;
+    position_r4 <= aligned_position;
+  end
+
+endmodule
