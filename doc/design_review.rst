@@ -26,8 +26,9 @@ specification.
      - The parity lane of each UI also covers its four DBI bits, added after
        the inversion decision. All fields of a flit with a parity error are
        ignored.
-     - Top testbench, bit-error run with single-bit errors on data, DBI and
-       parity lanes. Every error is NAKed and replayed and none is delivered.
+     - Top testbench, run ``test=errors`` with single-bit errors on data,
+       DBI and parity lanes. Every error is NAKed and replayed and none is
+       delivered.
    * - 2
      - After one parity error every later out-of-sequence flit was NAKed, and
        every NAK restarted the replay, whose duplicates were NAKed again. The
@@ -37,8 +38,9 @@ specification.
        a NAK. A replay restarts only on a NAK with another start, NAKs outside
        the window are ignored, the acknowledgment is stamped again on replay,
        and a replay timer covers a lost NAK.
-     - Murphi message model with a progress check. Top testbench, single and
-       back-to-back error runs, rate measured after recovery.
+     - Murphi message model with a progress check. Top testbench, runs
+       ``test=errors`` (single and back-to-back errors, rate after recovery)
+       and ``test=protocol``.
    * - 3
      - Deskew to the latest lane leaves that lane at delay 0. A lane trained
        at slip 15 that drifts one UI late needs delay -1, which does not
@@ -49,9 +51,9 @@ specification.
        every lane at slip 0 to 15, a one-UI drift is followed inside the bit
        slip, and the deskew word pointer never moves. Drift beyond one UI is
        a loss of alignment and retrains.
-     - Slice and top testbenches, drift run with lanes trained at slips 0 and
-       15 and at deskew 0 and 3 words, each drifting one UI both ways with
-       clean traffic.
+     - Slice and top testbenches, run ``test=drift`` with lanes trained at
+       slips 0 and 15 and at deskew 0 and 3 words, each drifting one UI both
+       ways with clean traffic.
    * - 4
      - A reset of one domain cleared only its own FIFO pointer. The partner's
        synchronizer could catch a torn Gray value or keep the old pointer, and
@@ -62,9 +64,10 @@ specification.
        the partner domain by a reset synchronizer that asserts at once.
        Pointer, synchronizer stages and valid or ready flags clear together,
        and the link retrains.
-     - Top testbench, reset runs of each domain alone in mid-traffic at
-       random pointer values and at every cycle of a transfer between clocks.
-       The scoreboard checks that no stale word is delivered.
+     - Top testbench, runs ``test=resets`` (each domain alone in
+       mid-traffic) and ``test=reset_sweep`` (every cycle of a transfer
+       between clocks). Slice testbench, the ``test=reset_*`` runs. The
+       scoreboard checks that no stale word is delivered.
    * - 5
      - The common TX write ran from slice 3 to the link control at the west
        end and back, then to about 6,100 flip-flops, in one 709 ps cycle.
@@ -86,9 +89,9 @@ specification.
      - A four-entry receive buffer absorbs five stalled core cycles at full
        rate. Its pins are driven by a 2:1 multiplexer of two registers,
        selected by captured copies of ``fab_rx_ready``, one per column.
-     - Top testbench, workload run with random stalls of up to four cycles
-       and no drop, and a long-stall run that recovers by replay without
-       loss. Placed timing of the fabric pins.
+     - Top testbench, run ``test=workload`` with random stalls of up to four
+       cycles and no drop, and run ``test=stall``, whose long stall recovers
+       by replay without loss. Placed timing of the fabric pins.
    * - 7
      - With the slices flush on the die edge, every top PHY port met a slice
        pin directly, and 4,736 switching ports would have had no buffer of
@@ -106,7 +109,8 @@ specification.
      - ``LANES`` is 32 or 16 only. The rate goal counts flits per 1,000 flit
        slots of the line (at least 990).
      - Cell count of the first synthesis and the choice of ``LANES`` in its
-       run record. Workload figure ``flits_per_kslot``.
+       run record. Top testbench, run ``test=workload`` (figure
+       ``flits_per_kslot``).
    * - 9
      - FIFO entry paths bounded at 1.4 ns could still be settling when the
        fastest pointer path through the synchronizer arrives (about 1.52 ns,
@@ -143,7 +147,8 @@ specification.
      - minor
      - Latency counts from the arrival of the flit's last quarter at its
        slice pins, and drift is held still during the 20 retrainings.
-     - Top testbench, retraining run printing ``rx_latency_spread_ps``.
+     - Top testbench, run ``test=retrain`` printing
+       ``rx_latency_spread_ps``.
    * - 13
      - The cell ceiling in the sign-off limits is twice the planned count,
        so the size check passes a design up to three times the plan.
@@ -165,9 +170,10 @@ specification.
        as soon as its own synchronized pointer shows it, and the common read
        takes its words from there.
      - Elastic entry bound (0.7 ns) and Gray bus bound (500 ps) in the SDC,
-       met at sign-off. Top testbench runs with random rx_clk phases. A
-       zero-delay simulation cannot show the original failure, because it
-       needs a pointer path that misses a core edge.
+       met at sign-off. Top testbench, runs ``test=workload`` and
+       ``test=retrain`` with random rx_clk phases. A zero-delay simulation
+       cannot show the original failure, because it needs a pointer path
+       that misses a core edge.
    * - 15
      - A TX FIFO can run empty in one slice, which then lags the others by a
        word. ``txf_ready`` (room for two) leaves two of the eight entries
@@ -178,8 +184,8 @@ specification.
        slice has room for two, or every slice has room for one and no write
        was issued in the previous cycle. The TX side starts reading only once
        four entries are held, and an underrun is detected and retrains.
-     - Slice testbench, TX FIFO run. Top testbench, workload run, in which
-       the underrun bits of ``EVENTS`` stay 0.
+     - Slice testbench, run ``test=txfifo``. Top testbench, run
+       ``test=workload``, in which the underrun bits of ``EVENTS`` stay 0.
    * - 16
      - An asynchronous reset of a FIFO's running read side lets a corrupted
        flit through. ``rx_rst_n2`` falls 0.25 ns before a core edge at which
@@ -193,10 +199,10 @@ specification.
        valid flags never changes the data in mid-cycle. T2 forces bad parity
        while the TX-side reset is asserted, and the minimum reset length
        includes those cycles (specification, section "Resets").
-     - Top testbench, reset runs at every cycle of a transfer between
-       clocks, in which the scoreboard checks that no stale or torn word is
-       delivered. A zero-delay simulation shows the mid-cycle race only in
-       part.
+     - Slice and top testbenches, run ``test=reset_sweep`` with minimum
+       resets at every cycle of a transfer between clocks. The scoreboard
+       checks that no stale or torn word is delivered. A zero-delay
+       simulation shows the mid-cycle race only in part.
    * - 17
      - Neither die can tell when the other has finished training. A die that
        leaves training on its own lock stops the markers that the far die
@@ -206,5 +212,5 @@ specification.
      - LOCKED markers are exchanged, and a die leaves training only when its
        receiver is aligned and every slice has seen LOCKED (specification,
        section "Alignment of the four slices", step 5).
-     - Murphi message model. Top testbench, retraining run, with a far-die
-       model that leaves training by the same rule.
+     - Murphi message model. Top testbench, run ``test=retrain``, with a
+       far-die model that leaves training by the same rule.
