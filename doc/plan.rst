@@ -14,12 +14,12 @@ in the interface description (doc/interface.rst).
 Levels and parameters
 ---------------------
 
-=================  ================  =========  =========================
-level              module            hardened   instances
-=================  ================  =========  =========================
-d2d_slice          ``d2d_slice``     yes        ``u_slice0`` to ``u_slice3``
-hackberry_d2d      ``hackberry_d2d`` top        1
-=================  ================  =========  =========================
+=================  =================  =========  ============================
+level              module             hardened   instances
+=================  =================  =========  ============================
+d2d_slice          ``d2d_slice``      yes        ``u_slice0`` to ``u_slice3``
+hackberry_d2d      ``hackberry_d2d``  top        1
+=================  =================  =========  ============================
 
 ``LANES`` is the number of data lanes a slice carries. The design is built
 and verified at 32. A value of 16 (a flit every two PHY clocks) is allowed by
