@@ -7,81 +7,81 @@ All ports are active high unless the name ends in ``_n``. Widths are for
 Top level ports (hackberry_d2d)
 -------------------------------
 
-=======================  =====  =========  =============================================
-port                     dir    clock      meaning
-=======================  =====  =========  =============================================
-``core_clk``             in                core clock, 1.41 GHz
-``tx_clk0..3``           in                PHY transmit clock of slice k
-``rx_clk0..3``           in                forwarded receive clock of slice k
-``core_rst_n``           in     async      core reset
-``tx_rst_n``             in     async      reset of all four tx_clk domains
-``rx_rst_n0..3``         in     async      reset of slice k's rx_clk domain
-``fab_tx_valid``         in     core_clk   a fabric flit payload is offered
-``fab_tx_ready``         out    core_clk   the port takes it in this cycle
-``fab_tx_data[2015:0]``  in     core_clk   payload, becomes flit bits [2047:32]
-``fab_rx_valid``         out    core_clk   a received payload is offered
-``fab_rx_ready``         in     core_clk   the fabric takes it in this cycle
-``fab_rx_data[2015:0]``  out    core_clk   payload, flit bits [2047:32]
-``reg_req``              in     async      four-phase register request
-``reg_ack``              out    core_clk   register acknowledge
-``reg_write``            in     async      1 write, 0 read; stable while reg_req is 1
-``reg_addr[11:0]``       in     async      byte address, 32-bit registers
-``reg_wdata[31:0]``      in     async      write data
-``reg_rdata[31:0]``      out    core_clk   read data, valid while reg_ack is 1
-``tx_lane_data[2047:0]`` out    tx_clk k   slice k on bits [512k+511:512k]
-``tx_lane_dbi[255:0]``   out    tx_clk k   slice k on bits [64k+63:64k]
-``tx_lane_par[63:0]``    out    tx_clk k   slice k on bits [16k+15:16k]
-``rx_lane_data[2047:0]`` in     rx_clk k   as transmit
-``rx_lane_dbi[255:0]``   in     rx_clk k   as transmit
-``rx_lane_par[63:0]``    in     rx_clk k   as transmit
-``scan_en``              in                scan shift enable
-``test_mode``            in                test mode
-``scan_in[63:0]``        in                slice k chains on [12k+11:12k], top chains
-                                           on [63:48]
-``scan_out[63:0]``       out               as scan_in
-=======================  =====  =========  =============================================
+=========================  =====  =========  =============================================
+port                       dir    clock      meaning
+=========================  =====  =========  =============================================
+``core_clk``               in                core clock, 1.41 GHz
+``tx_clk0..3``             in                PHY transmit clock of slice k
+``rx_clk0..3``             in                forwarded receive clock of slice k
+``core_rst_n``             in     async      core reset
+``tx_rst_n``               in     async      reset of all four tx_clk domains
+``rx_rst_n0..3``           in     async      reset of slice k's rx_clk domain
+``fab_tx_valid``           in     core_clk   a fabric flit payload is offered
+``fab_tx_ready``           out    core_clk   the port takes it in this cycle
+``fab_tx_data[2015:0]``    in     core_clk   payload, becomes flit bits [2047:32]
+``fab_rx_valid``           out    core_clk   a received payload is offered
+``fab_rx_ready``           in     core_clk   the fabric takes it in this cycle
+``fab_rx_data[2015:0]``    out    core_clk   payload, flit bits [2047:32]
+``reg_req``                in     async      four-phase register request
+``reg_ack``                out    core_clk   register acknowledge
+``reg_write``              in     async      1 write, 0 read; stable while reg_req is 1
+``reg_addr[11:0]``         in     async      byte address, 32-bit registers
+``reg_wdata[31:0]``        in     async      write data
+``reg_rdata[31:0]``        out    core_clk   read data, valid while reg_ack is 1
+``tx_lane_data[2047:0]``   out    tx_clk k   slice k on bits [512k+511:512k]
+``tx_lane_dbi[255:0]``     out    tx_clk k   slice k on bits [64k+63:64k]
+``tx_lane_par[63:0]``      out    tx_clk k   slice k on bits [16k+15:16k]
+``rx_lane_data[2047:0]``   in     rx_clk k   as transmit
+``rx_lane_dbi[255:0]``     in     rx_clk k   as transmit
+``rx_lane_par[63:0]``      in     rx_clk k   as transmit
+``scan_en``                in                scan shift enable
+``test_mode``              in                test mode
+``scan_in[63:0]``          in                slice k chains on [12k+11:12k], top chains
+                                             on [63:48]
+``scan_out[63:0]``         out               as scan_in
+=========================  =====  =========  =============================================
 
 Slice ports (d2d_slice)
 -----------------------
 
-=======================  =====  =========  =============================================
-port                     dir    clock      meaning
-=======================  =====  =========  =============================================
-``core_clk``             in
-``tx_clk``               in
-``rx_clk``               in
-``core_rst_n``           in     async
-``tx_rst_n``             in     async
-``rx_rst_n``             in     async
-``tx_lane_data[511:0]``  out    tx_clk     lane l, UI u on bit 16l+u
-``tx_lane_dbi[63:0]``    out    tx_clk     byte group g on bits [16g+15:16g]
-``tx_lane_par[15:0]``    out    tx_clk
-``rx_lane_data[511:0]``  in     rx_clk
-``rx_lane_dbi[63:0]``    in     rx_clk
-``rx_lane_par[15:0]``    in     rx_clk
-``txf_write``            in     core_clk   write one entry
-``txf_kind[1:0]``        in     core_clk   0 DATA, 1 MARKER, 2 TRAIN, 3 LOCKED
-``txf_data[511:0]``      in     core_clk   entry data (DATA only)
-``txf_ready``            out    core_clk   room for two more entries
-``txf_room``             out    core_clk   room for one more entry
-``rxf_valid``            out    core_clk   the holding buffer's head is valid
-``rxf_read``             in     core_clk   pop the head (only with rxf_valid)
-``rxf_data[511:0]``      out    core_clk   head word
-``rxf_flags[1:0]``       out    core_clk   [0] parity error, [1] marker-follow
-``ctl_rx_train``         in     core_clk   rising edge restarts lane training
-``ctl_rx_offset[1:0]``   in     core_clk   slice-wide deskew offset in words
-``sts_rx_locked``        out    core_clk   all lanes locked and deskewed
-``sts_rx_far_locked``    out    core_clk   the last marker seen was LOCKED
-``sts_rx_loa``           out    core_clk   one-cycle pulse per loss of alignment
-``sts_rx_overrun``       out    core_clk   one-cycle pulse per elastic overrun
-``sts_tx_underrun``      out    core_clk   one-cycle pulse per TX FIFO underrun
-``sts_rx_active``        out    core_clk   the rx_clk domain is out of reset
-``sts_tx_active``        out    core_clk   the tx_clk domain is out of reset
-``scan_en``              in
-``test_mode``            in
-``scan_in[11:0]``        in                chains 0-3 core_clk, 4-5 tx_clk, 6-11 rx_clk
-``scan_out[11:0]``       out
-=======================  =====  =========  =============================================
+=========================  =====  =========  =============================================
+port                       dir    clock      meaning
+=========================  =====  =========  =============================================
+``core_clk``               in
+``tx_clk``                 in
+``rx_clk``                 in
+``core_rst_n``             in     async
+``tx_rst_n``               in     async
+``rx_rst_n``               in     async
+``tx_lane_data[511:0]``    out    tx_clk     lane l, UI u on bit 16l+u
+``tx_lane_dbi[63:0]``      out    tx_clk     byte group g on bits [16g+15:16g]
+``tx_lane_par[15:0]``      out    tx_clk
+``rx_lane_data[511:0]``    in     rx_clk
+``rx_lane_dbi[63:0]``      in     rx_clk
+``rx_lane_par[15:0]``      in     rx_clk
+``txf_write``              in     core_clk   write one entry
+``txf_kind[1:0]``          in     core_clk   0 DATA, 1 MARKER, 2 TRAIN, 3 LOCKED
+``txf_data[511:0]``        in     core_clk   entry data (DATA only)
+``txf_ready``              out    core_clk   room for two more entries
+``txf_room``               out    core_clk   room for one more entry
+``rxf_valid``              out    core_clk   the holding buffer's head is valid
+``rxf_read``               in     core_clk   pop the head (only with rxf_valid)
+``rxf_data[511:0]``        out    core_clk   head word
+``rxf_flags[1:0]``         out    core_clk   [0] parity error, [1] marker-follow
+``ctl_rx_train``           in     core_clk   rising edge restarts lane training
+``ctl_rx_offset[1:0]``     in     core_clk   slice-wide deskew offset in words
+``sts_rx_locked``          out    core_clk   all lanes locked and deskewed
+``sts_rx_far_locked``      out    core_clk   the last marker seen was LOCKED
+``sts_rx_loa``             out    core_clk   one-cycle pulse per loss of alignment
+``sts_rx_overrun``         out    core_clk   one-cycle pulse per elastic overrun
+``sts_tx_underrun``        out    core_clk   one-cycle pulse per TX FIFO underrun
+``sts_rx_active``          out    core_clk   the rx_clk domain is out of reset
+``sts_tx_active``          out    core_clk   the tx_clk domain is out of reset
+``scan_en``                in
+``test_mode``              in
+``scan_in[11:0]``          in                chains 0-3 core_clk, 4-5 tx_clk, 6-11 rx_clk
+``scan_out[11:0]``         out
+=========================  =====  =========  =============================================
 
 Slice write rules. ``txf_write`` may be 1 only in a cycle in which
 ``txf_ready`` was 1 in the previous cycle, or ``txf_room`` was 1 in the
@@ -105,9 +105,9 @@ address      name                    type  reset       meaning
 ===========  ======================  ====  ==========  ==========================================
 0x000        ``ID``                  RO    0xD2D00100  block identifier
 0x004        ``CTRL``                RW    0x00000000  [0] link enable, [1] retrain (write 1,
-                                                       reads 0)
+                                                         reads 0)
 0x008        ``STATUS``              RO                [2:0] link state, [7:4] slices locked,
-                                                       [11:8] slices far locked, [12] aligned
+                                                         [11:8] slices far locked, [12] aligned
 0x00C        ``REPLAY_TIMEOUT``      RW    0x00000100  [15:0] replay timer in core cycles
 0x010        ``CNT_PARITY``          RC    0           flits with parity error or bad check byte
 0x014        ``CNT_NAK``             RC    0           NAKs sent
@@ -116,7 +116,7 @@ address      name                    type  reset       meaning
 0x020        ``CNT_LOST``            RC    0           flits dropped on a far-side restart
 0x024        ``CNT_DROP_FULL``       RC    0           flits discarded with the receive buffer full
 0x028        ``EVENTS``              W1C   0           sticky: [3:0] loss of alignment per slice,
-                                                       [7:4] overrun, [11:8] underrun
+                                                         [7:4] overrun, [11:8] underrun
 ===========  ======================  ====  ==========  ==========================================
 
 Link states: 0 DISABLED, 1 TRAIN, 2 OFFSET, 3 ALIGN, 4 EXCHANGE, 5 ACTIVE.
