@@ -8,24 +8,27 @@ package d2d_pkg;
   localparam logic [15:0] MARKER_PATTERN = 16'hF628;
   localparam logic [15:0] LOCKED_PATTERN = 16'h09D7;
 
-  function automatic logic [22:0] lfsr_seed(input int lane);
-    logic [5:0] number;
-    number = 6'(lane);
-    return {number, 17'h1ACE5};
+  function automatic logic [22:0] lfsr_seed(input logic [5:0] lane);
+    return {lane, 17'h1ACE5};
   endfunction
 
-  // state after 16 steps, each bit as an xor of the old state bits selected
-  // by a constant mask, so that synthesis builds shallow xor trees
-  function automatic logic [22:0] lfsr_advance(input logic [22:0] state);
-    logic [22:0] rows [23];
-    logic [22:0] moved [23];
+  // state after 16 steps: bit j is the xor of the old state bits set in row j
+  function automatic logic [22:0][22:0] lfsr_rows();
+    logic [22:0][22:0] rows;
+    logic [22:0][22:0] moved;
     for (int j = 0; j < 23; j++) rows[j] = 23'(1) << j;
     for (int step = 0; step < 16; step++) begin
       for (int j = 1; j < 23; j++) moved[j] = rows[j-1];
       moved[0] = rows[22] ^ rows[20] ^ rows[15] ^ rows[7] ^ rows[4] ^ rows[1];
       rows = moved;
     end
-    for (int j = 0; j < 23; j++) lfsr_advance[j] = ^(state & rows[j]);
+    return rows;
+  endfunction
+
+  localparam logic [22:0][22:0] LFSR_ROWS = lfsr_rows();
+
+  function automatic logic [22:0] lfsr_advance(input logic [22:0] state);
+    for (int j = 0; j < 23; j++) lfsr_advance[j] = ^(state & LFSR_ROWS[j]);
   endfunction
 
   // output bits of the next 16 unit intervals, UI 0 in bit 0

@@ -41,18 +41,19 @@ module d2d_rx_aligner #(
   logic [4:0] sweep_shift_next;
   logic       sweep_settling;
 
-  // each centre slip is held for one marker interval plus the word in which
-  // the lanes' matches still show the previous centre
+  // the search alternates between slips 0 to 7 and 8 to 15, each held for
+  // one marker interval plus the word in which the lanes' matches still show
+  // the previous span
   assign sweep_shift_next = (sweep_timer != 5'd16) ? sweep_shift :
-                            (sweep_shift == 5'd16) ? 5'd1 :
-                                                     sweep_shift + 5'd3;
+                            (sweep_shift == 5'd2)  ? 5'd10 :
+                                                     5'd2;
   assign sweep_settling   = sweep_timer == 5'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       word_count  <= 4'd0;
       sweep_timer <= 5'd0;
-      sweep_shift <= 5'd1;
+      sweep_shift <= 5'd2;
     end else begin
       word_count  <= word_count + 4'd1;
       sweep_timer <= (sweep_timer == 5'd16) ? 5'd0 : sweep_timer + 5'd1;
@@ -189,7 +190,6 @@ module d2d_rx_aligner #(
   logic       loss_event;
 
   assign deskew_done = state == DESKEW && deskew_timer == 2'd3;
-  assign skew_fault  = |lane_fault;
   assign silent      = silent_words == 9'd511;
   assign loss_event  = (state == ALIGNED && (lane_loss_seen || silent))
                     || (deskew_done && skew_fault);
@@ -198,6 +198,7 @@ module d2d_rx_aligner #(
 
   always_ff @(posedge clk) begin
     lane_loss_seen <= |lane_loss;
+    skew_fault     <= |lane_fault;
   end
 
   // slice state

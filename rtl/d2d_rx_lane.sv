@@ -53,54 +53,70 @@ module d2d_rx_lane
     older    <= previous[15:13];
   end
 
-  // 18-bit span of the window for slips s-1, s and s+1, where shift is s+1
-  logic [34:0] window;
-  logic [17:0] span;
+  // 23-bit span of the window holding the slips from c-1 to c+6 around the
+  // centre slip c, where shift is c+1. Tracking uses c-1, c and c+1, the lock
+  // search all eight.
+  logic [39:0] window;
+  logic [22:0] span;
   logic [15:0] early_word;
   logic [15:0] centre_word;
   logic [15:0] late_word;
+  logic [7:0]  span_hit;
 
-  assign window      = {capture, previous, older};
-  assign span        = 18'(window >> shift);
+  assign window      = {5'd0, capture, previous, older};
+  assign span        = 23'(window >> shift);
   assign early_word  = span[15:0];
   assign centre_word = span[16:1];
   assign late_word   = span[17:2];
 
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      span_hit[i] = (span[i +: 16] == MARKER_PATTERN) | (span[i +: 16] == LOCKED_PATTERN);
+    end
+  end
+
   // bit slip and marker match
   logic [15:0] slipped;
-  logic        hit_early;
-  logic        hit_centre;
-  logic        hit_late;
+  logic [7:0]  hit;
   logic        found_marker;
   logic        found_locked;
 
   always_ff @(posedge clk) begin
     slipped      <= centre_word;
-    hit_early    <= (early_word == MARKER_PATTERN) | (early_word == LOCKED_PATTERN);
-    hit_centre   <= (centre_word == MARKER_PATTERN) | (centre_word == LOCKED_PATTERN);
-    hit_late     <= (late_word == MARKER_PATTERN) | (late_word == LOCKED_PATTERN);
+    hit          <= span_hit;
     found_marker <= (early_word == MARKER_PATTERN) | (centre_word == MARKER_PATTERN)
                   | (late_word == MARKER_PATTERN);
     found_locked <= (early_word == LOCKED_PATTERN) | (centre_word == LOCKED_PATTERN)
                   | (late_word == LOCKED_PATTERN);
   end
 
-  // lock search, candidates at slips 0 to 15 only
-  logic       take_early;
-  logic       take_centre;
-  logic       take_late;
-  logic       found;
-  logic       usable;
-  logic [4:0] candidate;
+  logic hit_early;
+  logic hit_centre;
+  logic hit_late;
 
-  assign take_early  = hit_early & (shift >= 5'd2);
-  assign take_centre = hit_centre & (shift >= 5'd1) & (shift <= 5'd16);
-  assign take_late   = hit_late & (shift <= 5'd15);
-  assign found       = take_early | take_centre | take_late;
-  assign candidate   = take_early  ? shift - 5'd1 :
-                       take_centre ? shift :
-                                     shift + 5'd1;
-  assign usable      = !settling && !(state == SEARCH && sweep_settling);
+  assign hit_early  = hit[0];
+  assign hit_centre = hit[1];
+  assign hit_late   = hit[2];
+
+  // lock search: lowest matching slip of the span, candidates at 0 to 15 only
+  logic       found;
+  logic [4:0] candidate;
+  logic       usable;
+
+  always_comb begin
+    found     = 1'b0;
+    candidate = shift;
+    for (int i = 7; i >= 0; i--) begin
+      logic [5:0] slip_code;
+      slip_code = 6'(shift) + 6'(i);
+      if (hit[i] && slip_code >= 6'd2 && slip_code <= 6'd17) begin
+        found     = 1'b1;
+        candidate = 5'(slip_code - 6'd1);
+      end
+    end
+  end
+
+  assign usable = !settling && !(state == SEARCH && sweep_settling);
 
   // drift at a marker once the slice tracks
   logic [1:0] position_r4;
