@@ -118,11 +118,12 @@ module d2d_elastic_buffer
     end
   end
 
+  // written so that an unknown reset before the first edge reads as reset
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      overrun <= 1'b0;
-    end else begin
+    if (core_reset_n) begin
       overrun <= excess;
+    end else begin
+      overrun <= 1'b0;
     end
   end
 

@@ -50,9 +50,67 @@ module d2d_slice #(
   // chains are stitched after placement
   assign scan_out = 12'd0;
 
-  // resets: every domain is cleared with the partner domain of each crossing.
+  // resets: each reset is synchronized on its own into every domain it
+  // reaches, and a domain side of a crossing is cleared by both resets.
   // Pointers, valid flags and synchronizers take them asynchronously, the
   // rest of each domain synchronously.
+  logic core_core_reset_n;
+  logic core_tx_side_n;
+  logic core_rx_side_n;
+  logic tx_tx_reset_n;
+  logic tx_core_reset_n;
+  logic rx_rx_reset_n;
+  logic rx_core_reset_n;
+
+  d2d_reset_sync u_core_reset (
+    .clk         (core_clk),
+    .reset_in_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (core_core_reset_n)
+  );
+
+  d2d_reset_sync u_core_tx_reset (
+    .clk         (core_clk),
+    .reset_in_n  (tx_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (core_tx_side_n)
+  );
+
+  d2d_reset_sync u_core_rx_reset (
+    .clk         (core_clk),
+    .reset_in_n  (rx_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (core_rx_side_n)
+  );
+
+  d2d_reset_sync u_tx_reset (
+    .clk         (tx_clk),
+    .reset_in_n  (tx_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (tx_tx_reset_n)
+  );
+
+  d2d_reset_sync u_tx_core_reset (
+    .clk         (tx_clk),
+    .reset_in_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (tx_core_reset_n)
+  );
+
+  d2d_reset_sync u_rx_reset (
+    .clk         (rx_clk),
+    .reset_in_n  (rx_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (rx_rx_reset_n)
+  );
+
+  d2d_reset_sync u_rx_core_reset (
+    .clk         (rx_clk),
+    .reset_in_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (rx_core_reset_n)
+  );
+
   /* verilator lint_off SYNCASYNCNET */
   logic core_tx_reset_n;
   logic core_rx_reset_n;
@@ -60,36 +118,13 @@ module d2d_slice #(
   logic rx_reset_n;
   /* verilator lint_on SYNCASYNCNET */
 
-  d2d_reset_sync u_core_tx_reset (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n & tx_rst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (core_tx_reset_n)
-  );
+  assign core_tx_reset_n = core_core_reset_n & core_tx_side_n;
+  assign core_rx_reset_n = core_core_reset_n & core_rx_side_n;
+  assign tx_reset_n      = tx_tx_reset_n & tx_core_reset_n;
+  assign rx_reset_n      = rx_rx_reset_n & rx_core_reset_n;
 
-  d2d_reset_sync u_core_rx_reset (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n & rx_rst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (core_rx_reset_n)
-  );
-
-  d2d_reset_sync u_tx_reset (
-    .clk         (tx_clk),
-    .reset_in_n  (tx_rst_n & core_rst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (tx_reset_n)
-  );
-
-  d2d_reset_sync u_rx_reset (
-    .clk         (rx_clk),
-    .reset_in_n  (rx_rst_n & core_rst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (rx_reset_n)
-  );
-
-  assign sts_tx_active = core_tx_reset_n;
-  assign sts_rx_active = core_rx_reset_n;
+  assign sts_tx_active = core_tx_side_n;
+  assign sts_rx_active = core_rx_side_n;
 
   // transmit
   logic [1:0]          t1_kind;
@@ -251,13 +286,14 @@ module d2d_slice #(
     .target_value   ({loss_count_core, sts_rx_far_locked, sts_rx_locked})
   );
 
+  // event pulses are written so that an unknown reset reads as reset
   always_ff @(posedge core_clk) begin
-    if (!core_rx_reset_n) begin
-      loss_count_seen <= 2'd0;
-      sts_rx_loa      <= 1'b0;
-    end else begin
+    if (core_rx_reset_n) begin
       sts_rx_loa <= loss_count_core != loss_count_seen;
       if (loss_count_core != loss_count_seen) loss_count_seen <= loss_count_seen + 2'd1;
+    end else begin
+      loss_count_seen <= 2'd0;
+      sts_rx_loa      <= 1'b0;
     end
   end
 
@@ -284,12 +320,12 @@ module d2d_slice #(
   );
 
   always_ff @(posedge core_clk) begin
-    if (!core_tx_reset_n) begin
-      underrun_count_seen <= 2'd0;
-      sts_tx_underrun     <= 1'b0;
-    end else begin
+    if (core_tx_reset_n) begin
       sts_tx_underrun <= underrun_count_core != underrun_count_seen;
       if (underrun_count_core != underrun_count_seen) underrun_count_seen <= underrun_count_seen + 2'd1;
+    end else begin
+      underrun_count_seen <= 2'd0;
+      sts_tx_underrun     <= 1'b0;
     end
   end
 
