@@ -167,11 +167,16 @@ Bit slip. For a lane, the 48-bit window is the last three captured words,
 oldest first, so that window bit i is UI i of the oldest. A slip s from -1 to
 17 selects window bits [s+30:s+15].
 
-Lock (training). A lane that is not locked compares the window at every slip
-s from 0 to 15 with both marker patterns in every word. The lowest slip that
-matches is a candidate. The candidate is confirmed when the same slip matches
-again exactly 16 words later, and the lane is then locked at that slip, its
-trained slip. A match at another slip restarts the search.
+Lock (training). A lane that is not locked compares the window with both
+marker patterns at eight slips in every word, slips 0 to 7 and slips 8 to 15
+in turn. The slice holds each half for 17 words, one marker interval and the
+word in which the comparison changes over, so that every slip sees a training
+marker. The lowest slip that matches is a candidate. The lane then compares
+at the candidate slip c and at c-1 to c+6. The candidate is confirmed when the
+same slip matches again exactly 16 words later, and the lane is then locked at
+that slip, its trained slip. A match at another slip restarts the search from
+that slip. With training markers every 16 words, every lane locks within about
+50 words.
 
 Deskew. The slice counts words modulo 16 in rx_clk. Each lane records the
 count of its confirming marker. When all 37 lanes are locked the slice takes
@@ -179,6 +184,9 @@ lane 0 as reference, reads every lane's offset to it in words in the range
 -8 to 7, and gives each lane the delay (latest - own) + slice offset, where
 slice offset is ``ctl_rx_offset``. A delay above 3 is a skew fault, which
 counts as loss of alignment. Otherwise the slice is locked (``sts_rx_locked``).
+A new ``ctl_rx_offset`` is applied at once: the lanes keep their slips, the
+slice unlocks, computes the delays again and locks within four words. Words
+written after the change fail parity until the next marker.
 
 Marker vote. Once the slice is locked, every word that reaches R4 with at
 least 24 of its 37 lanes matching a marker pattern at s-1, s or s+1 is a
@@ -310,8 +318,10 @@ Resets
 reset                     domain          also clears
 ========================  ==============  ===========================================
 ``core_rst_n``            core_clk        TX FIFO read side and TX pipeline in every
-                                          slice, elastic buffer read side, holding
-                                          buffers, register port
+                                          slice, the rx_clk domain of every slice
+                                          (lane lock, elastic buffer write side,
+                                          control transfers), elastic buffer read
+                                          side, holding buffers, register port
 ``tx_rst_n``              tx_clk (all)    TX FIFO write side (pointers, room flags)
 ``rx_rst_n0..3``          rx_clk of one   that slice's elastic buffer read side and
                           slice           holding buffer
