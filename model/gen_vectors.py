@@ -17,6 +17,7 @@ NO_ENTRY = 0x8
 END = 0xF
 TX_TAIL_WORDS = 8
 RX_TAIL_WORDS = 24
+RX_PREAMBLE = 192
 
 # skew in UI per lane. Lane 1 trains at slip 15 with delay 3, lane 3 at slip 0
 # with delay 0 and lane 4 at slip 15 with delay 0.
@@ -82,7 +83,7 @@ def write_tx(path, rng):
 def rx_entries(rng):
     """Training with markers every 16 words, then traffic with markers every 32."""
     entries = []
-    for index in range(96):
+    for index in range(RX_PREAMBLE):
         entries.append((MARKER if index % 16 == 0 else TRAIN, 0))
     for index in range(160):
         if index % 32 == 0:
@@ -108,7 +109,7 @@ def write_rx(line_path, expect_path, rng):
     for kind, data in entries:
         tx_words.append(encoder.encode(kind, data))
     for index, lane, ui in RX_ERRORS:
-        position = 96 + index
+        position = RX_PREAMBLE + index
         assert entries[position][0] == DATA
         tx_words[position].flip(lane, ui)
 
@@ -130,7 +131,7 @@ def write_rx(line_path, expect_path, rng):
     assert len(locked) == 1, locked
     assert (slips[1], delays[1]) == (15, 3) and (slips[3], delays[3]) == (0, 0) and (slips[4], delays[4]) == (15, 0)
 
-    first_data = next(data for kind, data in entries[96:] if kind == DATA)
+    first_data = next(data for kind, data in entries[RX_PREAMBLE:] if kind == DATA)
     start = next(i for i, write in enumerate(receiver.writes) if write[0] == first_data)
     assert receiver.writes[start][2]
     tail_writes = RX_TAIL_WORDS - 8
