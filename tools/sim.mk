@@ -1,0 +1,41 @@
+# top-level testbench: poppy for four-state runs, Verilator as sign-off builds it
+
+POPPY ?= poppy
+VERILATOR ?= verilator
+
+BENCH_TOP := hackberry_d2d_tb
+BENCH_BUILD := build/tb_top
+BENCH_TESTS := workload retrain errors drift resets reset_sweep registers stall far_restart protocol
+BENCH_FILES = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' tb/top_tb.f)
+BENCH_RTL = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*-f/d' -e '/^[[:space:]]*$$/d' rtl/slice.f rtl/top.f)
+BENCH_SEED ?= 1
+BENCH_PERIOD ?= 0.709
+
+# four-state from X by default; BENCH_POPPY_START='--two-state=random:7 --two-state-module hackberry_d2d'
+# starts the design from random values instead
+BENCH_POPPY_START ?=
+
+.PHONY: bench bench-poppy
+
+$(BENCH_BUILD)/verilator/tb: $(BENCH_RTL) $(BENCH_FILES) tb/top_tb.f
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j 3 --top $(BENCH_TOP) \
+		-f rtl/top.f -f tb/top_tb.f -Mdir $(@D) -o tb > $(@D)/build.log 2>&1 \
+		|| { tail -30 $(@D)/build.log; exit 1; }
+
+# each run ends with BENCH PASS or BENCH FAIL on its last bench line
+bench: $(BENCH_BUILD)/verilator/tb
+	@for test in $(BENCH_TESTS); do \
+		$(BENCH_BUILD)/verilator/tb +test=$$test +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
+			> $(BENCH_BUILD)/verilator-$$test.log 2>&1; \
+		echo "$$test: $$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/verilator-$$test.log || echo 'no verdict')"; \
+	done
+
+bench-poppy:
+	@mkdir -p $(BENCH_BUILD)
+	@for test in $(BENCH_TESTS); do \
+		$(POPPY) sim -f rtl/top.f -f tb/top_tb.f --top $(BENCH_TOP) --timescale 1ns/1ps \
+			--seed $(BENCH_SEED) $(BENCH_POPPY_START) \
+			+test=$$test +seed=$(BENCH_SEED) > $(BENCH_BUILD)/poppy-$$test.log 2>&1; \
+		echo "$$test: $$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/poppy-$$test.log || echo 'no verdict')"; \
+	done
