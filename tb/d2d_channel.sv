@@ -13,6 +13,7 @@ module d2d_channel
   timeunit 1ns;
   timeprecision 1ps;
 
+
   // lane delays in UI, lane n of slice k
   int delay_ui [4][LINE_LANES];
   int drift_request [4][LINE_LANES];

@@ -1,8 +1,8 @@
 module hackberry_d2d_tb;
-  import d2d_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import d2d_tb_pkg::*;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -137,9 +137,9 @@ module hackberry_d2d_tb;
   end
 
   // resets
-  logic core_rst_n = 1'b0;
-  logic tx_rst_n = 1'b0;
-  logic [3:0] rx_rst_n = 4'h0;
+  logic core_rst_n;
+  logic tx_rst_n;
+  logic [3:0] rx_rst_n;
 
   // fabric and register port
   logic fab_tx_valid = 1'b0;
@@ -326,13 +326,17 @@ module hackberry_d2d_tb;
     return count;
   endfunction
 
-  // ports refuse transfers while the core domain is in reset
+  // ports refuse transfers while the core domain is in reset, judged once the reset has seen an edge
+  int core_edges = 0;
+
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    core_edges++;
+    if (core_edges < 2) begin
+    end else if (!core_rst_n) begin
       if (fab_tx_ready !== 1'b0) fail("fab_tx_ready not 0 during core reset");
       if (fab_rx_valid !== 1'b0) fail("fab_rx_valid not 0 during core reset");
       if (reg_ack !== 1'b0) fail("reg_ack not 0 during core reset");
-    end else if (clocks_started && $realtime > 20.0) begin
+    end else if ($realtime > 20.0) begin
       if ($isunknown({fab_tx_ready, fab_rx_valid, reg_ack})) fail("unknown value on a fabric or register handshake");
     end
   end
@@ -508,6 +512,25 @@ module hackberry_d2d_tb;
                                  what, timeout_ns, u_far.active, u_far.aligned));
   endtask
 
+  // a link that stays down fails the check and is brought back by a retraining
+  task automatic recover_link(input real timeout_ns, input string what);
+    bit up;
+    int near_before;
+    int far_before;
+    wait_link(timeout_ns, up);
+    if (up) begin
+      near_before = delivered[TOWARD_NEAR];
+      far_before = delivered[TOWARD_FAR];
+      #300;
+      up = (delivered[TOWARD_NEAR] > near_before + 50 && delivered[TOWARD_FAR] > far_before + 50);
+    end
+    if (!up) begin
+      fail($sformatf("%s: link does not recover by itself", what));
+      start_retrain($sformatf("%s, recovery", what));
+      require_link(5000.0, $sformatf("%s, recovery", what));
+    end
+  endtask
+
   task automatic traffic(input bit on);
     source_on = on;
     u_far.source_on = on;
@@ -573,6 +596,9 @@ module hackberry_d2d_tb;
   bit equal_phases = 1'b0;
 
   task automatic power_up();
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
     for (int k = 0; k < 4; k++) begin
       tx_phase[k] = random_real(0.0, 0.99);
       rx_phase[k] = equal_phases ? 0.4 : random_real(0.0, 0.99);
@@ -648,12 +674,16 @@ module hackberry_d2d_tb;
     check(u_far.loss_of_alignment == 0, "workload: far die lost alignment");
   endtask
 
-  task automatic start_retrain(input string what);
+  task automatic wait_far_training(input string what);
     realtime limit;
-    register_write(REG_CTRL, 32'h3);
     limit = $realtime + 600.0;
     while (u_far.active && $realtime < limit) #2;
-    if (u_far.active) fail($sformatf("%s: far die never saw the retraining", what));
+    if (u_far.active) abort_run($sformatf("%s: far die never saw the retraining", what));
+  endtask
+
+  task automatic start_retrain(input string what);
+    register_write(REG_CTRL, 32'h3);
+    wait_far_training(what);
   endtask
 
   task automatic test_retrain();
@@ -669,7 +699,7 @@ module hackberry_d2d_tb;
     for (int i = 0; i < 20; i++) begin
       register_write(REG_CTRL, 32'h3);
       shift_phases();
-      while (u_far.active) #2;
+      wait_far_training($sformatf("retraining %0d", i));
       require_link(4000.0, $sformatf("retraining %0d", i));
       #100;
       latency_max_ps = 0.0;
@@ -806,7 +836,7 @@ module hackberry_d2d_tb;
     for (int n = 0; n < LINE_LANES; n++) u_channel.delay_ui[0][n] = random_range(16, 45);
     u_channel.delay_ui[0][2] = 46;
     u_channel.delay_ui[0][3] = 15;
-    while (u_far.active) #2;
+    wait_far_training("drift, second training");
     require_link(4000.0, "drift, second training");
     #200;
     clear_counters();
@@ -842,10 +872,11 @@ module hackberry_d2d_tb;
       mark_lossable(TOWARD_NEAR);
     end
 
-    // a register write waits at the port across the reset
+    // a register write waits at the port across a core reset, or starts as another reset ends
     reg_write = 1'b1;
     reg_addr = REG_CTRL;
     reg_wdata = 32'h1;
+    #(2.0 * core_period + 0.1);
     case (which)
       0: core_rst_n = 1'b0;
       1: tx_rst_n = 1'b0;
@@ -856,12 +887,12 @@ module hackberry_d2d_tb;
       end
       default: rx_rst_n[which-2] = 1'b0;
     endcase
-    if (!core) #(2.0 * core_period);
-    reg_req = 1'b1;
-    #(length - (core ? 0.0 : 2.0 * core_period));
+    if (core) reg_req = 1'b1;
+    #(length);
     core_rst_n = 1'b1;
     tx_rst_n = 1'b1;
     rx_rst_n = 4'hF;
+    reg_req = 1'b1;
     while (reg_ack !== 1'b1) @(posedge core_clk);
     #0.1;
     reg_req = 1'b0;
@@ -938,6 +969,7 @@ module hackberry_d2d_tb;
     int state;
     int retrains;
     int issued;
+    int caught;
     int total;
     int count;
     bit errors_done;
@@ -965,21 +997,23 @@ module hackberry_d2d_tb;
     register_write(REG_CTRL, 32'h1);
     read_expect(REG_CTRL, 32'h1, "CTRL enable");
     issued = 0;
+    caught = 0;
     for (int target = 1; target <= 4; target++) begin
       limit = $realtime + 3000.0;
       state = 0;
-      while (state != target && $realtime < limit) link_state(state);
+      while (state != target && state != STATE_ACTIVE && $realtime < limit) link_state(state);
+      register_write(REG_CTRL, 32'h3);
+      issued++;
       if (state == target) begin
-        register_write(REG_CTRL, 32'h3);
-        issued++;
+        caught++;
         link_state(state);
         check(state >= 1 && state <= 4, $sformatf("retrain in state %0d: state %0d afterwards", target, state));
         read_expect(REG_CTRL, 32'h1, "CTRL after a retrain write");
       end else begin
-        $display("training state %0d not caught by a register read", target);
+        $display("training state %0d not caught by a register read (state %0d)", target, state);
       end
     end
-    check(issued >= 2, $sformatf("only %0d training states caught", issued));
+    check(caught >= 2, $sformatf("only %0d training states caught", caught));
     require_link(5000.0, "retrain while training");
     read_counter(REG_CNT_RETRAIN, retrains);
     check(retrains == issued, $sformatf("CNT_RETRAIN reads %0d after %0d retrains while training", retrains, issued));
@@ -1111,30 +1145,12 @@ module hackberry_d2d_tb;
 
   // cases from the protocol model
   task automatic test_protocol();
-    int naks;
     int replays;
     int per_kslot;
     realtime limit;
     bring_up("protocol");
     traffic(1'b1);
     #300;
-
-    // the far die retrains on its own
-    clear_counters();
-    u_far.retrain();
-    require_link(5000.0, "far die retrains alone");
-    #200;
-
-    // a lost INIT
-    u_far.inject_slice = 0;
-    u_far.inject_bit = 16 * 36 + 2;
-    u_far.inject_init = 1'b1;
-    start_retrain("lost INIT");
-    limit = $realtime + 3000.0;
-    while (u_far.inject_init && $realtime < limit) #5;
-    require_link(5000.0, "lost INIT");
-    #200;
-    check(delivered[TOWARD_NEAR] > 0, "lost INIT: nothing delivered");
 
     // NAK with an acknowledgment outside the window is ignored
     #200;
@@ -1162,6 +1178,19 @@ module hackberry_d2d_tb;
     measure_rate(1000.0, per_kslot);
     $display("FIGURE rate_after_held_acks_per_kslot %0d", per_kslot);
     check(per_kslot >= 990, $sformatf("held acknowledgments: %0d flits per 1,000 slots afterwards", per_kslot));
+
+    // the far die retrains on its own
+    u_far.retrain();
+    recover_link(3000.0, "far die retrains alone");
+
+    // a lost INIT
+    u_far.inject_slice = 0;
+    u_far.inject_bit = 16 * 36 + 2;
+    u_far.inject_init = 1'b1;
+    start_retrain("lost INIT");
+    limit = $realtime + 3000.0;
+    while (u_far.inject_init && $realtime < limit) #5;
+    recover_link(3000.0, "lost INIT");
     drain("protocol");
   endtask
 
