@@ -2,7 +2,8 @@ from lane_code import ALL_LANES, LOCKED, MARKER, PATTERN, UI, UI_MASK, LineWord,
 
 MIN_SLIP = -1
 MAX_SLIP = 17
-TRAIN_SLIPS = range(0, 16)
+HALF_SLIPS = (range(0, 8), range(8, 16))
+HALF_WORDS = 17
 CONFIRM_WORDS = 16
 DESKEW_WORDS = 4
 VOTE_LANES = 24
@@ -59,6 +60,7 @@ class SliceReceiver:
         self.lanes = [Lane() for _ in range(ALL_LANES)]
         self.slice_offset = slice_offset
         self.word_count = 0
+        self.search_words = 0
         self.locked = False
         self.delays = None
         self.decoder = RxDecoder()
@@ -72,12 +74,14 @@ class SliceReceiver:
     def unlock(self, reason):
         if self.locked or any(lane.locked for lane in self.lanes):
             self.events.append((self.word_count, "loa", reason))
+        self.search_words = 0
         self.locked = False
         self.delays = None
         for lane in self.lanes:
             lane.reset_search()
 
     def retrain(self):
+        self.search_words = 0
         self.locked = False
         self.delays = None
         for lane in self.lanes:
@@ -102,10 +106,17 @@ class SliceReceiver:
             self.deskew()
 
         self.word_count += 1
+        self.search_words += 1
 
     def search(self, index, lane, window, n):
+        # a lane without a candidate looks at the half of slips that the slice
+        # holds, and one with a candidate c at c-1 to c+6
+        if lane.candidate is None:
+            slips = HALF_SLIPS[(self.search_words // HALF_WORDS) % 2]
+        else:
+            slips = [s for s in range(lane.candidate[0] - 1, lane.candidate[0] + 7) if 0 <= s <= 15]
         slip = None
-        for s in TRAIN_SLIPS:
+        for s in slips:
             if marker_kind(slip_select(window, s)) is not None:
                 slip = s
                 break

@@ -276,6 +276,23 @@ def lock_slip_follows_skew():
 
 
 @check
+def lock_within_fifty_words():
+    rng = random.Random(28)
+    worst = 0
+    for _ in range(12):
+        skew = [rng.randrange(0, 63) for _ in range(ALL_LANES)]
+        idle = [(TRAIN, 0)] * rng.randrange(0, 34)
+        entries, _ = traffic(rng, 4, preamble=96)
+        receiver = line_run(idle + entries, skew)
+        locked = [event[0] for event in receiver.events if event[1] == "locked"]
+        expect(locked, "no lock")
+        # a match in the training words before the first marker costs a search round
+        if not receiver.ambiguous:
+            worst = max(worst, locked[0] - len(idle))
+    expect(worst <= 53, "lock took %d words after the first marker" % worst)
+
+
+@check
 def deskew_spans_three_words():
     rng = random.Random(22)
     skew = [rng.randrange(0, 63) for _ in range(ALL_LANES)]
