@@ -226,7 +226,6 @@ module d2d_slice_tb;
   int      vector_position;
   int      write_gap_percent;
   int      forced_writes;
-  int      writes_accepted;
   bit      marker_before [MAX_INDEX];
   bit      last_entry_marker;
   bit      stop_after_data;
@@ -293,7 +292,6 @@ module d2d_slice_tb;
       txf_write <= 1'b1;
       txf_kind <= kind;
       txf_data <= data;
-      writes_accepted++;
       source_advance(kind);
     end else begin
       txf_write <= 1'b0;
@@ -361,7 +359,6 @@ module d2d_slice_tb;
   int                   corrupt_marker_lane;
   int                   corrupt_markers;
   int                   drop_markers;
-  int                   channel_words;
 
   always @(posedge tx_clk) begin
     if (loopback) line_queue.push_back(pin_word(tx_lane_data, tx_lane_dbi, tx_lane_par));
@@ -395,7 +392,6 @@ module d2d_slice_tb;
     rx_lane_data = line[511:0];
     rx_lane_dbi = line[575:512];
     rx_lane_par = line[591:576];
-    channel_words++;
   end
 
   // core-side reader and scoreboard
