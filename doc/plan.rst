@@ -104,7 +104,8 @@ kind  name       sent on every lane of the slice
 ====  =========  ======================================================
 0     DATA       the entry's data, encoded as below
 1     MARKER     the pattern 16'hF628, raw; every LFSR is then reseeded
-2     TRAIN      the lane's own LFSR output (PRBS23), no DBI, no parity
+2     TRAIN      the lane's own LFSR output (PRBS23), the parity lane's
+                 inverted, no DBI
 3     LOCKED     the pattern 16'h09D7, raw; every LFSR is then reseeded
 ====  =========  ======================================================
 
@@ -112,6 +113,12 @@ Pattern bit u goes out in UI u. After a MARKER or LOCKED word the next word
 starts from the seed. A DATA or TRAIN word uses 16 successive states and
 leaves the LFSR 16 steps on. When the TX FIFO has no entry to read, the slice
 sends TRAIN.
+
+The parity lane of a TRAIN word is inverted because the four DBI seeds XOR to
+zero. Without the inversion a TRAIN word would decode with good parity in
+every UI (each byte group reading its own DBI bit on all eight lanes), and a
+TRAIN word sent after an underrun could pass for a flit quarter. With it,
+every UI of a TRAIN word fails the receive parity check.
 
 Transmit encoding of a DATA word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,15 +216,27 @@ four bits, so that the read side can tell four entries from none and see an
 overrun. The slice writes only while locked.
 
 Holding buffer. In core_clk each slice copies the next elastic entry into a
-two-word holding buffer as soon as its synchronized write pointer shows it
-and the holding buffer has a free word. The flit layer reads only from the
-holding buffer. The head of the holding buffer drives ``rxf_data`` and
-``rxf_flags`` straight from its registers. An entry is therefore taken from
-the elastic buffer within one core cycle of its pointer becoming visible,
-whatever the other slices do, so that it cannot be overwritten before it is
-read (an elastic entry is rewritten four words, 4.0 ns, after it was
-written). When the synchronized pointer shows more than four entries, the
-slice raises an overrun event and drops what it has not copied.
+three-word holding buffer as soon as its synchronized write pointer shows it
+and the holding buffer is not full. Whether the flit layer reads in the same
+cycle does not enter this decision, which keeps the late ``rxf_read`` off the
+elastic read path. The flit layer reads only from the holding buffer, whose
+head drives ``rxf_data`` and ``rxf_flags`` straight from its registers. An
+entry is therefore taken from the elastic buffer within one core cycle of its
+pointer becoming visible, whatever the other slices do, so that it cannot be
+overwritten before it is read (an elastic entry is rewritten four words,
+4.0 ns, after it was written). Three words cover the head waiting for the
+latest slice (under one word with the offsets applied) plus the common read's
+two-cycle loop.
+
+Overrun. The synchronized write pointer lags the writer by up to 2.63 ns
+(0.5 ns on the Gray bus, two core cycles in the synchronizer and up to one
+cycle of sampling phase), so by up to three words. When the entry under the
+read pointer is about to be rewritten, four words are stored and at least two
+of them are visible in core_clk. The slice therefore raises an overrun event
+as soon as the synchronized pointer shows two or more entries that it has not
+copied, drops them, and copies nothing in that cycle. In normal operation at
+most one uncopied entry is visible, because the holding buffer always has
+room for it.
 
 Alignment of the four slices
 ----------------------------
@@ -540,7 +559,7 @@ port                                                                334,000
 A slice's largest stores are the TX FIFO (4,112 flip-flops, 8 entries of
 514 bits), the deskew FIFOs (2,368, 37 lanes of four 16-bit words), the
 elastic storage (2,080, 16 entries of 130 bits) and the holding buffer
-(1,028, two words of 514 bits). The lane pipeline, the bit slip history and
+(1,542, three words of 514 bits). The lane pipeline, the bit slip history and
 the 74 LFSRs take most of the rest. The top's flip-flops are the fabric skid
 buffer, the flit registers, the four-entry receive buffer (8,064) and the
 SRAM data registers.

@@ -102,10 +102,12 @@ module d2d_elastic_buffer
       seen[v]  = write_gray_sync == binary_to_gray(4'(v));
       distance = 4'(v) - read_binary;
       if (seen[v] && distance == 4'd0) empty = 1'b1;
-      if (seen[v] && distance != 4'd0 && distance <= 4'(DEPTH)) entry_ready = 1'b1;
+      if (seen[v] && distance == 4'd1) entry_ready = 1'b1;
     end
   end
 
+  // the synchronized pointer runs up to three words late, so two visible
+  // uncopied entries mean the oldest one may already be rewritten
   assign excess = !empty && !entry_ready;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin

@@ -61,7 +61,7 @@ module d2d_tx_encoder
         end
         KIND_MARKER: encoded[l] <= MARKER_PATTERN;
         KIND_LOCKED: encoded[l] <= LOCKED_PATTERN;
-        default:     encoded[l] <= prbs[l];
+        default:     encoded[l] <= (l == PARITY) ? ~prbs[l] : prbs[l];
       endcase
     end
   end
