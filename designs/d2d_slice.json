@@ -59,11 +59,25 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases/slice_tx_vectors.hex",
+   "tests/cases/slice_rx_line.hex",
+   "tests/cases/slice_rx_expect.hex"
   ],
   "seconds": 40,
+  "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=tx"
+   "+test=tx_vectors",
+   "+test=rx_vectors",
+   "+test=loopback",
+   "+test=drift",
+   "+test=loa",
+   "+test=elastic",
+   "+test=txfifo",
+   "+test=ctlsts",
+   "+test=reset_core",
+   "+test=reset_tx",
+   "+test=reset_rx",
+   "+test=reset_sweep"
   ]
  },
  "spec": "doc/plan.rst",
