@@ -196,6 +196,7 @@ class TxEncoder:
             return word
         prbs = self.scrambler.next_word()
         if kind == TRAIN:
+            prbs[PAR_LANE] ^= UI_MASK
             return LineWord.from_lanes(prbs)
         return encode_data(data, prbs, invert_parity)
 

@@ -172,8 +172,9 @@ def marker_words_and_reseeding():
     rng = random.Random(14)
     encoder = TxEncoder()
     first_train = encoder.encode(TRAIN)
-    expect(first_train.lanes() == [lane_code.lfsr_word(seed(lane))[0] for lane in range(ALL_LANES)],
-           "first TRAIN word is not the seeds' output")
+    seeds_output = [lane_code.lfsr_word(seed(lane))[0] for lane in range(ALL_LANES)]
+    seeds_output[PAR_LANE] ^= 0xFFFF
+    expect(first_train.lanes() == seeds_output, "first TRAIN word is not the seeds' output, parity lane inverted")
     for _ in range(5):
         encoder.encode(DATA, rng.getrandbits(512))
     for kind in (MARKER, LOCKED):
@@ -198,20 +199,24 @@ def reset_inverts_parity():
 
 
 @check
-def train_word_passes_receive_parity():
-    # the DBI lane seeds XOR to zero, so the four DBI PRBS bits of a UI always have even parity
+def train_word_fails_receive_parity():
+    # the DBI seeds XOR to zero, so only the inverted parity lane keeps a TRAIN word from decoding clean
     rng = random.Random(16)
-    encoder = TxEncoder()
-    decoder = RxDecoder()
-    for _ in range(rng.randrange(1, 50)):
-        encoder.encode(DATA, rng.getrandbits(512))
-        decoder.decode(LineWord())
-    for _ in range(40):
-        word = encoder.encode(TRAIN)
-        data, parity_error = decoder.decode(word)
-        expect(not parity_error, "TRAIN word failed parity")
-        for lane in range(LANES):
-            expect((data >> (UI * lane)) & 0xFFFF == word.lane(DBI_LANE + lane // 8), "lane %d of a TRAIN word" % lane)
+    for run in range(8):
+        encoder = TxEncoder()
+        decoder = RxDecoder()
+        for index in range(rng.randrange(0, 50)):
+            kind = MARKER if index % 16 == 0 else DATA
+            encoder.encode(kind, rng.getrandbits(512))
+            if kind == MARKER:
+                decoder.marker()
+            else:
+                decoder.decode(LineWord())
+        for index in range(40):
+            word = encoder.encode(TRAIN, rng.getrandbits(512))
+            _, parity_error, failing = decode_data(word, decoder.scrambler.next_word())
+            expect(parity_error and failing == 0xFFFF,
+                   "run %d: TRAIN word %d passed parity in UI mask %04x" % (run, index, ~failing & 0xFFFF))
 
 
 # receive alignment
@@ -577,6 +582,17 @@ def plant_accept_any_seq():
     link.Endpoint.receive = receive
 
 
+def plant_train_parity_plain():
+    original = TxEncoder.encode
+
+    def encode(self, kind, data=0, invert_parity=False):
+        word = original(self, kind, data, invert_parity)
+        if kind == TRAIN:
+            word.par ^= 0xFFFF
+        return word
+    TxEncoder.encode = encode
+
+
 PLANTS = {
     "parity-without-dbi": plant_parity_without_dbi,
     "dbi-at-four": plant_dbi_at_four,
@@ -584,6 +600,7 @@ PLANTS = {
     "slip-off-by-one": plant_slip_off_by_one,
     "nak-every-gap": plant_nak_every_gap,
     "accept-any-seq": plant_accept_any_seq,
+    "train-parity-plain": plant_train_parity_plain,
 }
 
 
