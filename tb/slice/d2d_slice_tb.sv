@@ -207,7 +207,7 @@ module d2d_slice_tb;
     return data;
   endfunction
 
-  // a training word decodes to its byte group's DBI bits on all eight lanes
+  // a training word decodes to its byte group's DBI bits on all eight lanes, with bad parity in every UI
   function automatic bit is_train_word(logic [511:0] data);
     for (int lane = 0; lane < 32; lane++)
       if (lane % 8 != 0 && data[16*lane +: 16] != data[16*(lane - lane % 8) +: 16]) return 1'b0;
@@ -227,6 +227,7 @@ module d2d_slice_tb;
   int      write_gap_percent;
   int      forced_writes;
   bit      marker_before [MAX_INDEX];
+  real     written_at [MAX_INDEX];
   bit      last_entry_marker;
   bit      stop_after_data;
   bit      write_forced;
@@ -263,6 +264,7 @@ module d2d_slice_tb;
       SOURCE_DATA: begin
         if (kind == KIND_DATA) begin
           marker_before[next_index % MAX_INDEX] = last_entry_marker;
+          written_at[next_index % MAX_INDEX] = $realtime;
           next_index++;
           if (stop_after_data) source = SOURCE_NONE;
         end
@@ -400,9 +402,14 @@ module d2d_slice_tb;
   check_t check_mode;
   logic   read_enable;
   int     stall_percent;
-  int     stall_run;
   int     stall_limit;
+  int     stall_spacing;
+  int     stall_left;
+  int     reads_since_stall;
   int     hold_reads;
+  bit     gaps_need_overrun;
+  real    overrun_times [$];
+  int     overrun_gaps;
   int     expect_position;
   bit     expect_started;
   bit     strict;
@@ -437,15 +444,29 @@ module d2d_slice_tb;
     expect_position++;
   endtask
 
+  // an overrun explains a gap only if it came after the first lost word was
+  // written, and each overrun explains one gap at most
+  function automatic bit claim_overrun(real lost_written_at);
+    while (overrun_times.size() > 0) begin
+      if (overrun_times[0] > lost_written_at) begin
+        void'(overrun_times.pop_front());
+        return 1'b1;
+      end
+      void'(overrun_times.pop_front());
+    end
+    return 1'b0;
+  endfunction
+
   task automatic check_data_word(logic [511:0] data, logic [1:0] flags);
     int index;
     if (flags[0]) begin
-      parity_words++;
+      if (is_train_word(data)) train_words++;
+      else parity_words++;
       if (strict) fail($sformatf("parity error on a clean line after index %0d", last_index));
       return;
     end
     if (is_train_word(data)) begin
-      train_words++;
+      fail($sformatf("training word with good parity after index %0d", last_index));
       return;
     end
     index = int'(data[31:0]);
@@ -459,7 +480,12 @@ module d2d_slice_tb;
     end
     if (have_last && index != last_index + 1) begin
       gap_words += index - last_index - 1;
-      if (strict) fail($sformatf("words %0d to %0d missing on a clean line", last_index + 1, index - 1));
+      if (gaps_need_overrun) begin
+        if (claim_overrun(written_at[(last_index + 1) % MAX_INDEX])) overrun_gaps++;
+        else fail($sformatf("words %0d to %0d lost without an overrun event", last_index + 1, index - 1));
+      end else if (strict) begin
+        fail($sformatf("words %0d to %0d missing on a clean line", last_index + 1, index - 1));
+      end
     end
     if (strict && flags[1] != marker_before[index % MAX_INDEX])
       fail($sformatf("word %0d marker-follow flag %b, expected %b", index, flags[1], marker_before[index % MAX_INDEX]));
@@ -478,8 +504,11 @@ module d2d_slice_tb;
   endtask
 
   always @(posedge core_clk) begin
+    // logged here so that a pulse is on record before the read at the same edge
+    if (core_rst_n && sts_rx_overrun === 1'b1) overrun_times.push_back($realtime);
     if (rxf_valid && rxf_read) begin
       words_read++;
+      reads_since_stall++;
       case (check_mode)
         CHECK_VECTORS: check_vector_word(rxf_data, rxf_flags);
         CHECK_DATA: check_data_word(rxf_data, rxf_flags);
@@ -490,13 +519,15 @@ module d2d_slice_tb;
     if (hold_reads > 0) begin
       hold_reads--;
       read_enable <= 1'b0;
-      stall_run = 0;
-    end else if (stall_run < stall_limit && random_below(100) < stall_percent) begin
+    end else if (stall_left > 0) begin
+      stall_left--;
       read_enable <= 1'b0;
-      stall_run++;
+    end else if (stall_limit > 0 && reads_since_stall >= stall_spacing && random_below(100) < stall_percent) begin
+      stall_left = random_below(stall_limit);
+      reads_since_stall = 0;
+      read_enable <= 1'b0;
     end else begin
       read_enable <= 1'b1;
-      stall_run = 0;
     end
   end
 
@@ -842,21 +873,53 @@ module d2d_slice_tb;
     drain("loa");
   endtask
 
-  task automatic run_elastic();
-    set_skew(2);
-    stall_percent = 20;
-    stall_limit = 2;
-    train_then_traffic(2000, "first lock");
-    expect_clean(800, "reads with stalls");
-    if (overrun_count != 0) fail($sformatf("%0d overruns with short read stalls", overrun_count));
+  // one-cycle stalls with at least three reads between them, so that the
+  // reader never falls below the line rate of 0.71 words per core cycle
+  task automatic reader_keeps_up();
+    stall_percent = 50;
+    stall_limit = 1;
+    stall_spacing = 3;
+  endtask
 
-    // a long stall overruns the elastic buffer
-    strict = 1'b0;
+  task automatic run_elastic();
+    int overruns_before;
+    int overruns;
+    int lost;
+    int gaps_before;
+    set_skew(2);
+    reader_keeps_up();
+    train_then_traffic(2000, "first lock");
+    expect_clean(800, "reads with one-cycle stalls");
+    if (overrun_count != 0) fail($sformatf("%0d overruns with one-cycle read stalls", overrun_count));
+
+    // long stalls: a lost word needs an overrun before it, nothing stale or repeated
+    overruns_before = overrun_count;
+    gaps_before = gap_words;
+    overrun_times.delete();
+    gaps_need_overrun = 1'b1;
     hold_reads = 30;
+    stall_percent = 4;
+    stall_limit = 24;
+    stall_spacing = 0;
+    expect_clean(600, "reads with long stalls");
+    reader_keeps_up();
     wait_ns(60);
-    if (overrun_count == 0) fail("no overrun after a 30-cycle read stall");
-    train_then_traffic(2000, "after overrun");
-    expect_clean(300, "after overrun");
+    gaps_need_overrun = 1'b0;
+    overruns = overrun_count - overruns_before;
+    lost = gap_words - gaps_before;
+    $display("elastic: %0d overruns, %0d words lost in %0d gaps with long read stalls", overruns, lost, overrun_gaps);
+    if (overruns == 0) fail("no overrun with long read stalls");
+    if (overrun_gaps == 0) fail("no words lost to an overrun with long read stalls");
+    // with core_clk faster than rx_clk the synchronized pointer moves at most
+    // one entry a cycle, so every overrun finds exactly two entries to drop
+    if (core_period_ns < rx_period_ns && lost != 2 * overruns)
+      fail($sformatf("%0d words lost to %0d overruns, expected two each", lost, overruns));
+    if (lost < 2 * overruns) fail($sformatf("%0d words lost to %0d overruns, at least two each", lost, overruns));
+
+    // the slice goes on without retraining
+    overruns_before = overrun_count;
+    expect_clean(300, "after overruns");
+    if (overrun_count != overruns_before) fail($sformatf("%0d overruns after the long stalls ended", overrun_count - overruns_before));
     drain("elastic");
   endtask
 
@@ -1090,6 +1153,11 @@ module d2d_slice_tb;
     drop_markers = 0;
     forced_writes = 0;
     stall_limit = 0;
+    stall_spacing = 0;
+    stall_left = 0;
+    reads_since_stall = 0;
+    gaps_need_overrun = 1'b0;
+    overrun_gaps = 0;
     last_index = -1;
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       lane_stream[lane] = '0;
