@@ -14,6 +14,7 @@ module d2d_flit_rx (
 
   output logic          flit_valid,
   output logic          flit_bad,
+  output logic          flit_marker,
   output logic          flit_marker_mismatch,
   output logic [31:0]   flit_header,
   input  logic          accept,
@@ -77,6 +78,7 @@ module d2d_flit_rx (
 
   // flit checks
   assign flit_header          = header;
+  assign flit_marker          = marker_follow[0];
   assign flit_bad             = (|parity_error) | (header[31:24] != 8'hA5) | (header[1:0] == 2'd3);
   assign flit_marker_mismatch = !((&marker_follow) | !(|marker_follow));
 

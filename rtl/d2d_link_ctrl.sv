@@ -15,6 +15,8 @@ module d2d_link_ctrl (
 
   input  logic [3:0] rxf_valid,
   input  logic [3:0] head_marker,
+  input  logic       common_read,
+  input  logic       common_marker,
   input  logic       marker_mismatch,
   input  logic       init_lost,
 
@@ -70,7 +72,11 @@ module d2d_link_ctrl (
   logic [8:0] timer;
   logic [7:0] slot;
   logic [2:0] locked_words;
+  logic       far_seen;
   logic       init_pending;
+  logic [4:0] marker_gap;
+  logic [1:0] short_gaps;
+  logic       far_training;
   logic       trained_before;
   logic [3:0] seen;
   logic [3:0] arrival [4];
@@ -98,7 +104,7 @@ module d2d_link_ctrl (
     case (state)
       ALIGN:    link_fault = slice_fault;
       EXCHANGE: link_fault = slice_fault | marker_mismatch | init_lost;
-      ACTIVE:   link_fault = slice_fault | marker_mismatch | init_lost | !all_far_locked;
+      ACTIVE:   link_fault = slice_fault | marker_mismatch | init_lost | far_training;
       OFFSET:   link_fault = !domains_active | (!all_locked & (phase != SETTLE));
       default:  link_fault = 1'b0;
     endcase
@@ -159,7 +165,7 @@ module d2d_link_ctrl (
           end
         end
         EXCHANGE: begin
-          if (word_load && word_class == CLASS_LOCKED && all_far_locked && locked_words == 3'd3) begin
+          if (word_load && word_class == CLASS_LOCKED && far_seen && locked_words == 3'd3) begin
             next_state = ACTIVE;
           end
         end
@@ -277,12 +283,37 @@ module d2d_link_ctrl (
     end
   end
 
+  // far die training: marker-follow words 16 words apart while every slice
+  // last saw MARKER. Three such gaps are needed in a row, because the status
+  // of a far die that has just become aligned can lag its first LOCKED.
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != ACTIVE) begin
+      marker_gap <= 5'd0;
+      short_gaps <= 2'd0;
+    end else if (common_read) begin
+      if (!common_marker) begin
+        if (marker_gap != 5'd31) begin
+          marker_gap <= marker_gap + 5'd1;
+        end
+      end else begin
+        marker_gap <= 5'd1;
+        if (marker_gap == 5'd16 && !(|far_locked)) begin
+          short_gaps <= short_gaps + 2'd1;
+        end else begin
+          short_gaps <= 2'd0;
+        end
+      end
+    end
+  end
+
+  assign far_training = short_gaps == 2'd3;
+
   // word schedule
   assign marker_slot = (state == ACTIVE) ? (slot == 8'd0) : (slot[3:0] == 4'd15);
 
   always_comb begin
     if (marker_slot) begin
-      word_class = aligned ? CLASS_LOCKED : CLASS_MARKER;
+      word_class = (aligned && state != ACTIVE) ? CLASS_LOCKED : CLASS_MARKER;
     end else if (state != ACTIVE) begin
       word_class = CLASS_TRAIN;
     end else if (init_pending) begin
@@ -296,12 +327,18 @@ module d2d_link_ctrl (
     if (!rst_n) begin
       slot         <= 8'd0;
       locked_words <= 3'd0;
+      far_seen     <= 1'b0;
       init_pending <= 1'b0;
     end else begin
       if (word_load) begin
         slot <= (next_state == ACTIVE && state == EXCHANGE) ? 8'd1 : slot + 8'd1;
       end
-      if (state != EXCHANGE || !all_far_locked) begin
+      if (state != EXCHANGE) begin
+        far_seen <= 1'b0;
+      end else if (all_far_locked) begin
+        far_seen <= 1'b1;
+      end
+      if (!far_seen) begin
         locked_words <= 3'd0;
       end else if (word_load && word_class == CLASS_LOCKED) begin
         locked_words <= locked_words + 3'd1;
