@@ -421,6 +421,8 @@ module d2d_slice_tb;
   int     train_words;
   int     parity_words;
   int     gap_words;
+  int     flagged_payloads;
+  bit     flagged_in_place;
   int     strict_words;
   bit     collect_latency;
   real    latency_sum;
@@ -462,6 +464,11 @@ module d2d_slice_tb;
     if (flags[0]) begin
       if (is_train_word(data)) train_words++;
       else parity_words++;
+      index = int'(data[31:0]);
+      if (index >= 0 && index < next_index && data === make_data(index)) begin
+        flagged_payloads++;
+        flagged_in_place = have_last && index == last_index + 1;
+      end
       if (strict) fail($sformatf("parity error on a clean line after index %0d", last_index));
       return;
     end
@@ -1072,8 +1079,26 @@ module d2d_slice_tb;
       reset_in_traffic(which, round < 3 ? minimum : minimum + real'(random_below(40)),
                        $sformatf("%s round %0d", names[which], round));
     end
+    if (which == 1)
+      for (int step = 0; step < 4; step++)
+        tx_reset_parity(0.1 + 0.25 * real'(step), minimum, $sformatf("tx_rst_n at %.2f of a tx_clk cycle", 0.1 + 0.25 * real'(step)));
     drain(names[which]);
-    $display("%s: %0d port checks in reset", names[which], port_checks);
+    $display("%s: %0d port checks in reset, %0d payloads with bad parity", names[which], port_checks, flagged_payloads);
+  endtask
+
+  // the DATA word that T1 holds when the TX-side reset arrives goes through
+  // T2 in reset, so it must be the one payload that arrives whole but flagged
+  task automatic tx_reset_parity(real phase, real length_ns, string what);
+    int flagged_before;
+    @(marker_at_pins);
+    repeat (20) @(posedge tx_clk);
+    #(phase * tx_period_ns);
+    flagged_before = flagged_payloads;
+    reset_in_traffic(1, length_ns, what);
+    if (flagged_payloads != flagged_before + 1)
+      fail($sformatf("%s: %0d payloads arrived with bad parity, expected 1", what, flagged_payloads - flagged_before));
+    else if (!flagged_in_place)
+      fail($sformatf("%s: the payload with bad parity does not follow the last good one", what));
   endtask
 
   // resets at each phase of a transfer between clocks
@@ -1158,6 +1183,8 @@ module d2d_slice_tb;
     reads_since_stall = 0;
     gaps_need_overrun = 1'b0;
     overrun_gaps = 0;
+    flagged_payloads = 0;
+    flagged_in_place = 1'b0;
     last_index = -1;
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       lane_stream[lane] = '0;
