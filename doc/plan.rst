@@ -361,9 +361,11 @@ races harmless:
 
 - The holding buffer is a shift register whose head is a fixed register, so
   that clearing its valid flags never changes ``rxf_data`` in mid-cycle.
-- In the TX pipeline, T2 inverts the parity of every word while the slice's
-  TX-side reset is asserted, so that a T1 capture disturbed by the clear of
-  the read pointer is sent with bad parity and NAKed.
+- In the TX pipeline, T2 inverts the parity of every DATA word while the
+  slice's TX-side reset is asserted, so that a T1 capture disturbed by the
+  clear of the read pointer is sent with bad parity and NAKed. TRAIN words
+  keep their own inverted parity lane, which already fails the check, and
+  markers carry no parity.
 
 Every reset makes the link fall back to training. While a domain is in
 reset, every port behind it refuses transfers: ``fab_tx_ready``,
