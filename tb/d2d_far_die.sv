@@ -168,7 +168,7 @@ module d2d_far_die
           for (int n = 0; n < LINE_LANES; n++) tx_lfsr[k][n] = lane_seed(n);
         end
         KIND_TRAIN: begin
-          line = prbs;
+          line = train_line(prbs);
           for (int n = 0; n < LINE_LANES; n++) tx_lfsr[k][n] = lfsr_step16(tx_lfsr[k][n]);
         end
         default: begin
@@ -216,7 +216,7 @@ module d2d_far_die
         end else begin
           entry.line = line;
           entry.prbs = prbs_line(rx_lfsr[k]);
-          if (line == entry.prbs) begin
+          if (line == train_line(entry.prbs)) begin
             entry.word = '0;
             entry.error = 1'b1;
           end else begin

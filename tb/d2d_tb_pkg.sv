@@ -42,6 +42,14 @@ package d2d_tb_pkg;
     return bits;
   endfunction
 
+  // training word: every lane's own PRBS, the parity lane inverted so that it never passes parity
+  function automatic line_t train_line(input line_t prbs);
+    line_t line;
+    line = prbs;
+    line[16*PARITY_LANE +: 16] = ~prbs[16*PARITY_LANE +: 16];
+    return line;
+  endfunction
+
   function automatic line_t marker_line(input logic [15:0] pattern);
     line_t line;
     for (int n = 0; n < LINE_LANES; n++) line[16*n +: 16] = pattern;

@@ -33,7 +33,7 @@ module hackberry_d2d_tb;
   function automatic void fail(input string message);
     failures++;
     if (failures == 1) first_failure = message;
-    if (failures <= 12) $display("[%0t ps] CHECK FAILED: %s", $realtime * 1000.0, message);
+    if (failures <= 12) $display("[%0.3f ns] CHECK FAILED: %s", $realtime, message);
   endfunction
 
   function automatic void check(input bit condition, input string message);
@@ -507,9 +507,15 @@ module hackberry_d2d_tb;
 
   task automatic require_link(input real timeout_ns, input string what);
     bit up;
+    logic [31:0] status;
     wait_link(timeout_ns, up);
-    if (!up) abort_run($sformatf("%s: link not active after %0.0f ns (far die active %0d, aligned %0d)",
-                                 what, timeout_ns, u_far.active, u_far.aligned));
+    if (!up) begin
+      register_read(REG_STATUS, status);
+      abort_run($sformatf("%s: link not active after %0.0f ns (STATUS %h, far die active %0d aligned %0d init %0d, markers seen %0d %0d %0d %0d, far locked %0d%0d%0d%0d)",
+                          what, timeout_ns, status, u_far.active, u_far.aligned, u_far.got_init,
+                          u_far.rx_markers[0], u_far.rx_markers[1], u_far.rx_markers[2], u_far.rx_markers[3],
+                          u_far.far_locked[0], u_far.far_locked[1], u_far.far_locked[2], u_far.far_locked[3]));
+    end
   endtask
 
   // a link that stays down fails the check and is brought back by a retraining
