@@ -290,9 +290,12 @@ Receiver, per flit of the common read:
 flit                                       action
 =========================================  ===================================
 parity error, bad check byte or type 3     discard all fields; NAK if none is
-                                           outstanding
-INIT                                       see below
-before the first INIT after training       discard
+                                           outstanding and the first INIT
+                                           after training has been accepted
+INIT, the first after training             see below
+INIT, any later one                        discard, acknowledgment included
+IDLE or DATA before the first INIT         loss of alignment
+after training
 DATA, seq = expected, receive buffer       accept, expected += 1, clear the
 has room                                   outstanding NAK
 DATA, seq = expected, buffer full          discard; NAK if none is outstanding
@@ -302,33 +305,77 @@ IDLE                                       acknowledgment only
 =========================================  ===================================
 
 A NAK is one flit with the nak bit set and ack = expected. Only one NAK is
-outstanding per gap: the next is allowed once a flit has been accepted.
+outstanding per gap: the next is allowed once a flit has been accepted. A
+NAK that is still waiting for a flit slot when a flit is accepted is not
+sent.
 
 Acknowledgment processing (every flit without parity error or bad check
 byte, after the first INIT): an ack a with
 (a - ack_base) mod 256 <= (next_seq - ack_base) mod 256 moves ``ack_base``
-to a. Any other ack is outside the window and ignored. A flit with nak set
-and an ack inside the window starts a replay from a, unless a replay from a
-is already running or a equals next_seq.
+to a. Any other ack is outside the window and ignored. The ack of a NAK
+frees entries like any other. A flit with nak set and an ack inside the
+window starts a replay from a, unless a replay from a is already running or
+a equals next_seq. A NAK equal to the start of a replay that has already
+ended starts a new one. This costs at most one window of duplicates, and
+the NAK may be the only notice that a replayed flit was lost.
 
 Replay. The sender reads retry buffer entries from the replay start to
 next_seq - 1 in order, sends them with a fresh acknowledgment, and then
 goes on with new flits. A new NAK with another start restarts the replay.
+An acknowledgment that passes the replay pointer moves the pointer up to
+``ack_base`` before the next read, because the entries behind it are freed
+(the replay ends if that reaches next_seq).
 
 Replay timer. While flits are unacknowledged, a counter runs in core
 cycles; it restarts when ``ack_base`` moves or a replay starts. When it
 reaches ``REPLAY_TIMEOUT`` the sender replays from ``ack_base``. This also
-covers a lost NAK.
+covers a lost NAK. The counter is held at 0 outside the active state and
+until the far INIT has been accepted. ``REPLAY_TIMEOUT`` must exceed the
+round trip, or the timer replays flits whose acknowledgment is on its way.
 
-INIT. Sent once when the link becomes active, with seq = next_seq and
-ack = expected, and restart = 1 if the sender's core has been reset since its
-last INIT. The receiver of an INIT: with restart = 0, treats its ack as
-an acknowledgment and replays from it if it lies inside the window; with
-restart = 1, drops all its own unacknowledged flits (counted in
-``CNT_LOST``), sets ``ack_base`` and ``next_seq`` to the INIT's ack, and
-sets expected to the INIT's seq. Either way a retraining without a reset
-loses and duplicates nothing, and after a reset of one side the other side
-sees its unacknowledged flits counted as lost and the sequence restart.
+INIT. Sent when the link becomes active, with seq = next_seq and
+ack = expected, and repeated in every flit slot until the side's own
+receiver has accepted the far INIT. No IDLE or DATA goes before that, so
+the first IDLE or DATA a side receives after training shows that the far
+side has accepted its INIT. A single INIT would be lost to one parity
+error, and the far receiver would then discard every flit until the next
+training. An IDLE or DATA flit that arrives before the first INIT means
+that every INIT was lost, and the receiver reports a loss of alignment.
+
+restart = 1 is sent from a core reset until the first IDLE or DATA flit
+arrives from the far side, and until then the side sends no new DATA, so
+every INIT it repeats, also in a later training, carries the same seq. A
+restart flag cleared as the first INIT left would be lost with that INIT,
+and the far side would keep its old expected number and never accept a
+flit again.
+
+The receiver of an INIT: with restart = 0, treats its ack as
+an acknowledgment and replays from it if it lies inside the window and
+differs from next_seq; with restart = 1, drops all its own unacknowledged
+flits (counted in ``CNT_LOST``), ends any replay, sets ``ack_base`` and
+``next_seq`` to the INIT's ack, and sets expected to the INIT's seq. Either
+way it clears the outstanding NAK. Later INITs of the same training are
+discarded with their ack, because the far side may have sent them before
+it took our restart and their ack would then belong to the old sequence.
+Either way a retraining without a reset loses and duplicates nothing, and
+after a reset of one side the other side sees its unacknowledged flits
+counted as lost and the sequence restart.
+
+``CNT_LOST`` counts every unacknowledged flit dropped, including those that
+the reset die had delivered before its reset and not yet acknowledged, so
+it can exceed the real loss. The reset die's own unacknowledged flits and
+the contents of its buffers are lost without a count.
+
+Retraining. The receiver takes flits as soon as it is aligned, so it can
+accept the far INIT while its own transmitter still sends LOCKED. Retraining
+ends a running replay and drops a NAK not yet sent. A side that trains
+alone sends MARKER every 16th word, and the far receiver, still active,
+would read the TRAIN words as flits with parity errors while the training
+side waits for LOCKED that never comes. Therefore, in the active state a
+MARKER that follows the previous marker by less than 256 flit slots is a
+loss of alignment. In the exchange state the same MARKER means the far
+side has started again, and the receiver forgets a far INIT it has already
+accepted.
 
 Resets
 ------
