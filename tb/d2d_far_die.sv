@@ -110,7 +110,6 @@ module d2d_far_die
   bit far_locked [4];
   bit train_seen [4];
   int since_marker [4];
-  bit last_was_marker [4];
   int rx_markers [4];
   int rx_data_errors [4];
   int rx_words [4];
@@ -122,8 +121,7 @@ module d2d_far_die
       rx_follow[k] = 1'b0;
       far_locked[k] = 1'b0;
       train_seen[k] = 1'b0;
-      since_marker[k] = 0;
-      last_was_marker[k] = 1'b0;
+      since_marker[k] = 1000;
       rx_markers[k] = 0;
       rx_data_errors[k] = 0;
       rx_words[k] = 0;
@@ -208,8 +206,7 @@ module d2d_far_die
           rx_markers[k]++;
           far_locked[k] = (locks > markers);
           marker_spacing[k] = since_marker[k] + 1;
-          if (locks <= markers && last_was_marker[k] && since_marker[k] == 15) train_seen[k] = 1'b1;
-          last_was_marker[k] = (locks <= markers);
+          if (locks <= markers && since_marker[k] < 255) train_seen[k] = 1'b1;
           since_marker[k] = 0;
           rx_follow[k] = 1'b1;
           for (int n = 0; n < LINE_LANES; n++) rx_lfsr[k][n] = lane_seed(n);
@@ -276,6 +273,21 @@ module d2d_far_die
     end
   endfunction
 
+  function automatic void retrain();
+    if (active) trainings++;
+    active = 1'b0;
+    aligned = 1'b0;
+    got_init = 1'b0;
+    train_phase = 0;
+    locked_sent = 0;
+    stop_replay();
+    nak_request = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      far_locked[k] = 1'b0;
+      train_seen[k] = 1'b0;
+    end
+  endfunction
+
   // receiver, one flit of the common read
   function automatic void receive_flit(input logic [2047:0] flit, input logic error);
     logic [1:0] kind;
@@ -296,8 +308,10 @@ module d2d_far_die
       return;
     end
     if (kind == FLIT_INIT) begin
+      if (got_init) return;
       got_init = 1'b1;
       nak_out = 1'b0;
+      nak_request = 1'b0;
       inits++;
       if (flit_restart) begin
         lost += int'(unacked());
@@ -313,7 +327,12 @@ module d2d_far_die
       end
       return;
     end
-    if (!got_init) return;
+    if (!got_init) begin
+      loss_of_alignment++;
+      retrain();
+      return;
+    end
+    restart = 1'b0;
     take_ack(ack, nak);
     if (kind == FLIT_DATA) begin
       if (seq == expected) begin
@@ -324,6 +343,7 @@ module d2d_far_die
           delivered.push_back(flit[2047:32]);
           expected++;
           nak_out = 1'b0;
+          nak_request = 1'b0;
           accepted++;
         end
       end else if (8'(expected - seq) <= 8'd64) begin
@@ -334,20 +354,6 @@ module d2d_far_die
     end
   endfunction
 
-  function automatic void retrain();
-    if (active) trainings++;
-    active = 1'b0;
-    aligned = 1'b0;
-    got_init = 1'b0;
-    train_phase = 0;
-    locked_sent = 0;
-    stop_replay();
-    nak_request = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      far_locked[k] = 1'b0;
-      train_seen[k] = 1'b0;
-    end
-  endfunction
 
   // common read of the four slices
   function automatic void receive_words();
@@ -428,7 +434,7 @@ module d2d_far_die
       serial = retry[seq];
       replay_ptr++;
       if (replay_ptr == next_seq) stop_replay();
-    end else if (source_on && unacked() < 8'd64) begin
+    end else if (source_on && !restart && unacked() < 8'd64) begin
       kind = FLIT_DATA;
       seq = next_seq;
       serial = next_serial;
@@ -464,6 +470,15 @@ module d2d_far_die
     push_slot(KIND_DATA, flit, error_slice, inject_bit);
   endfunction
 
+  function automatic void send_init();
+    logic [2047:0] flit;
+    flit = '0;
+    flit[31:0] = flit_header(FLIT_INIT, 1'b0, restart, next_seq, expected);
+    push_slot(KIND_DATA, flit, inject_init ? inject_slice : -1, inject_bit);
+    if (inject_init) injected++;
+    inject_init = 1'b0;
+  endfunction
+
   function automatic void send_slot();
     logic [2047:0] flit;
     bit locked_all;
@@ -474,15 +489,11 @@ module d2d_far_die
         if (locked_all) locked_sent++;
         else locked_sent = 0;
       end else if (train_phase == 1 && locked_sent >= 4) begin
-        flit = '0;
-        flit[31:0] = flit_header(FLIT_INIT, 1'b0, restart, next_seq, expected);
-        restart = 1'b0;
-        push_slot(KIND_DATA, flit, inject_init ? inject_slice : -1, inject_bit);
-        inject_init = 1'b0;
         active = 1'b1;
         active_slot = 2;
         replay_timer = 0;
         for (int k = 0; k < 4; k++) train_seen[k] = 1'b0;
+        send_init();
         return;
       end else begin
         push_slot(KIND_TRAIN, '0, -1, -1);
@@ -495,7 +506,8 @@ module d2d_far_die
       active_slot = 1;
       return;
     end
-    send_flit();
+    if (got_init) send_flit();
+    else send_init();
     active_slot++;
   endfunction
 
@@ -509,9 +521,13 @@ module d2d_far_die
   // link layer clock
   always @(posedge far_clk) begin
     if (enabled && !quiet) begin
-      if (active && (train_seen[0] || train_seen[1] || train_seen[2] || train_seen[3])) retrain();
+      if (train_seen[0] || train_seen[1] || train_seen[2] || train_seen[3]) begin
+        if (active) retrain();
+        else if (aligned) got_init = 1'b0;
+        for (int k = 0; k < 4; k++) train_seen[k] = 1'b0;
+      end
       receive_words();
-      if (active && next_seq != ack_base) begin
+      if (active && got_init && next_seq != ack_base) begin
         replay_timer++;
         if (replay_timer >= replay_timeout) begin
           start_replay(ack_base);

@@ -1,0 +1,199 @@
+hackberry-d2d verification
+==========================
+
+The top-level testbench (``hackberry_d2d_tb``) connects ``hackberry_d2d``
+to a model of the far die through a model of the receive channel, drives
+both fabric interfaces and the register port, and checks every payload in
+both directions. It was written from the specification (doc/plan.rst) and
+the interface description (doc/interface.rst), not from the RTL. Each run is
+selected by a plusarg, prints its figures as ``FIGURE name value`` lines and
+ends with ``BENCH PASS`` or ``BENCH FAIL`` and the first failed check.
+
+Testbench
+---------
+
+=========================  ===================================================
+file                       contents
+=========================  ===================================================
+``tb/d2d_tb_pkg.sv``       lane code (scrambler, parity, DBI, marker words),
+                           flit header and the payload of each serial number
+``tb/d2d_far_die.sv``      far die: lane encoder and decoder per slice,
+                           alignment, LOCKED and INIT exchange, go-back-N
+                           sender and receiver, error injection
+``tb/d2d_channel.sv``      receive channel: lane skew, one-UI drift, launch
+                           time after the falling edge of each rx_clk
+``tb/hackberry_d2d_tb.sv`` clocks, resets, fabric source and sink, register
+                           driver, scoreboard and the runs
+``tb/top_tb.f``            testbench file list, read after ``rtl/top.f``
+=========================  ===================================================
+
+The clock and SRAM models in ``tb/models/`` are compiled with it. The bench
+instantiates the design once as ``dut`` with its default parameters and
+never refers to signals inside it.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+core_clk runs at ``+period_ns`` (0.709 ns by default). The four tx_clk and
+four rx_clk run at 1.0 ns with independent random phases. A run can stretch
+one cycle of any rx_clk to move its phase. Every run starts with all resets
+low together for 9 ns, the minimum length, and the far die disabled.
+
+Far die
+~~~~~~~
+
+The far die samples each slice's ``tx_lane_*`` on the falling edge of its
+tx_clk and decodes the word. A word with at least 24 of 37 lanes on a marker
+pattern is a marker, which reseeds the descramblers and flags the next word.
+A word equal to the lane PRBS (with the parity lane inverted) is a training
+word, and any other word is
+descrambled and checked for parity in every UI. It aligns its four slices on
+the marker-follow flags, checks that they agree at every common read, and
+runs the link protocol of the specification: training markers every 16
+words, LOCKED once aligned, four more LOCKED once every slice has seen
+LOCKED, then INIT in every flit slot until the near die's INIT arrives, and a
+MARKER every 256 slots. Its sender and receiver follow the table of the
+specification, with one NAK per gap, duplicates discarded, later INITs of a
+training ignored, replay on NAK or on a timer of 300 ns, and the restart
+rules of INIT. A MARKER less than 256 slots after the previous marker makes
+an active far die retrain, as the specification requires of both sides.
+
+A far core reset clears its sequence state, sends training words without
+markers for the length of the reset and then trains with ``restart`` set.
+
+Channel
+~~~~~~~
+
+Each of the 148 receive lanes has its own delay in UI. A lane's word is
+taken from the last five transmitted words, so delays up to 64 UI can be
+set. A drift request moves one lane by one UI at the next marker, placed so
+that the marker itself arrives whole at the new position. Each slice's word
+changes 50 ps to 400 ps after the falling edge of its rx_clk (a random value
+per slice, drawn again at every phase change). Single-bit errors are
+injected by the far die's encoder on a chosen slice, lane and UI of the next
+DATA flit, marker or INIT, and by its decoder on the next DATA flit from the
+near die.
+
+Scoreboard
+~~~~~~~~~~
+
+Payloads carry a serial number in bits [31:0] and a value derived from it in
+the rest, so every delivered payload is checked bit for bit. Each direction
+keeps the serials in the order they were accepted (``fab_tx`` toward the far
+die, the far die's new DATA flits toward the near die). A delivery must be
+the oldest expected serial. A core reset of either die marks the expected
+serials of that moment as lossable. They may be skipped but never delivered
+out of order, and those that remain when the far die accepts the near die's
+restarting INIT are dropped, so that a stale delivery later fails. At the end
+of every run the sources stop and every serial that is not lossable must
+arrive. After a far core reset, ``CNT_LOST`` must be at least the number of
+payloads lost toward the far die, and at most that number plus the payloads
+the far die delivered in the 100 ns before the reset, whose acknowledgments
+may not have arrived.
+
+The bench also checks, at every core_clk edge, that ``fab_tx_ready``,
+``fab_rx_valid`` and ``reg_ack`` are 0 while ``core_rst_n`` is low and known
+outside reset, and that an offered ``fab_rx`` payload stays until it is
+taken.
+
+Register driver
+~~~~~~~~~~~~~~~
+
+An access sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, raises
+``reg_req`` two core cycles and a random fraction of a nanosecond later,
+waits for ``reg_ack`` (40 ns at most), lowers ``reg_req`` and waits for
+``reg_ack`` to fall.
+
+Figures
+~~~~~~~
+
+``flits_per_kslot`` counts ``fab_rx`` transfers per 1,000 ns of rx_clk
+(one flit slot a cycle at 32 lanes). ``rx_latency_ps`` runs from the time
+the last quarter of a flit is complete at its slice pins (the latest lane of
+the latest slice) to the core_clk edge at which ``fab_rx_valid`` shows it.
+Only flits sent once and found at an empty output (``fab_rx_valid`` low in
+the cycle before) are measured, so that queueing behind a stall is not
+counted. The programmed deskew delay cannot be seen from the pins. The runs
+that measure latency keep every lane within one word of skew, so that the
+deskew delay within a slice is 0.
+
+Runs
+----
+
+Every run takes ``+test=NAME`` and an optional ``+seed=N``.
+
+=================  ==========================================================
+plusargs           what it does
+=================  ==========================================================
+``+test=workload`` Sustained traffic both ways at full rate with random
+                   ``fab_rx_ready`` stalls of one to four cycles (5% chance
+                   after at least 12 ready cycles). Prints
+                   ``flits_per_kslot`` (at least 990) and ``rx_latency_ps``
+                   (at most 11,000) over 3,000 ns, then checks that no
+                   counter and no ``EVENTS`` bit moved.
+``+test=retrain``  20 software retrainings under traffic, each with new
+                   rx_clk phases and launch times and no drift. The worst
+                   latency after each is kept and ``rx_latency_spread_ps``
+                   (at most 709) is printed. ``CNT_RETRAIN`` must read 20.
+``+test=errors``   Single-bit errors on data, DBI and parity lanes of every
+                   slice, each counted once by ``CNT_PARITY``, NAKed once and
+                   replayed once. Two and six back-to-back errors take one
+                   NAK each, and the rate after recovery is printed as
+                   ``recovered_flits_per_kslot``. Errors toward the far die
+                   each cause one replay (``CNT_REPLAY``). A NAK lost to an
+                   error is covered by the replay timer.
+``+test=drift``    Two trainings with lanes at slip 15 and deskew 3, slip 0
+                   and deskew 0, slip 15 and deskew 0 and slip 0 and deskew
+                   1, each drifting one UI both ways, with no retraining and
+                   at most one parity error per drift. A lane moved two UI
+                   from its trained slip must retrain and set its ``EVENTS``
+                   bit.
+``+test=resets``   Each reset alone (``core_rst_n``, ``tx_rst_n``,
+                   ``rx_rst_n0..3``) at a random time in traffic, 9 ns to
+                   15 ns long, with a register write waiting at the port and
+                   ``fab_tx_valid`` held high across it.
+``+test=reset_sweep``  Each reset alone and all together at the minimum length
+                   of 9 ns, started at successive cycles after a
+                   ``fab_tx`` transfer (core and tx resets) or an rx_clk
+                   edge (rx resets).
+``+test=registers``  Reset values, unused addresses, the width of
+                   ``REPLAY_TIMEOUT``, retrain while training in each
+                   training state that a read can catch, counter reads while
+                   the counter counts (the reads must add up to the 50
+                   injected errors), ``EVENTS`` write-1-to-clear, and
+                   clearing link enable in traffic.
+``+test=stall``    A 300-cycle ``fab_rx_ready`` stall (flits dropped with the
+                   receive buffer full, NAKed, replayed, none lost) and a far
+                   die whose buffer stays full for 200 ns.
+``+test=far_restart``  Far core resets of 700 ns (the near die loses markers
+                   for more than 512 words) and of 40 ns, each checked
+                   against ``CNT_LOST``.
+``+test=protocol`` Cases from the protocol model: a NAK outside the window,
+                   a far replay of flits already taken, acknowledgments held
+                   back until the replay timer fires, the far die retraining
+                   on its own, and a lost INIT.
+=================  ==========================================================
+
+Review findings
+---------------
+
+==========  =================================================================
+finding     runs
+==========  =================================================================
+1           ``errors`` (every lane kind in slice 0, where the header is)
+2           ``errors`` (back-to-back errors, rate after recovery), ``protocol``
+3           ``drift``
+4, 16       ``resets``, ``reset_sweep``
+6           ``workload`` (stalls of up to four cycles), ``stall``
+8           ``workload`` (``flits_per_kslot``)
+12          ``retrain``
+14          every run, with random rx_clk phases (a zero-delay simulation
+            cannot show the late pointer path itself)
+15          ``workload`` (``EVENTS`` underrun bits stay 0)
+17          ``retrain``, ``protocol``
+==========  =================================================================
+
+Results
+-------
+
+Results are given for the RTL as committed when the table was written.
