@@ -326,6 +326,16 @@ An acknowledgment that passes the replay pointer moves the pointer up to
 ``ack_base`` before the next read, because the entries behind it are freed
 (the replay ends if that reaches next_seq).
 
+Retry read pipeline. A replay reads one entry a cycle into the SRAM
+output, the read register takes it when it is free, and the read register
+feeds the registered common write. A read is issued only when the SRAM
+output will be free and the SRAM is not written in the same cycle, so a
+NAK or timeout in the cycle that writes a new flit delays the first read by
+one cycle. A replay restart, and a move of the replay pointer up to
+``ack_base``, discard both reads in flight, because their flits would
+otherwise go out ahead of the new start. The replay ends, and new flits may
+be written to the SRAM, only once the last read has left the read register.
+
 Replay timer. While flits are unacknowledged, a counter runs in core
 cycles; it restarts when ``ack_base`` moves or a replay starts. When it
 reaches ``REPLAY_TIMEOUT`` the sender replays from ``ack_base``. This also
