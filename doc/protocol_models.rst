@@ -137,7 +137,10 @@ Stale INIT across a retraining. B, in the exchange state, accepts A's INIT,
 then A retrains and sends a new INIT, which B discarded as a repeat. B's
 own INIT with restart = 1 then moves A to seq 0 while B still expects 1,
 and a payload is lost. The fix makes a training MARKER in the exchange
-state forget the accepted INIT.
+state forget the accepted INIT. This trace came from an earlier version of
+the model, in which a training side was seen only through its current
+state, and the MARKER token was added to keep the words in order. The model
+has no switch for this rule.
 
 SRAM port (``PORT_GUARD``). A NAK arrives in the cycle in which a new flit
 is written to the SRAM, and the first replay read is issued in that same
