@@ -1,0 +1,32 @@
+SLICE_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+SLICE_ROOT := $(abspath $(SLICE_FLOW_DIR)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = d2d_slice
+export DESIGN_NICKNAME = d2d_slice
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(SLICE_ROOT)/constraints/d2d_slice.sdc
+export SLICE_SDC_FILE = $(SDC_FILE)
+
+# libraries and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+export DIE_AREA = 0 0 99.36 160.92
+export CORE_AREA = 1.08 1.08 98.28 159.84
+export PRE_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/floorplan_pre.tcl
+export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/floorplan_post.tcl
+export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.80
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 10
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/place_post.tcl
