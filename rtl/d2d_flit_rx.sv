@@ -16,7 +16,11 @@ module d2d_flit_rx (
   output logic          flit_bad,
   output logic          flit_marker,
   output logic          flit_marker_mismatch,
-  output logic [31:0]   flit_header,
+  output logic [1:0]    flit_type,
+  output logic          flit_nak,
+  output logic          flit_restart,
+  output logic [7:0]    flit_seq,
+  output logic [7:0]    flit_ack,
   input  logic          accept,
   output logic          buffer_room,
 
@@ -29,7 +33,8 @@ module d2d_flit_rx (
   logic          read_all;
   logic [3:0]    parity_error;
   logic [3:0]    marker_follow;
-  logic [31:0]   header;
+  logic [3:0]    header_flags;
+  logic [23:0]   header_fields;
 
   logic [2:0]    buffer_count;
   logic [3:0]    write_pointer;
@@ -69,7 +74,8 @@ module d2d_flit_rx (
   end
 
   always_ff @(posedge clk) begin
-    header <= rxf_data[31:0];
+    header_flags  <= rxf_data[3:0];
+    header_fields <= rxf_data[31:8];
     for (int k = 0; k < 4; k++) begin
       parity_error[k]  <= rxf_flags[2*k];
       marker_follow[k] <= rxf_flags[2*k+1];
@@ -77,9 +83,13 @@ module d2d_flit_rx (
   end
 
   // flit checks
-  assign flit_header          = header;
+  assign flit_type            = header_flags[1:0];
+  assign flit_nak             = header_flags[2];
+  assign flit_restart         = header_flags[3];
+  assign flit_seq             = header_fields[7:0];
+  assign flit_ack             = header_fields[15:8];
   assign flit_marker          = marker_follow[0];
-  assign flit_bad             = (|parity_error) | (header[31:24] != 8'hA5) | (header[1:0] == 2'd3);
+  assign flit_bad             = (|parity_error) | (header_fields[23:16] != 8'hA5) | (flit_type == 2'd3);
   assign flit_marker_mismatch = !((&marker_follow) | !(|marker_follow));
 
   // receive buffer control: the flit is written ahead of the decision into

@@ -27,6 +27,7 @@ module d2d_link_ctrl (
   output logic       aligned,
   output logic       link_active,
   output logic       training_start,
+  output logic       forget_init,
   output logic       count_retrain,
 
   output logic       read_drain,
@@ -47,7 +48,6 @@ module d2d_link_ctrl (
   localparam logic [2:0] CLASS_TRAIN  = 3'd0;
   localparam logic [2:0] CLASS_MARKER = 3'd1;
   localparam logic [2:0] CLASS_LOCKED = 3'd2;
-  localparam logic [2:0] CLASS_INIT   = 3'd3;
   localparam logic [2:0] CLASS_FLIT   = 3'd4;
 
   // phases inside OFFSET and ALIGN
@@ -73,9 +73,7 @@ module d2d_link_ctrl (
   logic [7:0] slot;
   logic [2:0] locked_words;
   logic       far_seen;
-  logic       init_pending;
-  logic [4:0] marker_gap;
-  logic [1:0] short_gaps;
+  logic [8:0] marker_gap;
   logic       far_training;
   logic       trained_before;
   logic [3:0] seen;
@@ -283,30 +281,23 @@ module d2d_link_ctrl (
     end
   end
 
-  // far die training: marker-follow words 16 words apart while every slice
-  // last saw MARKER. Three such gaps are needed in a row, because the status
-  // of a far die that has just become aligned can lag its first LOCKED.
+  // A MARKER less than 256 words after the previous marker means that the
+  // far die trains again. The marker kind is taken from far_locked, which
+  // has long settled for the markers that matter here.
   always_ff @(posedge clk) begin
-    if (!rst_n || state != ACTIVE) begin
-      marker_gap <= 5'd0;
-      short_gaps <= 2'd0;
+    if (!rst_n || !aligned) begin
+      marker_gap <= 9'd511;
     end else if (common_read) begin
-      if (!common_marker) begin
-        if (marker_gap != 5'd31) begin
-          marker_gap <= marker_gap + 5'd1;
-        end
-      end else begin
-        marker_gap <= 5'd1;
-        if (marker_gap == 5'd16 && !(|far_locked)) begin
-          short_gaps <= short_gaps + 2'd1;
-        end else begin
-          short_gaps <= 2'd0;
-        end
+      if (common_marker) begin
+        marker_gap <= 9'd1;
+      end else if (marker_gap != 9'd511) begin
+        marker_gap <= marker_gap + 9'd1;
       end
     end
   end
 
-  assign far_training = short_gaps == 2'd3;
+  assign far_training = common_read & common_marker & (marker_gap < 9'd255) & !(|far_locked);
+  assign forget_init  = far_training & (state == EXCHANGE);
 
   // word schedule
   assign marker_slot = (state == ACTIVE) ? (slot == 8'd0) : (slot[3:0] == 4'd15);
@@ -316,8 +307,6 @@ module d2d_link_ctrl (
       word_class = (aligned && state != ACTIVE) ? CLASS_LOCKED : CLASS_MARKER;
     end else if (state != ACTIVE) begin
       word_class = CLASS_TRAIN;
-    end else if (init_pending) begin
-      word_class = CLASS_INIT;
     end else begin
       word_class = CLASS_FLIT;
     end
@@ -328,12 +317,11 @@ module d2d_link_ctrl (
       slot         <= 8'd0;
       locked_words <= 3'd0;
       far_seen     <= 1'b0;
-      init_pending <= 1'b0;
     end else begin
       if (word_load) begin
         slot <= (next_state == ACTIVE && state == EXCHANGE) ? 8'd1 : slot + 8'd1;
       end
-      if (state != EXCHANGE) begin
+      if (state != EXCHANGE || far_training) begin
         far_seen <= 1'b0;
       end else if (all_far_locked) begin
         far_seen <= 1'b1;
@@ -342,13 +330,6 @@ module d2d_link_ctrl (
         locked_words <= 3'd0;
       end else if (word_load && word_class == CLASS_LOCKED) begin
         locked_words <= locked_words + 3'd1;
-      end
-      if (next_state == ACTIVE && state == EXCHANGE) begin
-        init_pending <= 1'b1;
-      end else if (word_load && word_class == CLASS_INIT) begin
-        init_pending <= 1'b0;
-      end else if (state != ACTIVE) begin
-        init_pending <= 1'b0;
       end
     end
   end
