@@ -1,0 +1,14 @@
+Runs
+====
+
+Each run that reached a stage has a record in this folder. Figures are at the
+slow corner with 5% OCV; a dash marks a figure that the stage does not give.
+
+=================================  ===========  ==================  =========  =====  ========  =====  ==========
+run                                stage        WNS (ps)            TNS (ps)   hold   overflow  DRC    area (um2)
+=================================  ===========  ==================  =========  =====  ========  =====  ==========
+2026-12-24-slice-synth             synthesis    -44 (estimate)      \-         \-     \-        \-     9,780
+2026-12-24-slice-place             placement    core -28.9,         -1,338     \-     0.098     \-     11,637
+                                                tx +130.1,
+                                                rx -4.8
+=================================  ===========  ==================  =========  =====  ========  =====  ==========
