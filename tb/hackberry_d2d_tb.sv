@@ -302,10 +302,14 @@ module hackberry_d2d_tb;
 
   // far die traffic into the scoreboard
   int far_restarts_seen = 0;
+  bit far_restarting = 1'b0;
   int far_deliveries [$];
   realtime far_delivery_time [$];
 
   always @(negedge far_clk) begin
+    // the near die has taken the far restart once the far die hears an IDLE or DATA flit from it
+    if (far_restarting && !u_far.restart) mark_lossable(TOWARD_FAR);
+    far_restarting = u_far.restart;
     while (u_far.sent_serials.size() > 0) expected[TOWARD_NEAR].push_back('{u_far.sent_serials.pop_front(), 1'b0});
     while (u_far.delivered.size() > 0) begin
       deliver(TOWARD_FAR, u_far.delivered.pop_front());
@@ -576,8 +580,14 @@ module hackberry_d2d_tb;
     for (int k = 0; k < 4; k++) u_channel.launch_ps[k] = random_range(50, 400);
   endfunction
 
+  real rx_phase_now [4];
+
   task automatic shift_phases();
-    for (int k = 0; k < 4; k++) rx_stretch[k] = random_real(0.0, 0.99);
+    for (int k = 0; k < 4; k++) begin
+      rx_stretch[k] = random_real(0.0, 0.99);
+      rx_phase_now[k] += rx_stretch[k];
+      if (rx_phase_now[k] >= 1.0) rx_phase_now[k] -= 1.0;
+    end
     set_launch();
     #3;
   endtask
@@ -608,6 +618,7 @@ module hackberry_d2d_tb;
     for (int k = 0; k < 4; k++) begin
       tx_phase[k] = random_real(0.0, 0.99);
       rx_phase[k] = equal_phases ? 0.4 : random_real(0.0, 0.99);
+      rx_phase_now[k] = rx_phase[k];
       tx_stretch[k] = 0.0;
       rx_stretch[k] = 0.0;
     end
@@ -706,6 +717,9 @@ module hackberry_d2d_tb;
       register_write(REG_CTRL, 32'h3);
       shift_phases();
       wait_far_training($sformatf("retraining %0d", i));
+      $display("retraining %0d: rx_clk phases %0.3f %0.3f %0.3f %0.3f ns, launch %0d %0d %0d %0d ps", i,
+               rx_phase_now[0], rx_phase_now[1], rx_phase_now[2], rx_phase_now[3], u_channel.launch_ps[0],
+               u_channel.launch_ps[1], u_channel.launch_ps[2], u_channel.launch_ps[3]);
       require_link(4000.0, $sformatf("retraining %0d", i));
       #100;
       latency_max_ps = 0.0;
@@ -873,16 +887,16 @@ module hackberry_d2d_tb;
   task automatic apply_reset(input int which, input real length);
     bit core;
     core = (which == 0 || which == 6);
-    if (core) begin
-      mark_lossable(TOWARD_FAR);
-      mark_lossable(TOWARD_NEAR);
-    end
 
     // a register write waits at the port across a core reset, or starts as another reset ends
     reg_write = 1'b1;
     reg_addr = REG_CTRL;
     reg_wdata = 32'h1;
     #(2.0 * core_period + 0.1);
+    if (core) begin
+      mark_lossable(TOWARD_FAR);
+      mark_lossable(TOWARD_NEAR);
+    end
     case (which)
       0: core_rst_n = 1'b0;
       1: tx_rst_n = 1'b0;
@@ -1200,12 +1214,13 @@ module hackberry_d2d_tb;
     drain("protocol");
   endtask
 
-  // watchdog
-  real watchdog_ns = 60000.0;
-
+  // watchdog, in simulated time: about twice the longest passing run of each test
   initial begin
+    real watchdog_ns;
+    void'($value$plusargs("test=%s", test_name));
+    watchdog_ns = (test_name == "retrain") ? 40000.0 : (test_name == "reset_sweep") ? 20000.0 : 12000.0;
     #(watchdog_ns);
-    abort_run("watchdog expired");
+    abort_run($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
   end
 
   initial begin
