@@ -193,7 +193,93 @@ finding     runs
 17          ``retrain``, ``protocol``
 ==========  =================================================================
 
+Running
+-------
+
+The bench needs no parameter override, DPI or file output. With the RTL
+files of ``rtl/top.f`` and the bench files of ``tb/top_tb.f``, Verilator
+builds it with ``--binary --timing`` (``--timescale 1ns/1ps`` only silences
+a warning, because the bench sets its own time unit), and each run takes
+``+test=NAME`` and ``+period_ns=0.709``. ``make bench`` and
+``make bench-poppy`` (tools/sim.mk) build and run all ten. In Verilator the
+ten runs take about 22 s together on one thread, at about 3 us of simulated
+time per second, and every run has a watchdog in simulated time (40 us for
+``retrain``, 20 us for ``reset_sweep``, 12 us for the others).
+
 Results
 -------
 
-Results are given for the RTL as committed when the table was written.
+The table gives the results with seed 1 and a 0.709 ns core clock, in
+Verilator, on the RTL of the first complete top level.
+
+=================  =======  ==================================================
+run                result   figures and failure
+=================  =======  ==================================================
+``workload``       pass     ``flits_per_kslot`` 995, ``rx_latency_ps`` 8,146
+``retrain``        fail     retraining 14 never completes (see below).
+                            Seeds 2, 3 and 4 complete all 20 retrainings with
+                            ``rx_latency_spread_ps`` 823, 966 and 824
+``errors``         pass     ``recovered_flits_per_kslot`` 995
+``drift``          fail     27 and 17 parity errors over the four drift steps
+                            of each training, where at most 4 are allowed
+``resets``         pass
+``reset_sweep``    pass
+``registers``      pass
+``stall``          pass
+``far_restart``    pass     ``CNT_LOST`` 64 for 60 and for 61 payloads lost
+``protocol``       pass     ``rate_after_held_acks_per_kslot`` 996
+=================  =======  ==================================================
+
+Misses
+~~~~~~
+
+Retraining stalls in OFFSET. In run ``retrain`` with seed 1, after the rx_clk
+phases move to 0.330, 0.865, 0.692 and 0.566 ns, the link cycles between
+TRAIN and OFFSET for the remaining 4 us (``STATUS`` alternates between
+0x001, 0x0d1 and 0xff1, and between 0xdf2 and 0xff2). No ``EVENTS`` bit is
+set. The lane skew is 0 to 10 UI, well inside the deskew range.
+
+Latency spread. Over 20 retrainings the worst latency after each training
+lies between 7.7 ns and 8.5 ns, so the spread exceeds one core cycle by up
+to 257 ps. The bench measures from the pins and cannot remove a slice offset
+that the design programs into the slice that arrives last. A slice measured
+one core cycle late is given a whole word (round(1 x 0.709) = 1), so an
+offset on the wrong slice is a likely cause. Either way the figure misses
+the 709 ps goal.
+
+Drift. Each one-UI drift costs several flits with parity errors, 2 plus the
+lane's deskew delay, instead of at most the one flit whose last UI the drift
+removes. The lane moves its slip when the marker reaches R4, and the words
+that R2 and R3 have already taken with the old slip fail parity. They are
+NAKed and replayed, no flit is delivered wrong and the link does not
+retrain, but traffic is not clean across a drift.
+
+Four-state simulation. In a four-state run (poppy from X) every word that is
+not a marker has unknown data, DBI and parity lanes for the whole run. The
+far die cannot decode any flit, and the link never leaves the INIT exchange
+(``STATUS`` 0x10f5 after 4 us). Verilator starts every register at 0 and
+does not show it.
+
+Limits of the bench
+~~~~~~~~~~~~~~~~~~~
+
+The trained slips and deskew delays follow from the channel delays by the
+rules of the specification. The bench cannot read them back. A lane at
+slip 0 and deskew 3 needs 48 UI of skew in one slice, one more than the
+47 UI allowed, so only the other three corners are run.
+
+Collisions inside one core cycle are not observable at the pins. The counter
+reads are checked by their sum over 50 events, which loses nothing if the
+rule holds. For ``EVENTS``, the write-1-to-clear writes are swept across a
+loss of alignment and printed, but only the sticky and clearing behaviour is
+checked.
+
+The resets are swept in whole cycles after a fabric transfer or an rx_clk
+edge, not against the design's internal pointer values, and a zero-delay
+simulation shows the mid-cycle races only in part. Counter saturation at
+0xFFFFFFFF is not reached. The far die's own replay timer is fixed at 300 ns.
+
+The check that every bench check can fail was made once on bad input:
+payloads corrupted, dropped or duplicated in a copy of the far die's
+delivery path, rate and latency limits set past the measured values, and the
+failing runs above.
