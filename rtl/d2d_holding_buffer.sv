@@ -15,21 +15,39 @@ module d2d_holding_buffer #(
   logic             tail_valid;
   logic [WIDTH-1:0] middle;
   logic [WIDTH-1:0] tail;
-  logic             pop;
-  logic             load_head;
-  logic             load_middle;
-  logic             load_tail;
-  logic             shift;
 
   // the copy decision ignores the late read, so the buffer takes only while not full
   assign take = entry_ready && !tail_valid;
-  assign pop  = read && valid;
 
-  // the head is a fixed register, so clearing the valid flags never disturbs it
-  assign shift       = pop;
-  assign load_head   = take && (!valid || (pop && !middle_valid));
-  assign load_middle = take && (pop ? (middle_valid && !tail_valid) : (valid && !middle_valid));
-  assign load_tail   = take && !pop && middle_valid;
+  // next state with and without a read, from registered state alone
+  // With the buffer empty both sets agree, so the read selects them directly
+  // and reaches each register through a single 2:1 mux.
+  logic             valid_hold;
+  logic             middle_valid_hold;
+  logic             tail_valid_hold;
+  logic             valid_pop;
+  logic             middle_valid_pop;
+  logic             tail_valid_pop;
+  logic [WIDTH-1:0] head_hold;
+  logic [WIDTH-1:0] middle_hold;
+  logic [WIDTH-1:0] tail_hold;
+  logic [WIDTH-1:0] head_pop;
+  logic [WIDTH-1:0] middle_pop;
+
+  always_comb begin
+    valid_hold        = valid || take;
+    middle_valid_hold = middle_valid || (take && valid);
+    tail_valid_hold   = tail_valid || (take && middle_valid);
+    valid_pop         = middle_valid || take;
+    middle_valid_pop  = tail_valid || (take && middle_valid);
+    tail_valid_pop    = 1'b0;
+
+    head_hold   = (take && !valid) ? entry : head;
+    middle_hold = (take && valid && !middle_valid) ? entry : middle;
+    tail_hold   = (take && middle_valid) ? entry : tail;
+    head_pop    = middle_valid ? middle : (take ? entry : head);
+    middle_pop  = tail_valid ? tail : ((take && middle_valid) ? entry : middle);
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -37,26 +55,17 @@ module d2d_holding_buffer #(
       middle_valid <= 1'b0;
       tail_valid   <= 1'b0;
     end else begin
-      valid        <= load_head || (pop ? middle_valid : valid);
-      middle_valid <= load_middle || (pop ? tail_valid : middle_valid);
-      tail_valid   <= load_tail || (!pop && tail_valid);
+      valid        <= read ? valid_pop : valid_hold;
+      middle_valid <= read ? middle_valid_pop : middle_valid_hold;
+      tail_valid   <= read ? tail_valid_pop : tail_valid_hold;
     end
   end
 
+  // the head is a fixed register, so clearing the valid flags never disturbs it
   always_ff @(posedge clk) begin
-    if (load_head) begin
-      head <= entry;
-    end else if (shift && middle_valid) begin
-      head <= middle;
-    end
-    if (load_middle) begin
-      middle <= entry;
-    end else if (shift && tail_valid) begin
-      middle <= tail;
-    end
-    if (load_tail) begin
-      tail <= entry;
-    end
+    head   <= read ? head_pop : head_hold;
+    middle <= read ? middle_pop : middle_hold;
+    tail   <= tail_hold;
   end
 
   a_middle_behind_head: assert property (

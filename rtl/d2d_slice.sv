@@ -123,8 +123,22 @@ module d2d_slice #(
   assign tx_reset_n      = tx_tx_reset_n & tx_core_reset_n;
   assign rx_reset_n      = rx_rx_reset_n & rx_core_reset_n;
 
-  assign sts_tx_active = core_tx_side_n;
-  assign sts_rx_active = core_rx_side_n;
+  // own flops, cleared with the reset, so that the ports do not load the reset nets
+  always_ff @(posedge core_clk or negedge core_tx_side_n) begin
+    if (!core_tx_side_n) begin
+      sts_tx_active <= 1'b0;
+    end else begin
+      sts_tx_active <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rx_side_n) begin
+    if (!core_rx_side_n) begin
+      sts_rx_active <= 1'b0;
+    end else begin
+      sts_rx_active <= 1'b1;
+    end
+  end
 
   // transmit
   logic [1:0]          t1_kind;
