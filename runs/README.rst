@@ -11,4 +11,8 @@ run                                stage        WNS (ps)            TNS (ps)   h
 2026-12-24-slice-place             placement    core -28.9,         -1,338     \-     0.098     \-     11,637
                                                 tx +130.1,
                                                 rx -4.8
+2026-12-24-top-synth               synthesis    -5 (estimate)       \-         \-     \-        \-     9,256
+2026-12-24-top-place               placement    core -45.7,         -61,378    \-     0.096     \-     12,231
+                                                tx +418.7,
+                                                rx -31.4
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
