@@ -43,3 +43,6 @@ export PLACE_DENSITY = 0.70
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl
