@@ -133,5 +133,31 @@ routed slice's tree puts its capture registers about 0.25 ns behind the pin,
 and the PHY budget rests on that insertion, so these paths are judged only
 with the slice's views after its tree.
 
+Second run, newer slice view
+----------------------------
+
+The slice was placed again at 09:25 with rxf_read selecting precomputed next
+states in its holding buffer, and the top was synthesized and placed again on
+its views with the same settings.
+
+===========================================  ===========  ===========
+figure                                       slice 08:24  slice 09:25
+===========================================  ===========  ===========
+setup inside the slice behind rxf_read       312.7 ps     269.6 ps
+top's part of the common read loop           308.6 ps     343.5 ps
+common RX read                               -45.7 ps     -39.2 ps
+worst reset pin (slice 3)                    -143.9 ps    -154.5 ps
+rx_lane inputs                               -31.4 ps     -35.2 ps
+tx_lane outputs                              +418.7 ps    +144.7 ps
+TNS                                          -61,378 ps   -56,131 ps
+===========================================  ===========  ===========
+
+The slice now keeps within its own budget behind rxf_read, and the loop misses
+by the top's part alone, which varies by some 35 ps between placements of the
+same floorplan. The worst core_clk figure of the second run (-54.5 ps) is not
+a functional path: it runs from core_rst_n through the test-mode bypass of the
+core reset synchronizer to reg_ack, which exists only in the flow mode, where
+test_mode is free.
+
 Not checked in this run: hold (there is no tree yet), the fast corner, the
 SRAMs' clock pins on the register tree, and detailed routing.

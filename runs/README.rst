@@ -15,4 +15,7 @@ run                                stage        WNS (ps)            TNS (ps)   h
 2026-12-24-top-place               placement    core -45.7,         -61,378    \-     0.096     \-     12,231
                                                 tx +418.7,
                                                 rx -31.4
+2026-12-24-top-place (second run)  placement    core -39.2,         -56,131    \-     0.096     \-     12,217
+                                                tx +144.7,
+                                                rx -35.2
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
