@@ -165,7 +165,7 @@ R1     capture registers at the pins (PHY launches on the falling
 R2     bit slip: a 16-bit window of the last three words, per lane;
        marker match at slips s-1, s and s+1
 R3     deskew FIFO of four words a lane, output register; the match
-       bits travel with the data
+       bits travel with the data and are counted for the vote
 R4     marker vote, undo DBI inversion, descramble, parity check
 R5     elastic buffer write, write pointer update
 =====  ============================================================
@@ -202,13 +202,18 @@ marker. The pattern with more matching lanes gives its kind (LOCKED sets
 the elastic buffer, every descrambler is reseeded, and the next word written
 carries the marker-follow flag.
 
-Drift and loss of alignment. At each marker, a lane that matched at s-1 or
-s+1 (and not at s) moves its slip by one UI that way, if that keeps it within
-one UI of its trained slip. The deskew word pointer never moves. The slice
-reports loss of alignment (``sts_rx_loa``) and unlocks when a lane matches at
-none of the three slips, when a move would leave it more than one UI from its
-trained slip, or when no marker is seen for 512 words after lock. An unlocked
-slice searches again at once. A rising ``ctl_rx_train`` also unlocks it.
+Drift and loss of alignment. At each marker, a lane that matched at s-1 or s+1
+(and not at s) moves its slip by one UI that way, if that keeps it within one
+UI of its trained slip. The new slip applies from the word sliced after the
+marker has reached R4. The lane's words behind the marker that were sliced
+before (the one entering R3 while the marker is at R3, and the next delay + 2)
+are moved by the same UI as they leave the deskew storage, which keeps the
+window bit on either side of every word. Words ahead of the marker are not
+changed. The deskew word pointer never moves. The slice reports loss of
+alignment (``sts_rx_loa``) and unlocks when a lane matches at none of the
+three slips, when a move would leave it more than one UI from its trained
+slip, or when no marker is seen for 512 words after lock. An unlocked slice
+searches again at once. A rising ``ctl_rx_train`` also unlocks it.
 
 Elastic buffer. Each byte group has four entries of 128 data bits, the
 word's parity-error flag and its marker-follow flag. The write pointer has

@@ -82,6 +82,7 @@ module d2d_rx_aligner #(
   logic [TOTAL-1:0]    lane_fault;
   logic                restart;
   logic                delay_load;
+  logic                marker_ahead;
 
   for (genvar l = 0; l < TOTAL; l++) begin : g_lane
     logic [15:0] pin_word;
@@ -109,8 +110,9 @@ module d2d_rx_aligner #(
       .delay_load       (delay_load),
       .delay_next       (lane_delay[l]),
       .aligned_word     (aligned_words[16*l +: 16]),
-      .aligned_marker   (lane_marker[l]),
-      .aligned_locked   (lane_locked_pattern[l]),
+      .deskew_marker    (lane_marker[l]),
+      .deskew_locked    (lane_locked_pattern[l]),
+      .marker_ahead     (marker_ahead),
       .track            (state == ALIGNED),
       .marker_seen      (marker),
       .loss             (lane_loss[l])
@@ -151,11 +153,13 @@ module d2d_rx_aligner #(
     assign lane_fault[l] = delay_full > 5'd3;
   end
 
-  // marker vote on the deskewed words
+  // marker vote, counted as the words enter R3 so that the lanes see it one
+  // word ahead of R4
   logic [COUNT-1:0] count_marker;
   logic [COUNT-1:0] count_locked;
   logic [COUNT-1:0] count_any;
   logic       vote;
+  logic       vote_locked;
   logic       marker_locked;
 
   d2d_popcount #(.WIDTH(TOTAL)) u_count_marker (
@@ -173,11 +177,16 @@ module d2d_rx_aligner #(
     .count (count_any)
   );
 
-  assign vote = count_any >= COUNT'(VOTE);
+  always_ff @(posedge clk) begin
+    vote        <= count_any >= COUNT'(VOTE);
+    vote_locked <= count_locked > count_marker;
+  end
+
+  assign marker_ahead = vote && state == ALIGNED;
 
   always_ff @(posedge clk) begin
-    marker        <= vote && state == ALIGNED;
-    marker_locked <= count_locked > count_marker;
+    marker        <= marker_ahead;
+    marker_locked <= vote_locked;
   end
 
   // loss of alignment

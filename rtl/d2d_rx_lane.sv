@@ -17,9 +17,10 @@ module d2d_rx_lane
   input  logic        delay_load,
   input  logic [1:0]  delay_next,
   output logic [15:0] aligned_word,
-  output logic        aligned_marker,
-  output logic        aligned_locked,
+  output logic        deskew_marker,
+  output logic        deskew_locked,
 
+  input  logic        marker_ahead,
   input  logic        track,
   input  logic        marker_seen,
   output logic        loss
@@ -75,14 +76,14 @@ module d2d_rx_lane
     end
   end
 
-  // bit slip and marker match
-  logic [15:0] slipped;
+  // bit slip and marker match, the word kept with one bit on either side
+  logic [17:0] slipped;
   logic [7:0]  hit;
   logic        found_marker;
   logic        found_locked;
 
   always_ff @(posedge clk) begin
-    slipped      <= centre_word;
+    slipped      <= span[17:0];
     hit          <= span_hit;
     found_marker <= (early_word == MARKER_PATTERN) | (centre_word == MARKER_PATTERN)
                   | (late_word == MARKER_PATTERN);
@@ -182,7 +183,7 @@ module d2d_rx_lane
 
   // deskew storage, written in turn, one gated entry each word
   logic [1:0]  position;
-  logic [19:0] bundle;
+  logic [21:0] bundle;
 
   assign position = hit_centre ? POSITION_CENTRE :
                     hit_early  ? POSITION_EARLY :
@@ -190,11 +191,11 @@ module d2d_rx_lane
                                  POSITION_NONE;
   assign bundle   = {position, found_locked, found_marker, slipped};
 
-  logic [19:0] stored [3];
+  logic [21:0] stored [3];
 
   for (genvar i = 0; i < 3; i++) begin : g_entry
     logic        entry_clk;
-    logic [19:0] entry;
+    logic [21:0] entry;
 
     d2d_clock_gate u_gate (
       .clk         (clk),
@@ -213,7 +214,7 @@ module d2d_rx_lane
   // read back the word written delay words ago
   logic [1:0]  delay;
   logic [2:0]  pick;
-  logic [19:0] selected;
+  logic [21:0] selected;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -239,12 +240,47 @@ module d2d_rx_lane
     end
   end
 
-  // deskew output register and the position for the drift decision
+  assign deskew_locked = selected[19];
+  assign deskew_marker = selected[18];
+
+  // The slip moves only once the marker is at R4, so the lane's words already
+  // sliced behind it (the one entering R3 while the marker is there, then
+  // delay + 2 more) are moved here by the same UI. Their match bits stay those
+  // of the old slip, which is harmless with the next marker 16 words away.
   logic [1:0] aligned_position;
+  logic       turn_early;
+  logic       turn_late;
+  logic [2:0] correct_words;
+  logic       correct_late;
+  logic       take_early;
+  logic       take_late;
+
+  assign turn_early = marker_ahead && state == TRAINED
+                   && aligned_position == POSITION_EARLY && drift != 2'b11;
+  assign turn_late  = marker_ahead && state == TRAINED
+                   && aligned_position == POSITION_LATE && drift != 2'b01;
+  assign take_early = turn_early || (correct_words != 3'd0 && !correct_late);
+  assign take_late  = turn_late || (correct_words != 3'd0 && correct_late);
 
   always_ff @(posedge clk) begin
-    {aligned_position, aligned_locked, aligned_marker, aligned_word} <= selected;
-    position_r4 <= aligned_position;
+    if (!reset_n || restart) begin
+      correct_words <= 3'd0;
+      correct_late  <= 1'b0;
+    end else if (turn_early || turn_late) begin
+      correct_words <= 3'(delay) + 3'd2;
+      correct_late  <= turn_late;
+    end else if (correct_words != 3'd0) begin
+      correct_words <= correct_words - 3'd1;
+    end
+  end
+
+  // deskew output register and the position for the drift decision
+  always_ff @(posedge clk) begin
+    aligned_position <= selected[21:20];
+    aligned_word     <= take_early ? selected[15:0] :
+                        take_late  ? selected[17:2] :
+                                     selected[16:1];
+    position_r4      <= aligned_position;
   end
 
 endmodule
