@@ -210,27 +210,39 @@ if {$level eq "d2d_slice"} {
     }
 } else {
     # slices in lane order along the south edge, channels at most 10 um, over the port-buffer strip
-    set previous_east ""
-    for {set slice 0} {$slice < 4} {incr slice} {
-        set inst [$block findInst u_slice$slice]
-        if {$inst eq "NULL"} {
-            fail "no instance u_slice$slice"
+    # slice k by its instance name: u_slice<k>, or a generate index
+    set slice_insts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "d2d_slice"} continue
+        set numbers [regexp -all -inline {\d+} [$inst getName]]
+        if {[llength $numbers] == 0} {
+            fail "slice [$inst getName] has no index in its name"
             continue
         }
+        dict set slice_insts [lindex $numbers 0] $inst
+    }
+    if {[dict size $slice_insts] != 4} { fail "[dict size $slice_insts] slices, expected 4" }
+    set previous_east ""
+    for {set slice 0} {$slice < 4} {incr slice} {
+        if {![dict exists $slice_insts $slice]} {
+            fail "no instance of slice $slice"
+            continue
+        }
+        set inst [dict get $slice_insts $slice]
         set box [$inst getBBox]
         set west [expr {[$box xMin] / double($dbu)}]
         set south [expr {[$box yMin] / double($dbu)}]
         if {$south < 1.5 || $south > 4.0} {
-            fail [format "u_slice$slice at %.2f um from the south edge, expected the 2 um port-buffer strip" $south]
+            fail [format "slice $slice at %.2f um from the south edge, expected the 2 um port-buffer strip" $south]
         } else {
-            pass [format "u_slice$slice %.2f um above the south edge" $south]
+            pass [format "slice $slice %.2f um above the south edge" $south]
         }
         if {$previous_east ne ""} {
             set channel [expr {$west - $previous_east}]
             if {$channel < 0 || $channel > 10.0} {
-                fail [format "channel of %.2f um west of u_slice$slice" $channel]
+                fail [format "channel of %.2f um west of slice $slice" $channel]
             } else {
-                pass [format "channel of %.2f um west of u_slice$slice" $channel]
+                pass [format "channel of %.2f um west of slice $slice" $channel]
             }
         }
         set previous_east [expr {[$box xMax] / double($dbu)}]
@@ -243,25 +255,34 @@ if {$level eq "d2d_slice"} {
         if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
         incr srams
         set name [$inst getName]
-        if {![regexp {(\d+)\D*$} $name -> index]} {
+        set numbers [regexp -all -inline {\d+} $name]
+        if {[llength $numbers] == 0} {
             fail "SRAM $name has no index in its name"
             continue
         }
-        set slice [expr {[lindex [regexp -all -inline {\d+} $name] end] / 2}]
+        # a column index and a half, or a single index 2k+h
+        set slice [expr {[llength $numbers] >= 2 ? [lindex $numbers 0] : [lindex $numbers 0] / 2}]
         set box [$inst getBBox]
         set centre [expr {([$box xMin] + [$box xMax]) / 2}]
         if {![info exists slice_box($slice)]} continue
         set slice_limits $slice_box($slice)
         if {$centre < [$slice_limits xMin] || $centre > [$slice_limits xMax] || [$box yMin] < [$slice_limits yMax]} {
-            fail "SRAM $name not above u_slice$slice"
+            fail "SRAM $name not above slice $slice"
         } else {
-            pass "SRAM $name above u_slice$slice, [$inst getOrient]"
+            pass "SRAM $name above slice $slice, [$inst getOrient]"
+        }
+
+        # pins face the column between the pair: west SRAM mirrored, east one as drawn
+        set half [expr {[llength $numbers] >= 2 ? [lindex $numbers 1] : [lindex $numbers 0] % 2}]
+        set wanted [expr {$half == 0 ? "MY" : "R0"}]
+        if {[$inst getOrient] ne $wanted} {
+            fail "SRAM $name is [$inst getOrient], expected $wanted so that its pins face the column"
         }
     }
     if {$srams != 8} { fail "$srams SRAMs, expected 8" }
 
     # one buffer per PHY port in the strip below the slices
-    set strip_top [expr {[[$block findInst u_slice0] getBBox] yMin}]
+    set strip_top [[[dict get $slice_insts 0] getBBox] yMin]
     set unbuffered 0
     foreach bterm [$block getBTerms] {
         if {![regexp {^(tx|rx)_lane_} [$bterm getName]]} continue
