@@ -358,9 +358,19 @@ module d2d_slice_tb;
   bit                   loopback;
   bit                   play_vectors;
   int                   play_position;
-  int                   corrupt_marker_lane;
-  int                   corrupt_markers;
   int                   drop_markers;
+  longint               line_words;
+  int                   markers_on_line;
+
+  // marker rewrites, one pair of lane masks per marker: swapped lanes carry
+  // the other pattern, broken lanes one flipped bit
+  logic [63:0]          swap_plan [$];
+  logic [63:0]          break_plan [$];
+
+  // a lane move of one UI requested here takes effect at the next marker
+  int                   move [LANE_COUNT];
+  int                   move_armed [LANE_COUNT];
+  longint               move_from [LANE_COUNT];
 
   always @(posedge tx_clk) begin
     if (loopback) line_queue.push_back(pin_word(tx_lane_data, tx_lane_dbi, tx_lane_par));
@@ -369,6 +379,10 @@ module d2d_slice_tb;
   always @(negedge rx_clk) begin
     logic [WORD_BITS-1:0] word;
     logic [WORD_BITS-1:0] line;
+    logic [63:0]          swap;
+    logic [63:0]          broken;
+    bit                   is_marker;
+    longint               position;
     word = '0;
     if (play_vectors) begin
       if (play_position < rx_line_count) word = file_word(rx_line[play_position][WORD_BITS-1:0]);
@@ -377,20 +391,47 @@ module d2d_slice_tb;
       word = line_queue.pop_front();
     end
 
-    if (word == marker_word(MARKER_PATTERN) && drop_markers > 0) begin
+    is_marker = word == marker_word(MARKER_PATTERN) || word == marker_word(~MARKER_PATTERN);
+    if (is_marker && drop_markers > 0) begin
       drop_markers--;
       word = marker_word(16'h0000);
+      is_marker = 1'b0;
     end
-    if (word == marker_word(MARKER_PATTERN) && corrupt_markers > 0) begin
-      corrupt_markers--;
-      // one bit, because the inverted MARKER pattern is the LOCKED pattern
-      word[16*corrupt_marker_lane + 8] = ~word[16*corrupt_marker_lane + 8];
+    if (is_marker) begin
+      if (swap_plan.size() > 0) begin
+        swap = swap_plan.pop_front();
+        broken = break_plan.pop_front();
+        for (int lane = 0; lane < LANE_COUNT; lane++) begin
+          if (swap[lane]) word[16*lane +: 16] = ~word[16*lane +: 16];
+          // one bit, because the inverted MARKER pattern is the LOCKED pattern
+          if (broken[lane]) word[16*lane + 8] = ~word[16*lane + 8];
+        end
+      end
+      // a late move repeats the marker's first bit, an early one drops the
+      // last bit of the word ahead of it
+      for (int lane = 0; lane < LANE_COUNT; lane++) begin
+        if (move[lane] != 0) begin
+          if (move[lane] < 0 && skew[lane] < 1) fail($sformatf("bench: early move on lane %0d at skew 0", lane));
+          move_armed[lane] = move[lane];
+          move_from[lane] = 16 * line_words + move[lane];
+          move[lane] = 0;
+        end
+      end
+      markers_on_line++;
     end
 
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       lane_stream[lane] = {word[16*lane +: 16], lane_stream[lane][127:16]};
-      line[16*lane +: 16] = lane_stream[lane][112 - skew[lane] +: 16];
+      for (int ui = 0; ui < 16; ui++) begin
+        position = 16 * line_words + ui - skew[lane];
+        if (move_armed[lane] != 0 && position >= move_from[lane]) begin
+          skew[lane] += move_armed[lane];
+          move_armed[lane] = 0;
+        end
+        line[16*lane + ui] = lane_stream[lane][112 - skew[lane] + ui];
+      end
     end
+    line_words++;
     rx_lane_data = line[511:0];
     rx_lane_dbi = line[575:512];
     rx_lane_par = line[591:576];
@@ -425,6 +466,8 @@ module d2d_slice_tb;
   bit     flagged_in_place;
   int     strict_words;
   bit     collect_latency;
+  int     ahead_allowed;
+  int     ahead_taken;
   real    latency_sum;
   int     latency_samples;
 
@@ -469,7 +512,12 @@ module d2d_slice_tb;
         flagged_payloads++;
         flagged_in_place = have_last && index == last_index + 1;
       end
-      if (strict) fail($sformatf("parity error on a clean line after index %0d", last_index));
+      if (strict && ahead_allowed > 0) begin
+        ahead_allowed--;
+        ahead_taken++;
+      end else if (strict) begin
+        fail($sformatf("parity error on a clean line after index %0d", last_index));
+      end
       return;
     end
     if (is_train_word(data)) begin
@@ -477,6 +525,12 @@ module d2d_slice_tb;
       return;
     end
     index = int'(data[31:0]);
+    if ((index < 0 || index >= next_index || data !== make_data(index)) && strict && ahead_allowed > 0) begin
+      // every lane lost the same UI, which parity need not see
+      ahead_allowed--;
+      ahead_taken++;
+      return;
+    end
     if (index < 0 || index >= next_index || data !== make_data(index)) begin
       fail($sformatf("corrupt word with good parity after index %0d: %h", last_index, data));
       return;
@@ -490,6 +544,8 @@ module d2d_slice_tb;
       if (gaps_need_overrun) begin
         if (claim_overrun(written_at[(last_index + 1) % MAX_INDEX])) overrun_gaps++;
         else fail($sformatf("words %0d to %0d lost without an overrun event", last_index + 1, index - 1));
+      end else if (strict && ahead_taken > 0 && index == last_index + 2 && marker_before[index % MAX_INDEX]) begin
+        ahead_taken--;
       end else if (strict) begin
         fail($sformatf("words %0d to %0d missing on a clean line", last_index + 1, index - 1));
       end
@@ -546,6 +602,8 @@ module d2d_slice_tb;
   real locked_at;
   int locked_falls;
   int far_locked_rises;
+  int far_locked_falls;
+  int valid_cycles;
   bit last_locked;
   bit last_far_locked;
 
@@ -558,6 +616,8 @@ module d2d_slice_tb;
       if (sts_rx_locked === 1'b1 && !last_locked) locked_at = $realtime;
       locked_falls += int'(sts_rx_locked !== 1'b1 && last_locked);
       far_locked_rises += int'(sts_rx_far_locked === 1'b1 && !last_far_locked);
+      far_locked_falls += int'(sts_rx_far_locked !== 1'b1 && last_far_locked);
+      valid_cycles += int'(rxf_valid === 1'b1);
     end
     last_locked = (sts_rx_locked === 1'b1);
     last_far_locked = (sts_rx_far_locked === 1'b1);
@@ -618,11 +678,46 @@ module d2d_slice_tb;
     if (!last_locked) fail($sformatf("no lock within %0d ns (%s)", limit_ns, what));
   endtask
 
+  task automatic wait_unlocked(int limit_ns, string what);
+    int waited;
+    waited = 0;
+    while (last_locked && waited < limit_ns) begin
+      #1;
+      waited++;
+    end
+    if (last_locked) fail($sformatf("still locked after %0d ns (%s)", limit_ns, what));
+  endtask
+
+  task automatic wait_markers(int count);
+    int start;
+    start = markers_on_line;
+    wait (markers_on_line >= start + count);
+  endtask
+
+  function automatic logic [63:0] lane_range(int first, int last);
+    logic [63:0] mask;
+    mask = '0;
+    for (int lane = first; lane <= last; lane++) mask[lane] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic logic [63:0] every_other_lane(int first);
+    logic [63:0] mask;
+    mask = '0;
+    for (int lane = first; lane < LANE_COUNT; lane += 2) mask[lane] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic plan_marker(logic [63:0] swap, logic [63:0] broken);
+    swap_plan.push_back(swap);
+    break_plan.push_back(broken);
+  endtask
+
   task automatic set_skew(int kind);
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       case (kind)
         0: skew[lane] = 0;
-        1: skew[lane] = random_below(63);
+        1: skew[lane] = 2 + random_below(61);
         default: skew[lane] = 20 + random_below(8);
       endcase
     end
@@ -634,6 +729,12 @@ module d2d_slice_tb;
       skew[20] = 2;
       skew[36] = 31;
     end
+  endtask
+
+  // round r puts every lane at another slip, so sixteen rounds visit them all
+  task automatic rotate_skew(int round);
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      skew[lane] = 2 + 16 * ((lane * 5) % 3) + (lane * 7 + round) % 16;
   endtask
 
   task automatic start_training(bit locked_markers);
@@ -714,8 +815,12 @@ module d2d_slice_tb;
   // a reset alone in mid-traffic, then back to training and clean traffic
   task automatic reset_in_traffic(int which, real length_ns, string what);
     int cycles;
+    int falls_before;
+    int rises_before;
+    int valid_before;
     strict = 1'b0;
     strict_armed = 1'b0;
+    falls_before = locked_falls;
     pulse_reset(which, length_ns);
     cycles = 0;
     while (txf_ready !== 1'b1 && cycles < 200) begin
@@ -723,6 +828,17 @@ module d2d_slice_tb;
       cycles++;
     end
     if (txf_ready !== 1'b1) fail($sformatf("%s: txf_ready not back within 200 cycles", what));
+
+    // traffic alone, with a marker every 64 words, never locks a cleared receive side
+    if (which == 1) begin
+      if (locked_falls != falls_before) fail($sformatf("%s: the receive side lost lock", what));
+    end else begin
+      rises_before = locked_rises;
+      valid_before = valid_cycles;
+      wait_ns(150);
+      if (locked_rises != rises_before || last_locked) fail($sformatf("%s: locked again without training", what));
+      if (valid_cycles != valid_before) fail($sformatf("%s: words delivered without training", what));
+    end
     train_then_traffic(3000, what);
     expect_clean(150, what);
   endtask
@@ -764,6 +880,7 @@ module d2d_slice_tb;
     real started;
     real longest;
     int  falls;
+    int  loa_before;
     set_skew(1);
     started = $realtime;
     start_training(1'b0);
@@ -773,10 +890,12 @@ module d2d_slice_tb;
     // a restart locks within 53 words of periodic training, and the control
     // and status handshakes may each wait for an open transfer
     longest = 0.0;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 16; round++) begin
       // the level crosses by handshake, so a short low would not be seen
       wait_ns(20.0 + real'(random_below(16000)) * 0.001);
       falls = locked_falls;
+      @(negedge rx_clk);
+      rotate_skew(round);
       ctl_rx_train = 1'b1;
       started = $realtime;
       while (locked_falls == falls && $realtime - started < 100.0) #1;
@@ -784,54 +903,110 @@ module d2d_slice_tb;
       wait_locked(2000, "restart");
       if (locked_at - started > longest) longest = locked_at - started;
       ctl_rx_train = 1'b0;
+
+      // a lane locked away from its marker would lose it at the next ones
+      loa_before = loa_count;
+      wait_markers(3);
+      wait_ns(15);
+      if (loa_count != loa_before) fail($sformatf("loss of alignment after the lock of round %0d", round));
     end
     $display("loopback: longest lock after a restart %.1f ns", longest);
     if (longest > 85.0) fail($sformatf("lock after a restart took %.1f ns with markers every 16 words", longest));
 
+    loa_before = loa_count;
     train_then_traffic(2000, "traffic");
     expect_clean(1500, "loopback traffic");
     drain("loopback");
-    if (loa_count != 0 || overrun_count != 0 || underrun_count != 0)
-      fail($sformatf("events on a clean link: %0d loa, %0d overrun, %0d underrun", loa_count, overrun_count, underrun_count));
+    if (loa_count != loa_before || overrun_count != 0 || underrun_count != 0)
+      fail($sformatf("events on a clean link: %0d loa, %0d overrun, %0d underrun", loa_count - loa_before, overrun_count, underrun_count));
   endtask
 
-  task automatic drift_lane(int lane, int move, string what);
+  // every lane moves at the same marker, and every word behind it must be clean
+  task automatic move_all(int step, string what);
     int loa_before;
     loa_before = loa_count;
-    strict = 1'b0;
-    @(negedge rx_clk);
-    skew[lane] += move;
-    wait_ns(120);
+    // an early move drops a bit of the word ahead of the marker on every lane
+    ahead_allowed = int'(step < 0);
+    for (int lane = 0; lane < LANE_COUNT; lane++) move[lane] = step;
+    wait_markers(1);
+    expect_clean(60, what);
     if (loa_count != loa_before) fail($sformatf("%s: one UI of drift lost alignment", what));
-    strict_armed = 1'b1;
-    expect_clean(100, what);
+    ahead_allowed = 0;
+    ahead_taken = 0;
+  endtask
+
+  // one UI is followed, a second UI the same way is a loss of alignment
+  task automatic drift_limit(int lane, int step, string what);
+    int loa_before;
+    loa_before = loa_count;
+    move[lane] = step;
+    wait_markers(3);
+    wait_ns(15);
+    if (loa_count != loa_before) fail($sformatf("%s: one UI lost alignment", what));
+    move[lane] = step;
+    wait_markers(1);
+    wait_unlocked(100, what);
+    wait_ns(15);
+    if (loa_count != loa_before + 1) fail($sformatf("%s: a second UI gave %0d loss pulses", what, loa_count - loa_before));
+    wait_locked(300, what);
   endtask
 
   task automatic run_drift();
-    int loa_before;
     set_skew(1);
     marker_period = 32;
     train_then_traffic(2000, "first lock");
     expect_clean(100, "before drift");
-    drift_lane(0, 1, "slip 0, delay 0, one UI late");
-    drift_lane(0, -1, "slip 0, delay 0, back");
-    drift_lane(0, -1, "slip 0, delay 0, one UI early");
-    drift_lane(5, 1, "slip 15, delay 0, one UI late");
-    drift_lane(10, -1, "slip 15, delay 3, one UI early");
-    drift_lane(10, 1, "slip 15, delay 3, back");
-    drift_lane(10, 1, "slip 15, delay 3, one UI late");
-    drift_lane(36, -1, "parity lane one UI early");
-    loa_before = loa_count;
+    move_all(1, "every lane one UI late");
+    move_all(-1, "every lane back from late");
+    move_all(-1, "every lane one UI early");
+    move_all(1, "every lane back from early");
+
+    // each lane alone to both limits, on training words
     strict = 1'b0;
-    @(negedge rx_clk);
-    skew[0] += 2;
-    wait_ns(150);
-    if (loa_count != loa_before + 1) fail($sformatf("two UI of drift gave %0d loss of alignment pulses", loa_count - loa_before));
-    if (sts_rx_locked !== 1'b0) fail("still locked after two UI of drift");
-    set_skew(1);
-    train_then_traffic(2000, "relock after drift");
-    expect_clean(100, "after relock");
+    start_training(1'b0);
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      drift_limit(lane, -1, $sformatf("lane %0d early", lane));
+      drift_limit(lane, 1, $sformatf("lane %0d late", lane));
+    end
+
+    train_then_traffic(2000, "after the limits");
+    expect_clean(100, "after the limits");
+    move_all(1, "every lane one UI late after the limits");
     drain("drift");
+  endtask
+
+  // a marker word matched on some lanes only, with mixed patterns
+  task automatic vote(logic [63:0] matching, logic [63:0] swap, string what);
+    int loa_before;
+    int falls_before;
+    int lanes;
+    lanes = $countones(matching & lane_range(0, LANE_COUNT - 1));
+    loa_before = loa_count;
+    falls_before = locked_falls;
+    strict = 1'b0;
+    plan_marker(swap & matching, ~matching & lane_range(0, LANE_COUNT - 1));
+    wait_markers(1);
+    wait_ns(40);
+    if (lanes >= 24) begin
+      // a marker, with the other lanes at none of their slips
+      if (loa_count != loa_before + 1) fail($sformatf("%s: %0d lanes gave %0d loss pulses, expected 1", what, lanes, loa_count - loa_before));
+      train_then_traffic(2000, what);
+    end else begin
+      // no marker: no move, no loss, clean again from the next marker
+      if (loa_count != loa_before || locked_falls != falls_before) fail($sformatf("%s: %0d lanes are no marker, yet alignment was lost", what, lanes));
+      strict_armed = 1'b1;
+    end
+    expect_clean(60, what);
+  endtask
+
+  // the pattern on more lanes gives the kind
+  task automatic marker_kind(logic [63:0] swap, string what);
+    bit expected;
+    expected = $countones(swap & lane_range(0, LANE_COUNT - 1)) > LANE_COUNT / 2;
+    plan_marker(swap, '0);
+    wait_markers(1);
+    wait_ns(20);
+    if (sts_rx_far_locked !== expected) fail($sformatf("%s: sts_rx_far_locked %b, expected %b", what, sts_rx_far_locked, expected));
   endtask
 
   task automatic run_loa();
@@ -841,13 +1016,37 @@ module d2d_slice_tb;
     train_then_traffic(2000, "first lock");
     expect_clean(100, "before loss");
 
-    // one lane misses a marker
-    loa_before = loa_count;
+    // kind by majority, 19 lanes against 18
+    marker_kind(lane_range(0, 18), "LOCKED on lanes 0 to 18");
+    marker_kind(lane_range(19, 36), "LOCKED on lanes 19 to 36");
+    marker_kind(lane_range(18, 36), "LOCKED on lanes 18 to 36");
+    marker_kind(lane_range(0, 17), "LOCKED on lanes 0 to 17");
+    marker_kind(every_other_lane(0), "LOCKED on even lanes");
+    marker_kind(every_other_lane(1), "LOCKED on odd lanes");
+    marker_kind(lane_range(0, 36), "LOCKED on every lane");
+    marker_kind('0, "MARKER on every lane");
+    if (far_locked_rises != 4) fail($sformatf("sts_rx_far_locked rose %0d times for four LOCKED majorities", far_locked_rises));
+
+    // the vote at 24 lanes and at 23
+    vote(lane_range(0, 23), every_other_lane(1), "lanes 0 to 23");
+    vote(lane_range(13, 36), '0, "lanes 13 to 36");
+    vote(lane_range(0, 11) | lane_range(25, 36), every_other_lane(0), "lanes 0 to 11 and 25 to 36");
+    vote(lane_range(0, 22), '0, "lanes 0 to 22");
+    vote(lane_range(14, 36), every_other_lane(0), "lanes 14 to 36");
+    vote(lane_range(0, 13) | lane_range(23, 31), every_other_lane(1), "lanes 0 to 13 and 23 to 31");
+
+    // each lane alone misses a marker, on training words
     strict = 1'b0;
-    corrupt_marker_lane = 17;
-    corrupt_markers = 1;
-    wait_ns(120);
-    if (loa_count != loa_before + 1) fail($sformatf("lane without its marker gave %0d loss pulses", loa_count - loa_before));
+    start_training(1'b0);
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      loa_before = loa_count;
+      plan_marker('0, 64'd1 << lane);
+      wait_markers(1);
+      wait_unlocked(100, $sformatf("lane %0d without its marker", lane));
+      wait_ns(15);
+      if (loa_count != loa_before + 1) fail($sformatf("lane %0d without its marker gave %0d loss pulses", lane, loa_count - loa_before));
+      wait_locked(300, $sformatf("relock after lane %0d", lane));
+    end
     train_then_traffic(2000, "relock after lane loss");
     expect_clean(100, "after lane loss");
 
@@ -998,6 +1197,17 @@ module d2d_slice_tb;
     start_training(1'b1);
     wait_ns(200);
     if (sts_rx_far_locked !== 1'b1) fail("LOCKED markers did not set sts_rx_far_locked");
+
+    // an offset change unlocks the slice but sees no marker, so far locked stays
+    falls_before = far_locked_falls;
+    for (int offset = 1; offset >= 0; offset--) begin
+      wait_markers(1);
+      wait_ns(2);
+      ctl_rx_offset = 2'(offset);
+      wait_ns(60);
+      if (sts_rx_locked !== 1'b1) fail($sformatf("no lock after a change to offset %0d", offset));
+    end
+    if (far_locked_falls != falls_before) fail("an offset change cleared sts_rx_far_locked");
     start_training(1'b0);
     wait_ns(200);
     if (sts_rx_far_locked !== 1'b0) fail("MARKER did not clear sts_rx_far_locked");
@@ -1173,8 +1383,10 @@ module d2d_slice_tb;
     check_mode = CHECK_NONE;
     loopback = 1'b0;
     play_vectors = 1'b0;
-    corrupt_marker_lane = 0;
-    corrupt_markers = 0;
+    line_words = 0;
+    markers_on_line = 0;
+    ahead_allowed = 0;
+    ahead_taken = 0;
     drop_markers = 0;
     forced_writes = 0;
     stall_limit = 0;
@@ -1189,6 +1401,8 @@ module d2d_slice_tb;
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       lane_stream[lane] = '0;
       skew[lane] = 0;
+      move[lane] = 0;
+      move_armed[lane] = 0;
     end
 
     #0.1;
