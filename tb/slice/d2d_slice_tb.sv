@@ -367,6 +367,14 @@ module d2d_slice_tb;
   logic [63:0]          swap_plan [$];
   logic [63:0]          break_plan [$];
 
+  // a DATA word with marker patterns on some lanes, fake_after words after a
+  // marker; late lanes carry the pattern one UI later, its last bit in the next word
+  int                   fake_after;
+  logic [63:0]          fake_match;
+  logic [63:0]          fake_late;
+  logic [63:0]          fake_carry;
+  int                   words_since_marker;
+
   // a lane move of one UI requested here takes effect at the next marker
   int                   move [LANE_COUNT];
   int                   move_armed [LANE_COUNT];
@@ -420,6 +428,22 @@ module d2d_slice_tb;
       markers_on_line++;
     end
 
+    words_since_marker = is_marker ? 0 : words_since_marker + 1;
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      if (fake_carry[lane]) word[16*lane] = MARKER_PATTERN[15];
+    fake_carry = '0;
+    if (fake_after > 0 && !is_marker && words_since_marker == fake_after) begin
+      for (int lane = 0; lane < LANE_COUNT; lane++) begin
+        if (fake_match[lane] && fake_late[lane]) begin
+          word[16*lane + 1 +: 15] = MARKER_PATTERN[14:0];
+          fake_carry[lane] = 1'b1;
+        end else if (fake_match[lane]) begin
+          word[16*lane +: 16] = MARKER_PATTERN;
+        end
+      end
+      fake_after = 0;
+    end
+
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       lane_stream[lane] = {word[16*lane +: 16], lane_stream[lane][127:16]};
       for (int ui = 0; ui < 16; ui++) begin
@@ -468,6 +492,7 @@ module d2d_slice_tb;
   bit     collect_latency;
   int     ahead_allowed;
   int     ahead_taken;
+  bit     ahead_at_marker;
   real    latency_sum;
   int     latency_samples;
 
@@ -544,8 +569,8 @@ module d2d_slice_tb;
       if (gaps_need_overrun) begin
         if (claim_overrun(written_at[(last_index + 1) % MAX_INDEX])) overrun_gaps++;
         else fail($sformatf("words %0d to %0d lost without an overrun event", last_index + 1, index - 1));
-      end else if (strict && ahead_taken > 0 && index == last_index + 2 && marker_before[index % MAX_INDEX]) begin
-        ahead_taken--;
+      end else if (strict && ahead_taken >= index - last_index - 1 && (!ahead_at_marker || marker_before[index % MAX_INDEX])) begin
+        ahead_taken -= index - last_index - 1;
       end else if (strict) begin
         fail($sformatf("words %0d to %0d missing on a clean line", last_index + 1, index - 1));
       end
@@ -927,6 +952,7 @@ module d2d_slice_tb;
     loa_before = loa_count;
     // an early move drops a bit of the word ahead of the marker on every lane
     ahead_allowed = int'(step < 0);
+    ahead_at_marker = 1'b1;
     for (int lane = 0; lane < LANE_COUNT; lane++) move[lane] = step;
     wait_markers(1);
     expect_clean(60, what);
@@ -1009,8 +1035,36 @@ module d2d_slice_tb;
     if (sts_rx_far_locked !== expected) fail($sformatf("%s: sts_rx_far_locked %b, expected %b", what, sts_rx_far_locked, expected));
   endtask
 
+  // fewer than 24 lanes make no marker, whatever slip they match at
+  task automatic fake_marker(logic [63:0] matching, logic [63:0] late, string what);
+    int loa_before;
+    int falls_before;
+    loa_before = loa_count;
+    falls_before = locked_falls;
+    // the fake word and the one after it are lost
+    ahead_allowed = 2;
+    ahead_at_marker = 1'b0;
+    fake_match = matching;
+    fake_late = late;
+    fake_after = 4;
+    wait (fake_after == 0);
+    expect_clean(60, what);
+    if (loa_count != loa_before || locked_falls != falls_before) fail($sformatf("%s: alignment lost", what));
+    ahead_allowed = 0;
+    ahead_taken = 0;
+  endtask
+
+  // lanes l with l * step mod 37 below the limit, a different spread for every step
+  function automatic logic [63:0] lane_spread(int step, int limit);
+    logic [63:0] mask;
+    mask = '0;
+    for (int lane = 0; lane < LANE_COUNT; lane++) mask[lane] = (lane * step) % LANE_COUNT < limit;
+    return mask;
+  endfunction
+
   task automatic run_loa();
     int loa_before;
+    int spread_steps [6] = '{2, 3, 5, 7, 11, 13};
     set_skew(1);
     marker_period = 32;
     train_then_traffic(2000, "first lock");
@@ -1026,6 +1080,13 @@ module d2d_slice_tb;
     marker_kind(lane_range(0, 36), "LOCKED on every lane");
     marker_kind('0, "MARKER on every lane");
     if (far_locked_rises != 4) fail($sformatf("sts_rx_far_locked rose %0d times for four LOCKED majorities", far_locked_rises));
+    foreach (spread_steps[i]) begin
+      marker_kind(lane_spread(spread_steps[i], 19), $sformatf("LOCKED on 19 lanes spread by %0d", spread_steps[i]));
+      marker_kind(~lane_spread(spread_steps[i], 19), $sformatf("LOCKED on 18 lanes spread by %0d", spread_steps[i]));
+    end
+
+    fake_marker(lane_range(0, 22), lane_spread(3, 12) & lane_range(0, 22), "marker patterns on lanes 0 to 22 of a DATA word");
+    fake_marker(lane_range(14, 36), every_other_lane(0) & lane_range(14, 36), "marker patterns on lanes 14 to 36 of a DATA word");
 
     // the vote at 24 lanes and at 23
     vote(lane_range(0, 23), every_other_lane(1), "lanes 0 to 23");
@@ -1034,6 +1095,10 @@ module d2d_slice_tb;
     vote(lane_range(0, 22), '0, "lanes 0 to 22");
     vote(lane_range(14, 36), every_other_lane(0), "lanes 14 to 36");
     vote(lane_range(0, 13) | lane_range(23, 31), every_other_lane(1), "lanes 0 to 13 and 23 to 31");
+    vote(lane_spread(3, 24), lane_spread(5, 18), "24 lanes spread by 3");
+    vote(lane_spread(3, 23), lane_spread(5, 18), "23 lanes spread by 3");
+    vote(lane_spread(7, 24), '0, "24 lanes spread by 7");
+    vote(lane_spread(7, 23), '0, "23 lanes spread by 7");
 
     // each lane alone misses a marker, on training words
     strict = 1'b0;
@@ -1384,6 +1449,9 @@ module d2d_slice_tb;
     loopback = 1'b0;
     play_vectors = 1'b0;
     line_words = 0;
+    fake_after = 0;
+    fake_carry = '0;
+    words_since_marker = 0;
     markers_on_line = 0;
     ahead_allowed = 0;
     ahead_taken = 0;
