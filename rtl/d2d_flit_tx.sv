@@ -12,6 +12,7 @@ module d2d_flit_tx (
 
   input  logic          replay_next,
   input  logic [2047:32] replay_data,
+  input  logic          payload_next,
   input  logic [1:0]    kind_next,
   input  logic [31:0]   header_next,
   output logic          word_load,
@@ -77,7 +78,9 @@ module d2d_flit_tx (
 
   // header of the next flit, beside the link control at the west end
   always_ff @(posedge clk) begin
-    if (word_load) begin
+    if (!rst_n) begin
+      txf_data[31:0] <= 32'd0;
+    end else if (word_load) begin
       txf_data[31:0] <= header_next;
     end
   end
@@ -98,6 +101,7 @@ module d2d_flit_tx (
       .head_next   (read_pointer_next),
       .replay_next (replay_next),
       .replay_data (replay_data[512*k+LOW +: 512-LOW]),
+      .payload_next (payload_next),
       .write_next  (write_next),
       .kind_next   (kind_next),
       .txf_write   (txf_write[k]),

@@ -12,6 +12,7 @@ module d2d_retry_ctrl (
   input  logic        skid_ready,
   output logic        take,
   output logic        replay_next,
+  output logic        payload_next,
   output logic [1:0]  kind_next,
   output logic [31:0] header_next,
 
@@ -215,6 +216,7 @@ module d2d_retry_ctrl (
   assign take        = flit_slot & send_new;
   assign consume     = flit_slot & send_replay;
   assign nak_sent    = flit_slot & nak_request;
+  assign payload_next = take | consume;
   assign count_nak   = nak_sent;
 
   always_comb begin

@@ -12,6 +12,7 @@ module d2d_tx_column #(
 
   input  logic             replay_next,
   input  logic [511-LOW:0] replay_data,
+  input  logic             payload_next,
 
   input  logic             write_next,
   input  logic [1:0]       kind_next,
@@ -30,6 +31,8 @@ module d2d_tx_column #(
   logic [WIDTH-1:0] entry [2];
   logic [WIDTH-1:0] head;
   logic [WIDTH-1:0] payload;
+  logic [WIDTH-1:0] word;
+  logic             payload_valid;
   logic             capture_clk;
   logic             word_clk;
 
@@ -95,7 +98,20 @@ module d2d_tx_column #(
   );
 
   always_ff @(posedge word_clk) begin
-    txf_data <= payload;
+    word <= payload;
   end
+
+  // IDLE and INIT flits and the words of the slice's own kinds carry a zero
+  // payload. The flag is taken with the word, so the skid entries and the
+  // read register, which are not reset, never reach the lanes unless sent.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      payload_valid <= 1'b0;
+    end else if (txf_write) begin
+      payload_valid <= payload_next;
+    end
+  end
+
+  assign txf_data = word & {WIDTH{payload_valid}};
 
 endmodule

@@ -86,6 +86,7 @@ module hackberry_d2d (
   logic          skid_ready;
   logic          take;
   logic          replay_next;
+  logic          payload_next;
   logic [1:0]    kind_next;
   logic [31:0]   header_next;
   logic          sram_enable_next;
@@ -221,6 +222,7 @@ module hackberry_d2d (
     .skid_ready           (skid_ready),
     .take                 (take),
     .replay_next          (replay_next),
+    .payload_next         (payload_next),
     .kind_next            (kind_next),
     .header_next          (header_next),
     .sram_enable_next     (sram_enable_next),
@@ -257,6 +259,7 @@ module hackberry_d2d (
     .take         (take),
     .replay_next  (replay_next),
     .replay_data  (replay_data[2047:32]),
+    .payload_next (payload_next),
     .kind_next    (kind_next),
     .header_next  (header_next),
     .word_load    (word_load),
