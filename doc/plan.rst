@@ -256,9 +256,13 @@ software retrain.
 2. Lock. Each slice locks its lanes (``ctl_rx_train`` is pulsed to restart).
 3. Offsets. With all four slices locked, the flit layer drains each slice on
    its own and notes the core cycle at which each slice shows a
-   marker-follow word at its head. The offset of slice k is the lag of the
-   latest slice behind it, rounded to whole words
-   (round(cycles x 0.709)). The offsets are sent by ``ctl_rx_offset``; each
+   marker-follow word at its head. The lag of the latest slice behind slice
+   k is summed over four marker intervals, and the offset of slice k is that
+   sum rounded down to whole words (floor(cycles x 0.709 / 4)). A lag from
+   one interval alone can be a core cycle off either way through the pointer
+   synchronizers, and an offset that is too large delays every flit, while
+   one that is too small is taken up by the hold in step 4. An offset above
+   3 restarts the training. The offsets are sent by ``ctl_rx_offset``; each
    slice applies its offset at once and locks again.
 4. Align. The flit layer drains each slice until its head is a
    marker-follow word and then holds it, until all four heads are. From

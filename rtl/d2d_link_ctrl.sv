@@ -79,6 +79,10 @@ module d2d_link_ctrl (
   logic [3:0] seen;
   logic [3:0] arrival [4];
   logic [3:0] latest;
+  logic [1:0] groups;
+  logic [5:0] lag_sum [4];
+  logic [5:0] lag_total [4];
+  logic       measured;
   logic [7:0] offset;
   logic       offset_fault;
 
@@ -108,7 +112,10 @@ module d2d_link_ctrl (
     endcase
   end
 
-  // offsets: lag of the latest slice in core cycles, rounded to words
+  // Offsets: the lag behind the latest slice in core cycles, summed over four
+  // marker intervals and rounded down to words. One interval alone can be a
+  // cycle off either way through the pointer synchronizers, and an offset
+  // that is too large delays the whole flit.
   always_comb begin
     latest = 4'd0;
     for (int k = 0; k < 4; k++) begin
@@ -118,19 +125,23 @@ module d2d_link_ctrl (
     end
     offset_fault = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      case (latest - arrival[k])
-        4'd0:    offset[2*k +: 2] = 2'd0;
-        4'd1:    offset[2*k +: 2] = 2'd1;
-        4'd2:    offset[2*k +: 2] = 2'd1;
-        4'd3:    offset[2*k +: 2] = 2'd2;
-        4'd4:    offset[2*k +: 2] = 2'd3;
-        default: begin
-          offset[2*k +: 2] = 2'd3;
-          offset_fault     = 1'b1;
-        end
-      endcase
+      lag_total[k] = lag_sum[k] + {2'd0, latest - arrival[k]};
+      if (lag_total[k] >= 6'd23) begin
+        offset[2*k +: 2] = 2'd3;
+        offset_fault     = 1'b1;
+      end else if (lag_total[k] >= 6'd17) begin
+        offset[2*k +: 2] = 2'd3;
+      end else if (lag_total[k] >= 6'd12) begin
+        offset[2*k +: 2] = 2'd2;
+      end else if (lag_total[k] >= 6'd6) begin
+        offset[2*k +: 2] = 2'd1;
+      end else begin
+        offset[2*k +: 2] = 2'd0;
+      end
     end
   end
+
+  assign measured = (phase == MEASURE) && (&seen) && (groups == 2'd3);
 
   // state transitions
   always_comb begin
@@ -147,7 +158,7 @@ module d2d_link_ctrl (
           end
         end
         OFFSET: begin
-          if (phase == MEASURE && (&seen) && offset_fault) begin
+          if (measured && offset_fault) begin
             next_state = TRAIN;
           end else if (phase == SETTLE && timer >= SETTLE_WAIT && all_locked) begin
             next_state = ALIGN;
@@ -186,6 +197,7 @@ module d2d_link_ctrl (
       ctl_rx_train   <= 1'b0;
       ctl_rx_offset  <= 8'd0;
       seen           <= 4'd0;
+      groups         <= 2'd0;
     end else begin
       state          <= next_state;
       training_start <= start_training;
@@ -195,9 +207,10 @@ module d2d_link_ctrl (
       end
 
       if (next_state != state || start_training) begin
-        phase <= 2'd0;
-        timer <= 9'd0;
-        seen  <= 4'd0;
+        phase  <= 2'd0;
+        timer  <= 9'd0;
+        seen   <= 4'd0;
+        groups <= 2'd0;
       end else begin
         case (state)
           TRAIN: begin
@@ -218,8 +231,9 @@ module d2d_link_ctrl (
               end
               MEASURE: begin
                 if (&seen) begin
-                  phase <= SETTLE;
-                  timer <= 9'd0;
+                  phase  <= (groups == 2'd3) ? SETTLE : MEASURE_WAIT;
+                  timer  <= 9'd0;
+                  groups <= groups + 2'd1;
                 end else if (timer == MEASURE_WINDOW) begin
                   phase <= MEASURE_WAIT;
                 end else begin
@@ -264,7 +278,7 @@ module d2d_link_ctrl (
       end else if (state == TRAIN && timer == TRAIN_PULSE) begin
         ctl_rx_train <= 1'b0;
       end
-      if (state == OFFSET && phase == MEASURE && (&seen) && !offset_fault) begin
+      if (state == OFFSET && measured && !offset_fault) begin
         ctl_rx_offset <= offset;
       end
     end
@@ -273,6 +287,11 @@ module d2d_link_ctrl (
   // arrival cycle of the first marker-follow word of each slice
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
+      if (state != OFFSET) begin
+        lag_sum[k] <= 6'd0;
+      end else if (phase == MEASURE && (&seen)) begin
+        lag_sum[k] <= lag_total[k];
+      end
       if (state == OFFSET && phase == MEASURE_WAIT) begin
         arrival[k] <= 4'd0;
       end else if (state == OFFSET && phase == MEASURE && head_marked[k] && !seen[k]) begin
