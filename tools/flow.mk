@@ -44,3 +44,41 @@ define slice_place
 	ODB_FILE=$(SLICE_RESULTS)/3_place.odb DEF_FILE=$@ \
 		$(LAYPNR) -threads $(THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(SLICE_BUILD)/logs/write_def.log
 endef
+
+# clock tree, global route and detailed route: ORFS stages on laypnr
+define slice_cts
+	$(SLICE_ORFS) do-cts
+endef
+
+define slice_grt
+	$(SLICE_ORFS) do-5_1_grt
+endef
+
+define slice_route
+	$(SLICE_ORFS) do-5_2_route
+endef
+
+# the ECO script runs in the stage environment of ORFS, on laypnr
+define slice_eco
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -E 'FLW-094[0-2]' $(SLICE_BUILD)/logs/asap7/$(SLICE)/base/5_4_eco.log
+endef
+
+# final report on laypnr; the GDS is merged by KLayout
+define slice_final
+	$(SLICE_ORFS) do-finish do-gds
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL_DEF)
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_GDS)
+endef
+
+# hand-off views, one laypnr session a corner (name:ORFS corner)
+SLICE_VIEW_CORNERS = slow:WC typical:TC fast:BC
+
+define slice_views
+	grep -v '^[[:space:]]*set_driving_cell' $(SLICE_SDC) > $(SLICE_BUILD)/views.sdc
+	for corner in $(SLICE_VIEW_CORNERS); do \
+		VIEW_NAME=$${corner%%:*} VIEW_SDC=$(CURDIR)/$(SLICE_BUILD)/views.sdc VIEW_DIR=$(CURDIR)/$(SLICE_BUILD) \
+		$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$${corner%%:*} \
+			CORNER=$${corner##*:} CORNERS= > /dev/null || exit 1; \
+	done
+endef
