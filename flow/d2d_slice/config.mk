@@ -29,4 +29,12 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.80
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/place_post.tcl
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/parasitics.tcl
+
+# clock tree
+# LVT buffers keep the tx_clk and rx_clk insertion near 0.25 ns
+export CTS_ARGS = -max_skew 40 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl

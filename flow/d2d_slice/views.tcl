@@ -1,0 +1,27 @@
+# one corner's libraries only: with several loaded, every view takes the slow clock to output
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# The constraints come without set_driving_cell, which the model would count into
+# every arc from a clock port. They are read in the functional mode: with test_mode
+# free, the reset bypass would put each reset synchronizer's domain behind its pin.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+set name [[ord::get_db_block] getName]
+write_timing_model -library_name ${name}_$::env(VIEW_NAME) $::env(VIEW_DIR)/${name}_$::env(VIEW_NAME).lib
+if {$::env(VIEW_NAME) eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+}
