@@ -1273,6 +1273,17 @@ module d2d_slice_tb;
       if (sts_rx_locked !== 1'b1) fail($sformatf("no lock after a change to offset %0d", offset));
     end
     if (far_locked_falls != falls_before) fail("an offset change cleared sts_rx_far_locked");
+
+    // a second change while the delays are still being computed
+    for (int gap = 2; gap < 10; gap++) begin
+      ctl_rx_offset = 2'd1;
+      wait_ns(real'(gap));
+      ctl_rx_offset = 2'd2;
+      wait_ns(40);
+      if (sts_rx_locked !== 1'b1) fail($sformatf("no lock after two offset changes %0d ns apart", gap));
+      ctl_rx_offset = 2'd0;
+      wait_ns(40);
+    end
     start_training(1'b0);
     wait_ns(200);
     if (sts_rx_far_locked !== 1'b0) fail("MARKER did not clear sts_rx_far_locked");
