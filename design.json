@@ -136,7 +136,8 @@
  "spec": "doc/plan.rst",
  "model": "model/link.py",
  "macros": [
-  "fakeram7_64x256"
+  "fakeram7_64x256",
+  "d2d_slice"
  ],
  "platform": "asap7",
  "flow": {
