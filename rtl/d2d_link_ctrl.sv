@@ -60,9 +60,9 @@ module d2d_link_ctrl (
 
   // timer values in core cycles
   localparam logic [8:0] TRAIN_PULSE     = 9'd32;
-  localparam logic [8:0] TRAIN_WAIT      = 9'd96;
+  localparam logic [8:0] TRAIN_WAIT      = 9'd64;
   localparam logic [8:0] MEASURE_WINDOW  = 9'd12;
-  localparam logic [8:0] SETTLE_WAIT     = 9'd96;
+  localparam logic [8:0] SETTLE_WAIT     = 9'd48;
   localparam logic [8:0] SETTLE_LIMIT    = 9'd511;
   localparam logic [8:0] GAP_WAIT        = 9'd8;
   localparam logic [8:0] HOLD_LIMIT      = 9'd64;
