@@ -127,7 +127,11 @@ any event of the same cycle, and an event in the cycle of a clearing read
 counts from 0, so no event is lost. In ``EVENTS``, an event in the same cycle
 as a write of 1 to its bit leaves the bit set. A write of ``CTRL`` retrain
 while training restarts the training. Clearing link enable stops sending
-and receiving flits at once; the link returns to DISABLED.
+and receiving flits at once; the link returns to DISABLED. A disabled port
+sends TRAIN words with a MARKER every 16th word, so that an active far die
+sees a training and leaves the active state, and it discards every word it
+receives. ``CNT_PARITY`` counts only flits that arrive after the first INIT
+of a training, because the far die's training words read as bad flits.
 
 Fabric interfaces
 -----------------
