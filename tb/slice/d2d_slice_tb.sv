@@ -1264,13 +1264,15 @@ module d2d_slice_tb;
     if (sts_rx_far_locked !== 1'b1) fail("LOCKED markers did not set sts_rx_far_locked");
 
     // an offset change unlocks the slice but sees no marker, so far locked stays
+    // the unlock and the lock that follow a change cross in close succession,
+    // so the changes are placed at many phases of the two clocks
     falls_before = far_locked_falls;
-    for (int offset = 1; offset >= 0; offset--) begin
+    for (int change = 0; change < 26; change++) begin
       wait_markers(1);
-      wait_ns(2);
-      ctl_rx_offset = 2'(offset);
-      wait_ns(60);
-      if (sts_rx_locked !== 1'b1) fail($sformatf("no lock after a change to offset %0d", offset));
+      wait_ns(change < 2 ? 2.0 : real'(random_below(15000)) * 0.001);
+      ctl_rx_offset = 2'((change + 1) % 2);
+      wait_ns(40);
+      if (sts_rx_locked !== 1'b1) fail($sformatf("no lock after offset change %0d", change));
     end
     if (far_locked_falls != falls_before) fail("an offset change cleared sts_rx_far_locked");
 
