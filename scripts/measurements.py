@@ -144,7 +144,8 @@ def ir_drop(level, report_path, limits_path):
         report = json.loads(read(report_path))
         check = report.get("checks", {}).get("ir")
         if check is None:
-            raise Missing(f"{report_path} has no ir check (not run: {'ir' in report.get('not_run', [])})")
+            left_out = ", which the run left out" if "ir" in report.get("not_run", []) else ""
+            raise Missing(f"{report_path} has no ir check{left_out}")
         drops = [item for item in check.get("items", []) if item.get("name", "").startswith("drop/")]
         if not drops:
             raise Missing(f"{report_path}: the ir check gave no drop per rail ({check.get('status')})")
