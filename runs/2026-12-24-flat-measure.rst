@@ -16,8 +16,8 @@ figure                                     slow            fast            limit
 =========================================  ==============  ==============  ===========
 core_clk setup slack, flat (top view)      -4962 (-4960)   -1825 (-1824)   0
 rx_clk0 to rx_clk3 setup slack, flat       -200 to -107    +163            0
-tx_clk0 to tx_clk3 setup slack, flat       -133 to -23     +218 to +360    0
-core_clk skew / insertion                  1724 / 3883     669 / 1719      120 / 650
+tx_clk0 to tx_clk3 setup slack, flat       -133 to -23     +219 to +360    0
+core_clk skew / insertion                  1724 / 3883     668 / 1717      120 / 650
 tx_clk skew / insertion, each slice        6.5 / 171       6.7 / 105       60 / 380
 rx_clk skew / insertion, each slice        9.4 / 224       10.3 / 136      60 / 380
 Gray bus delay, worst                      129             58              500
@@ -37,9 +37,9 @@ output routing and a port buffer of the strip:
                 870.0   data arrival time
                -200.0   slack (VIOLATED)
 
-The top's own view puts the same clocks 150 to 200 ps better, so the slice's
-timing view is short on its scan-out arcs and the top alone cannot see these
-paths. The Gray buses, the tx_clk and rx_clk trees of every slice, the SLVT
+The top's own view puts the same clocks 150 to 200 ps better. The slice's
+timing view is therefore suspected to be short on its scan-out arcs, which
+the next slice views must show or clear. The Gray buses, the tx_clk and rx_clk trees of every slice, the SLVT
 share (7.0% in the slice, 3.1% of the top's own cells) and the channels
 (8.06 um) meet their limits.
 
