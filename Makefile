@@ -146,3 +146,87 @@ $(TOP_GDS): $(TOP_RESULTS)/5_route.odb
 	$(top_final)
 
 $(TOP_FINAL_DEF) $(TOP_RESULTS)/6_final.odb: $(TOP_GDS) ;
+
+# measure: flat timing, Gray buses and the targets that sign-off leaves out
+include tools/measure.mk
+
+MEASURE_BUILD := build/measure
+MEASURE_CORNERS := slow:SS fast:FF
+MEASURE_BENCH ?= build/tb_top
+MEASURE_REPORTS ?= build/signoff
+
+# each level's final netlist, SPEF and DEF, or its placed DEF with placement parasitics until it is routed
+routed = $(and $(wildcard $(1)/6_final.v),$(wildcard $(1)/6_final.spef))
+SLICE_MEASURE_DEF = $(firstword $(wildcard $(SLICE_FINAL_DEF) $(SLICE_RESULTS)/6_final.def) $(SLICE_PLACED))
+TOP_MEASURE_DEF = $(firstword $(wildcard $(TOP_FINAL_DEF) $(TOP_RESULTS)/6_final.def) $(TOP_PLACED))
+SLICE_MEASURE_NETLIST = $(if $(call routed,$(SLICE_RESULTS)),$(SLICE_RESULTS)/6_final.v,$(MEASURE_BUILD)/$(SLICE).v)
+SLICE_MEASURE_SPEF = $(if $(call routed,$(SLICE_RESULTS)),$(SLICE_RESULTS)/6_final.spef,$(MEASURE_BUILD)/$(SLICE).spef)
+TOP_MEASURE_NETLIST = $(if $(call routed,$(TOP_RESULTS)),$(TOP_RESULTS)/6_final.v,$(MEASURE_BUILD)/$(TOP).v)
+TOP_MEASURE_SPEF = $(if $(call routed,$(TOP_RESULTS)),$(TOP_RESULTS)/6_final.spef,$(MEASURE_BUILD)/$(TOP).spef)
+MEASURE_LAYOUTS = slice $(SLICE_MEASURE_SPEF)$(if $(call routed,$(SLICE_RESULTS)),, estimated from $(SLICE_MEASURE_DEF)), \
+	top $(TOP_MEASURE_SPEF)$(if $(call routed,$(TOP_RESULTS)),, estimated from $(TOP_MEASURE_DEF))
+
+MEASURE_TECH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_CELL_LEFS)
+MEASURE_MACRO_LEFS = $(TOP_VIEWS)/d2d_slice.lef $(ASAP7_DIR)/lef/fakeram7_64x256.lef
+MEASURE_SRAM_LIB = $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# redone whenever the DEF is newer than its estimate
+define estimate_parasitics
+	@mkdir -p $(MEASURE_BUILD)
+	@if [ ! -s $(MEASURE_BUILD)/$(1).spef ] || [ $(2) -nt $(MEASURE_BUILD)/$(1).spef ]; then \
+		echo "estimating the parasitics of $(1) from $(2)"; \
+		LEVEL_LEFS="$(3)" LEVEL_LIBS="$(call asap7_libs,SS,RVT LVT SLVT) $(4)" LEVEL_DEF=$(2) LEVEL_SDC=$(5) \
+		LEVEL_RC=$(ASAP7_DIR)/setRC.tcl LEVEL_VERILOG=$(MEASURE_BUILD)/$(1).v LEVEL_SPEF=$(MEASURE_BUILD)/$(1).spef \
+		$(MEASURE_TIMER) scripts/estimate_parasitics.tcl > $(MEASURE_BUILD)/$(1)_estimate.log 2>&1 \
+			|| { tail -20 $(MEASURE_BUILD)/$(1)_estimate.log; rm -f $(MEASURE_BUILD)/$(1).spef; exit 1; }; \
+	fi
+endef
+
+.PHONY: measure measure-parasitics flat-timing gray-buses measurements
+measure-parasitics:
+	$(if $(call routed,$(SLICE_RESULTS)),,$(call estimate_parasitics,$(SLICE),$(SLICE_MEASURE_DEF),$(MEASURE_TECH_LEFS),,$(SLICE_SDC)))
+	$(if $(call routed,$(TOP_RESULTS)),,$(call estimate_parasitics,$(TOP),$(TOP_MEASURE_DEF),$(MEASURE_TECH_LEFS) \
+		$(MEASURE_MACRO_LEFS),$(TOP_VIEWS)/d2d_slice_slow.lib $(MEASURE_SRAM_LIB),$(TOP_SDC)))
+
+MEASURE_FLAT = FLAT_TOP_NETLIST=$(TOP_MEASURE_NETLIST) FLAT_TOP_SPEF=$(TOP_MEASURE_SPEF) FLAT_SDC=$(TOP_SDC) \
+	FLAT_SLICE_NETLIST=$(SLICE_MEASURE_NETLIST) FLAT_SLICE_SPEF=$(SLICE_MEASURE_SPEF) FLAT_SLICE_SDC=$(SLICE_SDC)
+
+# the top's own view (slices by their Liberty) first, then the flat port, at each corner
+flat-timing: measure-parasitics
+	@status=0; for corner in $(MEASURE_CORNERS); do \
+		name=$${corner%%:*}; libs="$(call asap7_libs,$${corner##*:},RVT LVT SLVT) $(MEASURE_SRAM_LIB)"; \
+		$(MEASURE_FLAT) FLAT_LIBS="$$libs" FLAT_CORNER=$$name FLAT_SLICE_LIB=$(TOP_VIEWS)/d2d_slice_$$name.lib \
+			FLAT_REPORT=$(MEASURE_BUILD)/top_view_$$name.tsv \
+			$(MEASURE_TIMER) scripts/flat_timing.tcl > $(MEASURE_BUILD)/top_view_$$name.log 2>&1 \
+			|| { tail -5 $(MEASURE_BUILD)/top_view_$$name.log; status=1; }; \
+		$(MEASURE_FLAT) FLAT_LIBS="$$libs" FLAT_CORNER=$$name FLAT_TOP_VIEW=$(MEASURE_BUILD)/top_view_$$name.tsv \
+			FLAT_REPORT=$(MEASURE_BUILD)/flat_timing_$$name.rpt CORE_MAX_SKEW_PS=120 CORE_MAX_INSERTION_PS=650 \
+			SLICE_MAX_SKEW_PS=60 SLICE_MAX_INSERTION_PS=380 \
+			$(MEASURE_TIMER) scripts/flat_timing.tcl > $(MEASURE_BUILD)/flat_timing_$$name.log 2>&1 || status=1; \
+		sed -n '/^corner/,$$p' $(MEASURE_BUILD)/flat_timing_$$name.log | grep -v '^Current instance'; \
+	done; exit $$status
+
+gray-buses: measure-parasitics scripts/gray_table.py
+	@status=0; for corner in $(MEASURE_CORNERS); do \
+		name=$${corner%%:*}; \
+		$(MEASURE_FLAT) FLAT_LIBS="$(call asap7_libs,$${corner##*:},RVT LVT SLVT) $(MEASURE_SRAM_LIB)" \
+			FLAT_CORNER=$$name GRAY_TABLE=$(MEASURE_BUILD)/gray_buses_$$name.tsv \
+			$(MEASURE_TIMER) scripts/gray_buses.tcl > $(MEASURE_BUILD)/gray_buses_$$name.log 2>&1 \
+			|| { tail -3 $(MEASURE_BUILD)/gray_buses_$$name.log; status=1; }; \
+	done; \
+	python3 scripts/gray_table.py --slow $(MEASURE_BUILD)/gray_buses_slow.tsv --fast $(MEASURE_BUILD)/gray_buses_fast.tsv \
+		--layouts "$(strip $(MEASURE_LAYOUTS))" --output runs/gray_buses.rst || status=1; exit $$status
+
+# the bench logs come from make -f tools/sim.mk bench, the reports from a whole sign-off run of each level
+measurements: scripts/measurements.py
+	python3 scripts/measurements.py --slice-def $(SLICE_MEASURE_DEF) --top-def $(TOP_MEASURE_DEF) \
+		--lefs $(ASAP7_CELL_LEFS) $(MEASURE_MACRO_LEFS) \
+		--slice-report $(MEASURE_REPORTS)/$(SLICE)/report.json --top-report $(MEASURE_REPORTS)/$(TOP)/report.json \
+		--slice-limits signoff/$(SLICE).limits.toml --top-limits signoff/$(TOP).limits.toml \
+		--workload-log $(MEASURE_BENCH)/verilator-workload.log --retrain-log $(MEASURE_BENCH)/verilator-retrain.log \
+		--output runs/measurements.rst
+
+measure:
+	@status=0; for target in flat-timing gray-buses measurements; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
