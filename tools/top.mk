@@ -1,5 +1,5 @@
-# top level: gatesyn for synthesis; laypnr for the slice views and, as the
-# OpenROAD engine of ORFS, for the floorplan and placement
+# top level: gatesyn for synthesis; laypnr for the stand-in slice views and,
+# as the OpenROAD engine of ORFS, for every layout stage
 
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
@@ -13,12 +13,23 @@ TOP_SDC := constraints/$(TOP).sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 TOP_PLACED := $(TOP_BUILD)/$(TOP)_placed.def
+TOP_FINAL_DEF := $(TOP_BUILD)/$(TOP).def
+TOP_GDS := $(TOP_BUILD)/$(TOP).gds
 TOP_VIEWS := $(TOP_BUILD)/slice_views
 TOP_RTL = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*-f/d' -e '/^[[:space:]]*$$/d' $(TOP_FILELIST) rtl/slice.f 2>/dev/null)
 
-# the slice's latest database gives its views: routed, then placed, then floorplan
+# The slice's own hand-off (LEF, a Liberty view a corner and GDS) is taken as
+# it stands once it exists. Until then, or with TOP_SLICE_VIEWS=placeholder,
+# laypnr writes stand-in views from the slice's latest database: routed, then
+# placed, then floorplan.
+TOP_SLICE_HANDOFF = $(SLICE_BUILD)/$(SLICE).lef $(foreach corner,slow typical fast,$(SLICE_BUILD)/$(SLICE)_$(corner).lib) \
+	$(SLICE_BUILD)/$(SLICE).gds
+TOP_SLICE_VIEWS ?= $(if $(strip $(foreach file,$(TOP_SLICE_HANDOFF),$(if $(wildcard $(file)),,missing))),placeholder,handoff)
 SLICE_VIEW_SOURCE ?= $(firstword $(wildcard $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/3_place.odb \
 	$(SLICE_RESULTS)/2_floorplan.odb))
+# The slice's files are hashed into the view settings rather than named as
+# prerequisites, so that no top target ever rebuilds the slice.
+TOP_VIEW_INPUTS = $(if $(filter handoff,$(TOP_SLICE_VIEWS)),$(TOP_SLICE_HANDOFF),$(SLICE_VIEW_SOURCE) $(SLICE_SDC))
 
 # cells of one corner in every threshold voltage
 asap7_libs = $(foreach vt,$(2), \
@@ -31,8 +42,15 @@ ASAP7_CELL_LEFS = $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2
 
 # views of the slice, one laypnr session a corner, as name:Liberty corner
 TOP_VIEW_CORNERS = slow:SS typical:TT fast:FF
-TOP_VIEW_SETTINGS = $(LAYPNR) $(shell $(LAYPNR) -version 2>/dev/null | head -1) $(SLICE_VIEW_SOURCE) $(TOP_VIEW_CORNERS)
+TOP_VIEW_SETTINGS = $(TOP_SLICE_VIEWS) $(shell sha256sum $(TOP_VIEW_INPUTS)) \
+	$(LAYPNR) $(shell $(LAYPNR) -version 2>/dev/null | head -1) $(TOP_VIEW_CORNERS)
 
+ifeq ($(TOP_SLICE_VIEWS),handoff)
+define top_views
+	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
+	cp $(TOP_SLICE_HANDOFF) $(TOP_VIEWS)/
+endef
+else
 define top_views
 	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
 	grep -v '^[[:space:]]*set_driving_cell' $(SLICE_SDC) > $(TOP_VIEWS)/d2d_slice.sdc
@@ -45,6 +63,7 @@ define top_views
 			|| { tail -20 $(TOP_VIEWS)/$${corner%%:*}.log; exit 1; }; \
 	done
 endef
+endif
 
 # synthesis against the slow corner, slices and SRAMs as macros
 TOP_SYNTH_LIBS = $(call asap7_libs,SS,RVT LVT)
@@ -80,4 +99,30 @@ define top_place
 	$(TOP_ORFS) do-place
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$@ \
 		$(LAYPNR) -threads $(THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(TOP_BUILD)/logs/write_def.log
+endef
+
+# clock tree, global and detailed route: ORFS stages on laypnr
+define top_cts
+	$(TOP_ORFS) do-cts
+endef
+
+define top_grt
+	$(TOP_ORFS) do-5_1_grt
+endef
+
+define top_route
+	$(TOP_ORFS) do-5_2_route
+endef
+
+# the ECO script runs in the stage environment of ORFS, on laypnr
+define top_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	grep -E 'FLW-099[0-3]' $(TOP_BUILD)/logs/asap7/$(TOP)/base/5_4_eco.log
+endef
+
+# fill and final report on laypnr; KLayout merges the GDS with the slices' and streams the DEF
+define top_final
+	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL_DEF)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_GDS)
 endef
