@@ -230,3 +230,10 @@ measure:
 	@status=0; for target in flat-timing gray-buses measurements; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
+
+# simulation, equivalence, protocol models and continuous integration
+include tools/sim.mk
+include tools/slice_sim.mk
+include tools/equiv.mk
+include model/murphi/model.mk
+include ci.mk
