@@ -65,6 +65,7 @@ port                       dir    clock      meaning
 ``txf_ready``              out    core_clk   room for two more entries
 ``txf_room``               out    core_clk   room for one more entry
 ``rxf_valid``              out    core_clk   the holding buffer's head is valid
+``rxf_more``               out    core_clk   the holding buffer holds two words or more
 ``rxf_read``               in     core_clk   pop the head (only with rxf_valid)
 ``rxf_data[511:0]``        out    core_clk   head word
 ``rxf_flags[1:0]``         out    core_clk   [0] parity error, [1] marker-follow
@@ -87,6 +88,11 @@ Slice write rules. ``txf_write`` may be 1 only in a cycle in which
 ``txf_ready`` was 1 in the previous cycle, or ``txf_room`` was 1 in the
 previous cycle and ``txf_write`` was 0 in the previous cycle. A write
 against a full FIFO is ignored and counted as nothing.
+
+Slice read rules. ``rxf_read`` may be 1 only while ``rxf_valid`` is 1. Both
+flags are register outputs, so a registered ``rxf_read`` may be 1 in a cycle
+after one in which ``rxf_valid`` was 1 and ``rxf_read`` was 0, or after one
+in which ``rxf_more`` and ``rxf_read`` were both 1.
 
 Register port
 -------------

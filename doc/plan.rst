@@ -223,15 +223,25 @@ overrun. The slice writes only while locked.
 Holding buffer. In core_clk each slice copies the next elastic entry into a
 three-word holding buffer as soon as its synchronized write pointer shows it
 and the holding buffer is not full. Whether the flit layer reads in the same
-cycle does not enter this decision, which keeps the late ``rxf_read`` off the
+cycle does not enter this decision, which keeps ``rxf_read`` off the
 elastic read path. The flit layer reads only from the holding buffer, whose
 head drives ``rxf_data`` and ``rxf_flags`` straight from its registers. An
 entry is therefore taken from the elastic buffer within one core cycle of its
 pointer becoming visible, whatever the other slices do, so that it cannot be
 overwritten before it is read (an elastic entry is rewritten four words,
-4.0 ns, after it was written). Three words cover the head waiting for the
-latest slice (under one word with the offsets applied) plus the common read's
-two-cycle loop.
+4.0 ns, after it was written). The slice also reports ``rxf_more``, set
+while the holding buffer holds two words or more, from its own register.
+
+The flit layer registers ``rxf_read`` beside each slice, so a read takes
+effect one cycle after it is decided. A slice whose head is valid and which
+has no read in flight can be read in the next cycle. With a read in flight it
+can be read again in the next cycle only if it shows ``rxf_more``, because
+the word behind the head is then the one the next read takes. The latest
+slice's word therefore leaves two core cycles after its pointer becomes
+visible. Three words cover that word, the one behind it and an early slice
+that waits for the latest one by up to about one word with the offsets
+applied. An early slice waiting longer fills the holding buffer, and its
+next entry then overruns the elastic buffer.
 
 Overrun. The synchronized write pointer lags the writer by up to 2.63 ns
 (0.5 ns on the Gray bus, two core cycles in the synchronizer and up to one
@@ -267,13 +277,27 @@ software retrain.
 4. Align. The flit layer drains each slice until its head is a
    marker-follow word and then holds it, until all four heads are. From
    then on it reads all four together (the common read), and the receiver
-   is aligned.
+   is aligned. The first common read is decided in the cycle in which the
+   last slice is held, so an early slice waits no longer than it will in
+   the common read.
 5. Exchange. An aligned receiver makes its transmitter send LOCKED in place
    of MARKER. When the receiver is aligned and every slice reports
    ``sts_rx_far_locked``, the transmitter sends four more LOCKED words at
    the training interval, then an INIT flit, and the link is active.
    Neither side leaves training on its own lock alone, so a side never
    stops sending training markers while the other still needs them.
+
+The flit layer reads every slice through its registered ``rxf_read`` in each
+of these steps. Draining and the common read follow the rule of the holding
+buffer, and the flit layer takes ``rxf_data`` and ``rxf_flags`` in the cycle
+in which the registered read is high. While draining up to a marker-follow
+word, a slice is read back to back without looking at the word behind its
+head. This is safe because the marker itself is not stored, so the word
+ahead of a marker-follow word arrives two words earlier and has left before
+the marker-follow word is copied. A marker-follow word therefore always
+reaches the head with no read in flight. The same holds for the timestamps
+of step 3, which are taken in the first cycle that a marker-follow word
+shows at the head.
 
 In the active state the transmitter sends a MARKER every 256 flit slots
 (one marker and 255 flits), and the receiver checks at every common read
@@ -563,9 +587,10 @@ R2 to R5, elastic write               rx_clk     4.00
 Gray bus to first synchronizer stage  core_clk   1.21
 second synchronizer stage             core_clk   0.71
 holding buffer and ``rxf_valid``      core_clk   0.71
-common read into the flit register    core_clk   0.71
+common read decision, ``rxf_read``    core_clk   0.71
+read into the flit register           core_clk   0.71
 header check, receive buffer output   core_clk   0.71
-total                                            8.88
+total                                            9.59
 ====================================  =========  ========
 
 The first stage is longest for data that arrives 0.55 ns after an edge and
@@ -574,10 +599,11 @@ deskew FIFO at delay 0. The Gray bus takes up to 0.5 ns, and its change then
 waits up to one core period for an edge.
 
 A lane trained at slip 0 or 1 selects its word from the older of the captured
-words, which adds one rx_clk cycle when that lane is the latest, for 9.88 ns.
-Either total is under the 11 ns limit. The holding buffer adds no stage,
-because the common read is decided from registered valid flags and the
-head of the holding buffer is that register. The wait for a core edge after
+words, which adds one rx_clk cycle when that lane is the latest, for
+10.59 ns. Either total is under the 11 ns limit. The holding buffer adds no
+stage, because its head is the register behind ``rxf_valid``. The registered
+``rxf_read`` adds one core cycle, which splits the common read loop across
+the band into two legs. The wait for a core edge after
 the Gray bus lies anywhere within one core cycle, depending on the phase of
 rx_clk to core_clk. With drift held still, it is the only part of the
 latency that moves between retrainings.
@@ -592,23 +618,23 @@ in the TX FIFO and 3.5 ns through T1 to T4 and the output path. The flit
 layer writes faster than tx_clk reads and is held back only by the room
 flags, which see the read pointer about two words late. A flit therefore
 finds about five entries ahead of it. The RX path to the common read is the
-receive latency less the output register, about 8.2 ns.
+receive latency less the output register, about 8.9 ns.
 
 =====================================================  ======
 leg                                                    ns
 =====================================================  ======
 flit, common write to the pins                         9.9
-far die, pins to the common read                       8.2
+far die, pins to the common read                       8.9
 far die, header check and stamping at its next write   1.4
 acknowledgment, common write to the pins               9.9
-pins to the common read                                8.2
+pins to the common read                                8.9
 acknowledgment processing (``ack_base`` moves)         0.7
-total, PHYs and channel excluded                       38.3
+total, PHYs and channel excluded                       39.7
 =====================================================  ======
 
 At one flit a nanosecond, the 64-flit window lasts 64 ns. The link keeps its
 full rate as long as both PHYs and the channel add up to no more than about
-26 ns, both ways together. A lane trained at slip 0 or 1 on either die takes
+24 ns, both ways together. A lane trained at slip 0 or 1 on either die takes
 up to 2 ns of that. The replay timer must outlast the whole round trip, or
 it replays flits whose acknowledgment is on its way. Its reset value of 256
 core cycles (182 ns) allows about 140 ns of PHYs and channel.
@@ -689,9 +715,11 @@ core_clk     120 ps across the hierarchy       0.65 ns             block clock p
 The tx_clk and rx_clk limits follow from the PHY budgets above. The core_clk
 skew is spent on the paths that cross a slice boundary, and the tightest of
 them is the common read loop. It starts at the four slices' registered
-``rxf_valid``, is decided in the middle of the band and returns to every
-``rxf_read``, about 210 um each way. After uncertainty and skew it has
-0.709 - 0.021 - 0.120 = 0.568 ns for clock-to-output, wire and the decision.
+``rxf_valid`` and ``rxf_more``, is decided in the middle of the band and
+returns to the ``rxf_read`` register beside every slice, about 210 um each
+way. After uncertainty and skew it has 0.709 - 0.021 - 0.120 = 0.568 ns for
+clock-to-output, wire and the decision. The path from that register into the
+slice's holding buffer has a cycle of its own.
 
 Floorplan
 ---------

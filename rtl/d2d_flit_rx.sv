@@ -4,6 +4,7 @@ module d2d_flit_rx (
   input  logic          test_enable,
 
   input  logic [3:0]    rxf_valid,
+  input  logic [3:0]    rxf_more,
   input  logic [2047:0] rxf_data,
   input  logic [7:0]    rxf_flags,
   output logic [3:0]    rxf_read,
@@ -11,6 +12,7 @@ module d2d_flit_rx (
   input  logic          read_drain,
   input  logic          read_hold,
   input  logic          read_common,
+  output logic [3:0]    head_waiting,
 
   output logic          flit_valid,
   output logic          flit_bad,
@@ -30,7 +32,13 @@ module d2d_flit_rx (
 );
 
   logic [3:0]    head_marker;
+  logic [3:0]    reading;
+  logic [3:0]    supply;
+  logic [3:0]    held;
+  logic          common;
   logic          read_all;
+  logic [3:0]    read_next;
+  logic          common_reading;
   logic [3:0]    parity_error;
   logic [3:0]    marker_follow;
   logic [3:0]    header_flags;
@@ -52,24 +60,48 @@ module d2d_flit_rx (
   logic          push;
   logic          taken;
 
-  // common read, decided from the registered valid flags of the slices
+  // read decision in the middle of the band
+  // The reads are registered again beside each slice, so a slice can give
+  // another word in the next cycle only if it holds a second one while a read
+  // is in flight.
   for (genvar k = 0; k < 4; k++) begin : g_head
     assign head_marker[k] = rxf_flags[2*k+1];
   end
 
-  assign read_all = &rxf_valid;
+  assign supply       = (reading & rxf_more) | (~reading & rxf_valid);
+  assign held         = rxf_valid & head_marker & ~reading;
+  assign head_waiting = rxf_valid & ~reading;
+  assign read_all     = &supply;
 
+  // the common read starts in the cycle that the last slice is held, so an
+  // early slice waits no longer than in the common read itself
+  assign common = read_common | (read_hold & (&held));
+
+  // A marker-follow word is never behind the word that a read in flight
+  // takes, because the marker itself is not stored and the word ahead of it
+  // leaves two words earlier. Draining up to a marker-follow word may
+  // therefore read back to back.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      rxf_read[k] = rxf_valid[k] & (read_common ? read_all : (read_drain | (read_hold & !head_marker[k])));
+      if (common) begin
+        read_next[k] = read_all;
+      end else if (read_drain) begin
+        read_next[k] = supply[k];
+      end else begin
+        read_next[k] = read_hold & supply[k] & (reading[k] | !head_marker[k]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flit_valid <= 1'b0;
+      reading        <= 4'd0;
+      common_reading <= 1'b0;
+      flit_valid     <= 1'b0;
     end else begin
-      flit_valid <= read_common & read_all;
+      reading        <= read_next;
+      common_reading <= common & read_all;
+      flit_valid     <= common_reading & read_common;
     end
   end
 
@@ -150,6 +182,8 @@ module d2d_flit_rx (
       .clk                (clk),
       .rst_n              (rst_n),
       .test_enable        (test_enable),
+      .read_next          (read_next[k]),
+      .rxf_read           (rxf_read[k]),
       .rxf_data           (rxf_data[512*k+LOW +: 512-LOW]),
       .entry_write        (entry_write),
       .entry_select       (read_pointer),

@@ -8,6 +8,7 @@ module d2d_holding_buffer #(
   output logic             take,
   input  logic             read,
   output logic             valid,
+  output logic             more,
   output logic [WIDTH-1:0] head
 );
 
@@ -60,6 +61,8 @@ module d2d_holding_buffer #(
       tail_valid   <= read ? tail_valid_pop : tail_valid_hold;
     end
   end
+
+  assign more = middle_valid;
 
   // the head is a fixed register, so clearing the valid flags never disturbs it
   always_ff @(posedge clk) begin

@@ -5,6 +5,8 @@ module d2d_rx_column #(
   input  logic             rst_n,
   input  logic             test_enable,
 
+  input  logic             read_next,
+  output logic             rxf_read,
   input  logic [511-LOW:0] rxf_data,
 
   input  logic [3:0]       entry_write,
@@ -25,6 +27,15 @@ module d2d_rx_column #(
   logic [WIDTH-1:0] next_output;
   logic [WIDTH-1:0] output_word [2];
   logic             output_select;
+
+  // this column's copy of the read, next to the slice pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rxf_read <= 1'b0;
+    end else begin
+      rxf_read <= read_next;
+    end
+  end
 
   // capture of the common read
   always_ff @(posedge clk) begin

@@ -22,6 +22,7 @@ module d2d_slice #(
   output logic                txf_room,
 
   output logic                rxf_valid,
+  output logic                rxf_more,
   input  logic                rxf_read,
   output logic [16*LANES-1:0] rxf_data,
   output logic [1:0]          rxf_flags,
@@ -239,6 +240,7 @@ module d2d_slice #(
     .take        (entry_take),
     .read        (rxf_read),
     .valid       (rxf_valid),
+    .more        (rxf_more),
     .head        ({rxf_flags, rxf_data})
   );
 

@@ -54,6 +54,7 @@ module hackberry_d2d (
   logic [3:0]    txf_ready;
   logic [3:0]    txf_room;
   logic [3:0]    rxf_valid;
+  logic [3:0]    rxf_more;
   logic [3:0]    rxf_read;
   logic [2047:0] rxf_data;
   logic [7:0]    rxf_flags;
@@ -67,6 +68,7 @@ module hackberry_d2d (
   logic [3:0]    sts_rx_active;
   logic [3:0]    sts_tx_active;
   logic [3:0]    head_marker;
+  logic [3:0]    head_waiting;
 
   logic          link_enable;
   logic          retrain;
@@ -151,6 +153,7 @@ module hackberry_d2d (
       .txf_ready         (txf_ready[k]),
       .txf_room          (txf_room[k]),
       .rxf_valid         (rxf_valid[k]),
+      .rxf_more          (rxf_more[k]),
       .rxf_read          (rxf_read[k]),
       .rxf_data          (rxf_data[512*k +: 512]),
       .rxf_flags         (rxf_flags[2*k +: 2]),
@@ -188,7 +191,7 @@ module hackberry_d2d (
     .loss_of_alignment (sts_rx_loa),
     .overrun           (sts_rx_overrun),
     .underrun          (sts_tx_underrun),
-    .rxf_valid         (rxf_valid),
+    .rxf_valid         (head_waiting),
     .head_marker       (head_marker),
     .common_read       (flit_valid),
     .common_marker     (flit_marker),
@@ -289,12 +292,14 @@ module hackberry_d2d (
     .rst_n                (rst_n),
     .test_enable          (scan_en),
     .rxf_valid            (rxf_valid),
+    .rxf_more             (rxf_more),
     .rxf_data             (rxf_data),
     .rxf_flags            (rxf_flags),
     .rxf_read             (rxf_read),
     .read_drain           (read_drain),
     .read_hold            (read_hold),
     .read_common          (read_common),
+    .head_waiting         (head_waiting),
     .flit_valid           (flit_valid),
     .flit_bad             (flit_bad),
     .flit_marker          (flit_marker),
