@@ -17,7 +17,7 @@ SLICE_RTL = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*[-+]/d' $(SLICE_FILELIST
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts grt route eco final views FORCE
+.PHONY: synth floorplan place cts grt route eco final views clocks FORCE
 synth: $(SLICE_NETLIST)
 floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 place: $(SLICE_PLACED)
@@ -82,6 +82,29 @@ $(SLICE_LEF): $(SLICE_RESULTS)/6_final.odb $(SLICE_SDC) $(SLICE_FLOW)/views.tcl
 	$(slice_views)
 
 $(SLICE_LIBS): $(SLICE_LEF) ;
+
+# clock trees of the routed slice at each corner, from the slice pins
+CLOCK_MAX_SKEW_PS ?= 60
+CLOCK_MAX_INSERTION_PS ?= 380
+ASAP7_PLATFORM = $(FLOW_HOME)/platforms/asap7
+asap7_corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+	SEQ_$(vt)_$(1)_nldm_220123.lib INVBUF_$(vt)_$(1)_nldm_220122.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz))
+
+define clock_trees
+	CLOCK_DEF=$(SLICE_FINAL_DEF) CLOCK_SDC=$(SLICE_SDC) CLOCK_CORNER=$(1) CLOCK_LIBS="$(call asap7_corner_libs,$(1))" \
+	CLOCK_LEFS="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	CLOCK_SPEF=$(SLICE_RESULTS)/6_final.spef CLOCK_REPORT=$(SLICE_BUILD)/clock_trees_$(1).rpt \
+	CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
+	openroad -exit -no_splash -threads $(THREADS) scripts/clock_trees.tcl > $(SLICE_BUILD)/clock_trees_$(1).log 2>&1 \
+		|| { tail -12 $(SLICE_BUILD)/clock_trees_$(1).log; exit 1; }
+	tail -8 $(SLICE_BUILD)/clock_trees_$(1).log
+endef
+
+clocks: $(SLICE_FINAL_DEF) scripts/clock_trees.tcl
+	$(call clock_trees,SS)
+	$(call clock_trees,TT)
+	$(call clock_trees,FF)
 
 # top level, hackberry_d2d, with the four hardened slices
 include tools/top.mk
