@@ -120,7 +120,7 @@ top-route: $(TOP_RESULTS)/5_2_route.odb
 top-eco: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_GDS)
 
-$(TOP_BUILD)/inputs/views: $(TOP_VIEW_INPUTS) FORCE
+$(TOP_BUILD)/inputs/views: $(TOP_FLOW)/slice_views.tcl FORCE
 	$(call input_list,$(TOP_VIEW_SETTINGS))
 
 $(TOP_VIEWS)/d2d_slice.lef: $(TOP_BUILD)/inputs/views

@@ -102,6 +102,20 @@ foreach slice {0 1 2 3} {
 }
 scan_ports core_clk 48 63
 
+if {$mode eq "func"} {
+    # scan ports: chains shift only in shift mode, and outside it the ports
+    # carry nothing, while their paths cross the die to the east edge
+    set_false_path -from [get_ports {scan_in[*]}]
+    # scan ports: no output of a chain is read outside shift mode
+    set_false_path -to [get_ports {scan_out[*]}]
+} elseif {$mode eq "flow"} {
+    # scan ports: the flow times them over five cycles, about the shift clock's period
+    set_multicycle_path -setup 5 -from [get_ports {scan_in[*]}]
+    set_multicycle_path -hold 4 -from [get_ports {scan_in[*]}]
+    set_multicycle_path -setup 5 -to [get_ports {scan_out[*]}]
+    set_multicycle_path -hold 4 -to [get_ports {scan_out[*]}]
+}
+
 # resets
 # Resets assert asynchronously in every domain that they reach and must settle
 # within the one period of the slowest clock that the minimum reset length allows.

@@ -12,7 +12,9 @@ export TOP_SDC_FILE = $(SDC_FILE)
 # hardened slice and retry-buffer SRAM
 export SLICE_LEF = $(TOP_VIEWS)/d2d_slice.lef
 export ADDITIONAL_LEFS = $(SLICE_LEF) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-export GDS_ALLOW_EMPTY = fakeram.* d2d_slice
+# the slice's GDS once its hand-off stands beside the views; the fakeram has none
+export ADDITIONAL_GDS = $(wildcard $(TOP_VIEWS)/d2d_slice.gds)
+export GDS_ALLOW_EMPTY = fakeram.* $(if $(ADDITIONAL_GDS),,d2d_slice)
 
 # libraries and corners; the SRAM has a typical view only, used at both corners
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -35,6 +37,7 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/strip_supply.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 
 # placement; port buffers are placed by script
 export DONT_BUFFER_PORTS = 1
@@ -42,7 +45,18 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/read_decision.tcl
 export PLACE_DENSITY = 0.70
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
+
+# clock tree: core_clk alone gets one; the PHY clocks pass their strip buffers
+export CTS_ARGS = -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl
