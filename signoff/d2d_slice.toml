@@ -3,7 +3,15 @@ design = "designs/d2d_slice.json"
 
 [files]
 synth = "build/d2d_slice/synth/d2d_slice.v"
-def = "build/d2d_slice/d2d_slice_placed.def"
+def = "build/d2d_slice/d2d_slice.def"
+gds = "build/d2d_slice/d2d_slice.gds"
+
+# scan chains exist only in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops take their scan twins after the floorplan and are stitched into twelve chains after global placement"
 
 # one constraints file; it reads the mode from SIGNOFF_MODE
 [[mode]]
