@@ -30,12 +30,20 @@ namespace eval outline {
     variable aspect 1.8
     variable strip_rows 8
 
+    # The M1 and M2 rails on row edges are 18 nm wide and the macros' abstracts
+    # block M1 and M2 to their edges, so every macro edge that meets a row edge
+    # is moved off it: the slices by 36 nm, the SRAMs by one M4 track (48 nm),
+    # which keeps their pins on the tracks.
+    variable slice_lift 0.036
+    variable sram_lift 0.048
+
     proc setup {slice_lef} {
         variable track_step
         variable row_height
         variable channel_least
         variable aspect
         variable strip_rows
+        variable slice_lift
         variable slice_width
         variable slice_height
         variable slice_pitch
@@ -52,7 +60,7 @@ namespace eval outline {
         set strip [expr {$strip_rows * $row_height}]
         set width [expr {3 * $slice_pitch + $slice_width}]
         set height [snap [expr {$width / $aspect}] $row_height]
-        set band_bottom [expr {$strip + $slice_height}]
+        set band_bottom [expr {$strip + $slice_lift + $slice_height}]
         set band_height [expr {$height - $band_bottom}]
     }
 
@@ -60,7 +68,8 @@ namespace eval outline {
     proc slice_origin {k} {
         variable slice_pitch
         variable strip
-        list [expr {$k * $slice_pitch}] $strip
+        variable slice_lift
+        list [expr {$k * $slice_pitch}] [expr {$strip + $slice_lift}]
     }
 
     # SRAM 2k stands at the west side of column k and 2k+1 at the east side,
@@ -81,8 +90,9 @@ namespace eval outline {
         if {$index % 2} {
             set x [expr {$x + $slice_width - $sram_width}]
         }
+        variable sram_lift
         set y [snap [expr {$band_bottom + ($band_height - $sram_height) / 2}] 2.16]
-        list $x $y
+        list $x [expr {$y + $sram_lift}]
     }
 
     # band straps {width spacing pitch offset}, shared by the grid and the pin plan
@@ -92,7 +102,7 @@ namespace eval outline {
     }
 
     # true where a track at this coordinate clears the straps of the layer
-    proc clear_of_straps {layer coordinate {clearance 0.06}} {
+    proc clear_of_straps {layer coordinate {clearance 0.12}} {
         variable straps
         if {![dict exists $straps $layer]} { return 1 }
         lassign [dict get $straps $layer] strap_width spacing pitch offset
