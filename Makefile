@@ -17,7 +17,7 @@ SLICE_RTL = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*[-+]/d' $(SLICE_FILELIST
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts grt route eco final views clocks FORCE
+.PHONY: synth floorplan place cts grt route eco final views clocks picture FORCE
 synth: $(SLICE_NETLIST)
 floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 place: $(SLICE_PLACED)
@@ -105,6 +105,13 @@ clocks: $(SLICE_FINAL_DEF) scripts/clock_trees.tcl
 	$(call clock_trees,SS)
 	$(call clock_trees,TT)
 	$(call clock_trees,FF)
+
+# picture of the routed slice
+picture: $(SLICE_BUILD)/$(SLICE).png
+$(SLICE_BUILD)/$(SLICE).png: $(SLICE_FINAL_DEF) $(SLICE_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_FINAL_DEF) PICTURE_PNG=$(CURDIR)/$@ \
+	PICTURE_LEFS="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	openroad -exit -no_splash -threads 2 $(SLICE_FLOW)/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 
 # top level, hackberry_d2d, with the four hardened slices
 include tools/top.mk
