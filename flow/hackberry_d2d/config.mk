@@ -12,9 +12,10 @@ export TOP_SDC_FILE = $(SDC_FILE)
 # hardened slice and retry-buffer SRAM
 export SLICE_LEF = $(TOP_VIEWS)/d2d_slice.lef
 export ADDITIONAL_LEFS = $(SLICE_LEF) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-# the slice's GDS once its hand-off stands beside the views; the fakeram has none
+# the slice's GDS once its hand-off stands beside the views; the cells without
+# GDS (the fakeram, and the slice before its hand-off) form one regular expression
 export ADDITIONAL_GDS = $(wildcard $(TOP_VIEWS)/d2d_slice.gds)
-export GDS_ALLOW_EMPTY = fakeram.* $(if $(ADDITIONAL_GDS),,d2d_slice)
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(ADDITIONAL_GDS),,|d2d_slice)
 
 # libraries and corners; the SRAM has a typical view only, used at both corners
 export ASAP7_USE_VT = RVT LVT SLVT

@@ -4,7 +4,8 @@ outline::setup $::env(SLICE_LEF)
 
 # The strip's PHY wires run on M3 and M5 right under the slice pins, so the
 # grid keeps no M5 straps or vias from M2 to M6 there but in the channels,
-# where the strip's rails are fed.
+# where the strip's rails are fed. The M3 and M4 pads of the removed via
+# stacks go with them, or they stand unconnected.
 namespace eval strip_supply {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -33,7 +34,7 @@ namespace eval strip_supply {
                     set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
                     set layer [[$via getBottomLayer] getName]
                     if {$layer ni {M2 M3 M4 M5}} continue
-                } elseif {[[$box getTechLayer] getName] ne "M5"} {
+                } elseif {[[$box getTechLayer] getName] ni {M3 M4 M5}} {
                     continue
                 }
                 odb::dbSBox_destroy $box
