@@ -61,13 +61,14 @@ set core_outputs [get_ports {txf_ready txf_room rxf_valid rxf_data[*] rxf_flags[
 set_output_delay {*}$core -max 560 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# scan chains: 0 to 3 on core_clk, 4 and 5 on tx_clk, 6 to 11 on rx_clk
+# scan chains: 0 to 3 on core_clk, 4 and 5 on tx_clk, 6 to 11 on rx_clk, against the mean arrival of each
 foreach {clock first last} {core_clk 0 3 tx_clk 4 5 rx_clk 6 11} {
+    set reference [at_mean_arrival $clock]
     for {set chain $first} {$chain <= $last} {incr chain} {
-        set_input_delay -clock $clock -max 300 [get_ports "scan_in\[$chain\]"]
-        set_input_delay -clock $clock -min 30 [get_ports "scan_in\[$chain\]"]
-        set_output_delay -clock $clock -max 300 [get_ports "scan_out\[$chain\]"]
-        set_output_delay -clock $clock -min 0 [get_ports "scan_out\[$chain\]"]
+        set_input_delay {*}$reference -max 300 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$reference -min 30 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$reference -max 300 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
     }
 }
 
