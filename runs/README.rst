@@ -18,4 +18,12 @@ run                                stage        WNS (ps)            TNS (ps)   h
 2026-12-24-top-place (second run)  placement    core -39.2,         -56,131    \-     0.096     \-     12,217
                                                 tx +144.7,
                                                 rx -35.2
+2026-12-24-slice-scan              placement    \-                  \-         \-     \-        \-     \-
+2026-12-24-slice-route (run 1)     ECO          -15.1 routed,       0          +10.0  499       0      12,730
+                                                +0.7 after ECO
+2026-12-24-slice-route (run 2)     ECO          +12.4 routed,       0          +10.0  435       0      12,453
+                                                +8.4 after ECO
+2026-12-24-slice-route (run 3)     ECO          +23.8 routed,       0          +10.0  181       0      12,551
+                                                +1.9 after ECO
+2026-12-24-slice-signoff           sign-off     +12.4               0          +8.6   \-        0      12,491
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
