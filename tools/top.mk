@@ -86,6 +86,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) DONT_USE_CELLS="$(filter-out SDF*,$(TOP_DONT_USE))" \
+	TOOL_HOOK_TCL=$(CURDIR)/tools/top_hooks.tcl \
 	-o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
 
 define top_floorplan
