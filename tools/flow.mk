@@ -61,7 +61,7 @@ endef
 # the ECO script runs in the stage environment of ORFS, on laypnr
 define slice_eco
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -E 'FLW-094[0-2]' $(SLICE_BUILD)/logs/asap7/$(SLICE)/base/5_4_eco.log
+	grep -E 'FLW-094[0-3]' $(SLICE_BUILD)/logs/asap7/$(SLICE)/base/5_4_eco.log
 endef
 
 # final report on laypnr; the GDS is merged by KLayout
