@@ -15,6 +15,22 @@ proc worst {side} {
     return $worst
 }
 
+# input ports whose buffer timing repair took out
+set block [ord::get_db_block]
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            lappend unbuffered [$net getName]
+            break
+        }
+    }
+}
+utl::info FLW 943 "[llength $unbuffered] input ports without a buffer: $unbuffered"
+
 extract
 set setup [worst max]
 set hold [worst min]
@@ -26,8 +42,11 @@ foreach {corner slack} $setup { if {$slack < 0} { incr misses } }
 # hold is repaired down to a few ps of margin, which flat timing at the top takes up
 foreach {corner slack} $hold { if {$slack < $hold_margin / 2.0} { incr misses } }
 
-if {$misses} {
+if {$misses || [llength $unbuffered]} {
     global_route -start_incremental
+    foreach net $unbuffered {
+        insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R
+    }
     repair_timing -setup -hold -hold_margin $hold_margin -verbose
     detailed_placement
     check_placement -verbose
