@@ -144,7 +144,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/inputs/synth
 
 $(TOP_BUILD)/inputs/floorplan: $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS)/d2d_slice.lef \
 		$(TOP_VIEWS)/d2d_slice_fast.lib $(addprefix $(TOP_FLOW)/,config.mk outline.tcl floorplan_pre.tcl \
-		pins.tcl floorplan_post.tcl macros.tcl ports.tcl pdn.tcl strip_supply.tcl) FORCE
+		pins.tcl floorplan_post.tcl macros.tcl ports.tcl pdn.tcl strip_supply.tcl) tools/top_hooks.tcl FORCE
 	$(call input_list,$(TOP_ORFS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/inputs/floorplan

@@ -28,6 +28,7 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/d2d_slice_fast.lib $(PLA
 export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(SLICE_LEF))
 export CORE_AREA = $(DIE_AREA)
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_pre.tcl
+export TOOL_HOOK_TCL ?=
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl

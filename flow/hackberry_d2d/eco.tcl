@@ -25,33 +25,107 @@ foreach {corner slack} [concat $setup $hold] {
     if {$slack < 0} { incr misses }
 }
 
-# Only the cells that the repair adds or resizes move, and only their nets
-# are routed again.
-if {$misses} {
-    set block [ord::get_db_block]
-    global_route -start_incremental
-    repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Port buffers that the placer left far from their pins
+# Their port nets are kept as they are, so such a net runs the whole way from
+# the outside driver, and over about 100 um it breaks the slew limit: the
+# buffer moves to its pin. Nearer ones stay, because the fabric ports' budgets
+# rest on where the placer put them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set inset [expr {round(2.0 * $dbu)}]
+set moved {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    set pin [$bterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match port_buffer_* [$inst getName]] || [$inst isFixed]} continue
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+        if {$distance < 80 * $dbu} continue
+        set x [expr {min(max($px, [$die xMin] + $inset), [$die xMax] - $inset - [$box getDX])}]
+        set y [expr {min(max($py, [$die yMin] + $inset), [$die yMax] - $inset - [$box getDY])}]
+        $inst setLocation $x $y
+        lappend moved $inst
+    }
+}
+utl::info FLW 994 "[llength $moved] port buffers moved to their pins"
+
+# Cells that stood before a repair keep their places, unless moved on
+# purpose: only new and moved cells are placed again, and only their nets and
+# the nets of resized cells are routed again.
+proc place_and_route {standing} {
     set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
     detailed_placement
-    foreach inst $locked {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+
+proc standing {except} {
+    set names {}
+    foreach inst $except { dict set names [$inst getName] 1 }
+    set kept {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $names [$inst getName]]} { dict set kept [$inst getName] 1 }
+    }
+    return $kept
+}
+
+if {[llength $moved]} {
+    set kept [standing $moved]
+    global_route -start_incremental
+    foreach inst $moved {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    estimate_parasitics -placement
+    repair_design
+    place_and_route $kept
+    extract
+    set setup [worst max]
+    set hold [worst min]
+    utl::info FLW 995 "port buffers at their pins: setup $setup, hold $hold"
+    set misses 0
+    foreach {corner slack} [concat $setup $hold] {
+        if {$slack < 0} { incr misses }
+    }
+}
+
+if {$misses} {
+    set kept [standing {}]
+    global_route -start_incremental
+    repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    place_and_route $kept
     extract
     utl::info FLW 991 "after the repair: setup [worst max], hold [worst min]"
 } else {
     utl::info FLW 992 "nothing to repair"
 }
 
-# fill and the supplies of every new cell
+# Fill and the supplies of every new cell
+# The blockages that kept the placer out of the strip go first, so that fill
+# joins the wells of the strip buffers to their taps. The channels, which
+# have no taps, stay empty.
+source [file join [file dirname [info script]] outline.tcl]
+outline::setup $::env(SLICE_LEF)
+set strip_top [expr {round($outline::strip * $dbu)}]
+foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] yMax] <= $strip_top} { odb::dbBlockage_destroy $blockage }
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect

@@ -41,8 +41,10 @@ namespace eval top_ports {
         return $buffer
     }
 
-    # The channels between the slices carry wires only: their rows go, with
-    # the taps that the tap step put in them.
+    # The channels between the slices carry wires only: their taps go, and a
+    # placement blockage covers their rows. The rows stay, because the
+    # placement check of the sign-off indexes rows by height and stops on a
+    # gap in them.
     set strip_top [expr {round($outline::strip * $dbu)}]
     set band_bottom [expr {round($outline::band_bottom * $dbu)}]
     set channel_taps 0
@@ -54,14 +56,22 @@ namespace eval top_ports {
             incr channel_taps
         }
     }
-    set channel_rows 0
+    set channels {}
     foreach row [$block getRows] {
-        set row_y [lindex [$row getOrigin] 1]
-        if {$row_y < $strip_top || $row_y >= $band_bottom} continue
-        odb::dbRow_destroy $row
-        incr channel_rows
+        set box [$row getBBox]
+        if {[$box yMin] < $strip_top || [$box yMin] >= $band_bottom} continue
+        set key [list [$box xMin] [$box xMax]]
+        if {[dict exists $channels $key]} {
+            lassign [dict get $channels $key] low high
+            dict set channels $key [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+        } else {
+            dict set channels $key [list [$box yMin] [$box yMax]]
+        }
     }
-    utl::info FLW 944 "$channel_rows channel rows and $channel_taps taps removed"
+    dict for {key span} $channels {
+        odb::dbBlockage_create $block [lindex $key 0] [lindex $span 0] [lindex $key 1] [lindex $span 1]
+    }
+    utl::info FLW 944 "[dict size $channels] channels blocked, $channel_taps taps removed"
 
     # strip rows below the slices, as lists of free sites
     set rows {}

@@ -3,9 +3,9 @@ source [file join [file dirname $::env(PRE_GLOBAL_PLACE_TCL)] outline.tcl]
 outline::setup $::env(SLICE_LEF)
 
 # The common read is decided halfway between the rxf pins of slice 0 and
-# slice 3: the logic behind every rxf_read, and the registers that start it,
-# are held in a region there, so that no leg of the loop runs longer than half
-# the band.
+# slice 3: the logic behind the registered rxf_read of every slice, and the
+# registers that start it, are held in a region there, so that each leg of
+# the loop runs at most half the band.
 namespace eval read_decision {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -23,12 +23,14 @@ namespace eval read_decision {
     }
     set centre [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2}]
 
-    # fan-in cone of the rxf_read nets, up to registers, macros and ports
+    # Fan-in cone of the rxf_read nets, up to registers, macros and ports. The
+    # register that drives a slice's rxf_read stays beside its pin: the cone
+    # goes on behind it to the decision, which alone is held in the middle.
     set cone {}
-    set queue $reads
+    set queue [lmap net $reads { list $net 0 }]
     set seen {}
     while {[llength $queue]} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net behind
         set queue [lrange $queue 1 end]
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
@@ -37,10 +39,15 @@ namespace eval read_decision {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             if {[$master isBlock] || [$inst isFixed]} continue
+            if {[$master isSequential] && !$behind} {
+                set data [$inst findITerm D]
+                if {$data ne "NULL" && [$data getNet] ne "NULL"} { lappend queue [list [$data getNet] 1] }
+                continue
+            }
             lappend cone $inst
             if {[$master isSequential]} continue
             foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [list [$input getNet] $behind] }
             }
         }
     }
