@@ -55,8 +55,62 @@ check lists 13,834 crossings without one (the Gray pointers, the handshakes,
 the held FIFO, elastic and handshake data, and the resets). The run found no
 scan chain on a synchronizer.
 
+Rebuilt layout
+--------------
+
+The slice was built again from synthesis on RTL 31b67cb, which adds
+``rxf_more``, and on the new scan port constraints (run 4). Sign-off then
+read it with ``--only slack,electrical,sdc,rtl``: slack, the constraints and
+the RTL check pass (56,815 compare points, two of them on random runs), and
+electrical failed on two ports::
+
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: ctl_rx_offset[0], ctl_rx_offset[1]
+    figures: period_ns=0.709 setup_slack_ns=0.017724 hold_slack_ns=0.009182
+
+Timing repair had taken out the port buffers of ``ctl_rx_offset``. The ECO
+stage now puts a buffer back on every input port that lost its own, and
+repaired hold to its margin on the way (run 5, the hand-off layout).
+
+==========================  ============  ============
+figure                      run 4         run 5
+==========================  ============  ============
+core_clk insertion (ps)     192 to 203    192 to 203
+tx_clk insertion (ps)       213 to 216    213 to 216
+rx_clk insertion (ps)       216 to 234    216 to 234
+global route overflow       182           182
+routed setup, SS (ps)       +19.9         +19.9
+routed hold, FF (ps)        +5.5          +5.5
+after the ECO, SS / FF      no repair     +7.5 / +10.0
+router violations           0             0
+area                        12,389 um2    12,390 um2
+==========================  ============  ============
+
+The trees of run 5, measured from the slice pins (``make clocks``):
+
+==========  ===========  ===========  ===========
+clock       SS (ps)      TT (ps)      FF (ps)
+==========  ===========  ===========  ===========
+tx_clk      198 to 204   146 to 152   116 to 124
+rx_clk      197 to 215   147 to 161   118 to 131
+core_clk    181 to 191   133 to 143   107 to 117
+==========  ===========  ===========  ===========
+
+Skew stays under 18 ps for every clock and corner. Sign-off read run 5 with
+``--only slack,electrical``::
+
+    PASS  electrical   13 of 13 items passed, 303 s
+    figures: period_ns=0.709 setup_slack_ns=0.018845 hold_slack_ns=0.009182
+
+===========  ===========  ==========  ==================
+corner       setup (ps)   hold (ps)   shift setup (ps)
+===========  ===========  ==========  ==================
+SS           +18.8        +23.0       +211.5
+TT           +57.4        +15.7       +384.1
+FF           +72.8        +9.2        +418.4
+===========  ===========  ==========  ==================
+
 Not checked
 -----------
 
-The check record has no row until a run passes with ``--record``. Shift mode
+Run 5 was not yet signed off in full. The check record has no row until a run passes with ``--record``. Shift mode
 was judged for timing only, and the chains were not flushed.

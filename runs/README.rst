@@ -26,4 +26,6 @@ run                                stage        WNS (ps)            TNS (ps)   h
 2026-12-24-slice-route (run 3)     ECO          +23.8 routed,       0          +10.0  181       0      12,551
                                                 +1.9 after ECO
 2026-12-24-slice-signoff           sign-off     +12.4               0          +8.6   \-        0      12,491
+2026-12-24-slice-signoff (run 4)   sign-off     +17.7               0          +9.2   182       0      12,389
+2026-12-24-slice-signoff (run 5)   sign-off     +18.8               0          +9.2   182       0      12,390
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
