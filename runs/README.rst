@@ -28,4 +28,7 @@ run                                stage        WNS (ps)            TNS (ps)   h
 2026-12-24-slice-signoff           sign-off     +12.4               0          +8.6   \-        0      12,491
 2026-12-24-slice-signoff (run 4)   sign-off     +17.7               0          +9.2   182       0      12,389
 2026-12-24-slice-signoff (run 5)   sign-off     +18.8               0          +9.2   182       0      12,390
+2026-12-24-top-cts                 clock tree   core +6.2           0          +9.9   \-        \-     12,640
+2026-12-24-top-route               ECO          core +69.7 routed,  0          +10.0  57        0      14,145
+                                                +8.4 after ECO
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
