@@ -95,6 +95,8 @@ if {[llength $moved]} {
     estimate_parasitics -placement
     repair_design
     place_and_route $kept
+    # the timing repair would draw them back along the late paths
+    foreach inst $moved { $inst setPlacementStatus FIRM }
     extract
     set setup [worst max]
     set hold [worst min]
