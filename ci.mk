@@ -8,7 +8,10 @@ CI_OUT := build/ci
 # the top's last stage that the flow reaches, and the layout checks on each level
 CI_TOP_STAGE ?= top-final
 CI_LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions
-CI_TOP_LAYOUT_CHECKS ?= $(CI_LAYOUT_CHECKS)
+# the top's constraint audit (sdc, constrained, exceptions) walks some 18,000
+# port constraints and ran over an hour in the whole sign-off run, so CI leaves
+# it to that run
+CI_TOP_LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,slack
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
