@@ -57,7 +57,7 @@ set_input_delay {*}$core -min 30 [get_ports rxf_read]
 set control_inputs [get_ports {ctl_rx_train ctl_rx_offset[*]}]
 set_input_delay {*}$core -max 400 $control_inputs
 set_input_delay {*}$core -min 30 $control_inputs
-set core_outputs [get_ports {txf_ready txf_room rxf_valid rxf_data[*] rxf_flags[*] sts_*}]
+set core_outputs [get_ports {txf_ready txf_room rxf_valid rxf_more rxf_data[*] rxf_flags[*] sts_*}]
 set_output_delay {*}$core -max 560 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
