@@ -387,17 +387,23 @@ module hackberry_d2d_tb;
   real latency_min_ps = 1.0e9;
   int latency_samples = 0;
 
+  real slice_spread_ns = 0.0;
+
   function automatic real arrival_of(input logic [31:0] serial);
     int slot;
     realtime latest;
+    realtime earliest;
     if (u_far.serial_sends[serial[11:0]] != 1) return -1.0;
     slot = u_far.serial_slot[serial[11:0]];
     if (slot < 0) return -1.0;
     latest = 0;
+    earliest = 1.0e9;
     for (int k = 0; k < 4; k++) begin
       if (u_channel.arrival[k][slot % 4096] <= 0.0) return -1.0;
       if (u_channel.arrival[k][slot % 4096] > latest) latest = u_channel.arrival[k][slot % 4096];
+      if (u_channel.arrival[k][slot % 4096] < earliest) earliest = u_channel.arrival[k][slot % 4096];
     end
+    if (latest - earliest > slice_spread_ns) slice_spread_ns = latest - earliest;
     return latest;
   endfunction
 
@@ -581,12 +587,27 @@ module hackberry_d2d_tb;
   endfunction
 
   real rx_phase_now [4];
+  real rx_paused [4];
 
+  // Earlier slices are paused by whole extra cycles so that the far die's slices stay less than
+  // a word apart. Fractional pauses alone add up over many retrainings until the skew passes the
+  // three words that slice offsets cover, and the near die then never leaves training.
   task automatic shift_phases();
+    real start [4];
+    real latest;
+    latest = 0.0;
     for (int k = 0; k < 4; k++) begin
       rx_stretch[k] = random_real(0.0, 0.99);
-      rx_phase_now[k] += rx_stretch[k];
-      if (rx_phase_now[k] >= 1.0) rx_phase_now[k] -= 1.0;
+      start[k] = rx_phase[k] + rx_paused[k] + rx_stretch[k];
+      if (start[k] > latest) latest = start[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      while (start[k] + 1.0 <= latest) begin
+        rx_stretch[k] += 1.0;
+        start[k] += 1.0;
+      end
+      rx_paused[k] += rx_stretch[k];
+      rx_phase_now[k] = start[k] - $floor(start[k]);
     end
     set_launch();
     #3;
@@ -619,6 +640,7 @@ module hackberry_d2d_tb;
       tx_phase[k] = random_real(0.0, 0.99);
       rx_phase[k] = equal_phases ? 0.4 : random_real(0.0, 0.99);
       rx_phase_now[k] = rx_phase[k];
+      rx_paused[k] = 0.0;
       tx_stretch[k] = 0.0;
       rx_stretch[k] = 0.0;
     end
@@ -724,11 +746,14 @@ module hackberry_d2d_tb;
       #100;
       latency_max_ps = 0.0;
       latency_samples = 0;
+      slice_spread_ns = 0.0;
       latency_on = 1'b1;
       #150;
       latency_on = 1'b0;
       worst[i] = latency_max_ps;
       check(latency_samples >= 20, $sformatf("retraining %0d: only %0d latency samples", i, latency_samples));
+      check(slice_spread_ns < 3.0, $sformatf("retraining %0d: far die slices arrive %0.2f ns apart, beyond the slice offsets",
+                                            i, slice_spread_ns));
       $display("retraining %0d: latency %0.0f ps", i, worst[i]);
     end
     low = worst[0];
