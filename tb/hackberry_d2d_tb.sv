@@ -278,7 +278,13 @@ module hackberry_d2d_tb;
     end
   endfunction
 
+  // the far die's latest sends are taken first, because a reset can land between its send and the next far_clk fall
+  function automatic void take_far_sends();
+    while (u_far.sent_serials.size() > 0) expected[TOWARD_NEAR].push_back('{u_far.sent_serials.pop_front(), 1'b0});
+  endfunction
+
   function automatic void mark_lossable(input int direction);
+    if (direction == TOWARD_NEAR) take_far_sends();
     foreach (expected[direction][i]) expected[direction][i].lossable = 1'b1;
   endfunction
 
@@ -310,7 +316,7 @@ module hackberry_d2d_tb;
     // the near die has taken the far restart once the far die hears an IDLE or DATA flit from it
     if (far_restarting && !u_far.restart) mark_lossable(TOWARD_FAR);
     far_restarting = u_far.restart;
-    while (u_far.sent_serials.size() > 0) expected[TOWARD_NEAR].push_back('{u_far.sent_serials.pop_front(), 1'b0});
+    take_far_sends();
     while (u_far.delivered.size() > 0) begin
       deliver(TOWARD_FAR, u_far.delivered.pop_front());
       far_delivery_time.push_back($realtime);
