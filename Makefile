@@ -265,5 +265,6 @@ measure:
 include tools/sim.mk
 include tools/slice_sim.mk
 include tools/equiv.mk
+include tools/scan_sim.mk
 include model/murphi/model.mk
 include ci.mk
