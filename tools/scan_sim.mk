@@ -12,7 +12,7 @@ SCAN_SIM_SOURCES := tb/scan/scan_checks.svh tb/scan/scan_chains.py tb/models/ICG
 
 $(SCAN_SIM_BUILD)/cells.v: tb/scan/cell_models.py $(wildcard $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST))
 	@mkdir -p $(@D)
-	python3 tb/scan/cell_models.py --output $@ $(addprefix --netlist ,$(wildcard $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST))) \
+	@python3 tb/scan/cell_models.py --output $@ $(addprefix --netlist ,$(wildcard $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST))) \
 		$(call asap7_corner_libs,TT)
 
 # level, testbench, netlist tracer arguments, simulation sources; every test runs even after a failure
