@@ -90,3 +90,47 @@ modes = ["shift"]
 output_ns = [-0.03, 0.35]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_elastic_buffer.write_gray"]
+to = ["u_tx_fifo.u_write_sync.meta", "u_tx_fifo.u_read_sync.meta", "u_elastic_buffer.u_write_sync.meta"]
+reason = "FIFO pointers in 4-bit Gray code, one two-stage synchronizer each (hackberry-d2d specification, Crossings). One bit changes a step, so the far side reads the old or the new pointer and never a mix."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.request", "u_control.acknowledge", "u_rx_status.request", "u_rx_status.acknowledge", "u_tx_status.request", "u_tx_status.acknowledge"]
+to = ["u_control.u_*_sync.meta", "u_rx_status.u_*_sync.meta", "u_tx_status.u_*_sync.meta"]
+reason = "Request and acknowledge toggles of the control and status handshakes, each through a two-stage synchronizer (hackberry-d2d specification, Crossings, control and status). A toggle is a single bit that stays put until the other side answers."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.g_entry[*].g_group[*].group_data", "u_tx_fifo.g_entry[*].g_group[*].g_kind.kind"]
+to = ["u_tx_fifo.read_data", "u_tx_fifo.read_kind"]
+reason = "TX FIFO entries are held data (hackberry-d2d specification, Crossings). The T1 register loads an entry only once the synchronized write pointer shows it, and the entry is not rewritten before the read pointer has come back through its own synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buffer.g_entry[*].g_group[*].group_data", "u_elastic_buffer.g_entry[*].g_group[*].g_flags.flags"]
+to = ["u_holding_buffer.head", "u_holding_buffer.middle", "u_holding_buffer.tail"]
+reason = "Elastic buffer entries are held data (hackberry-d2d specification, Crossings and Receive pipeline, holding buffer). The holding buffer copies an entry only once the synchronized write pointer shows it, within one core cycle, and the entry is rewritten no sooner than four words (4.0 ns) after it was written."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.held", "u_rx_status.held", "u_tx_status.held"]
+to = ["u_control.target_value", "u_rx_status.target_value", "u_tx_status.target_value"]
+reason = "Values of the control and status handshakes are held data (hackberry-d2d specification, Crossings, control and status). The source changes its held value only after the acknowledge of the last one, and the target takes it when the synchronized request toggles."
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n"]
+reason = "Each reset asserts at once and is released through a reset synchronizer in every domain it reaches (hackberry-d2d specification, Resets). Its flip-flops are the only ones that the reset pin clears directly."
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n"]
+reason = "With test_mode at 1 the reset synchronizers pass the reset pins straight to their domains, so that the tester controls every reset (hackberry-d2d specification, Clocks and Resets). The pins are held inactive while the chains shift."
