@@ -132,10 +132,24 @@ module d2d_elastic_buffer
   assign entry_data  = stored_data[read_binary[1:0]];
   assign entry_flags = stored_flags[read_binary[1:0]];
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset of their domain, because the state is random until then
+  bit core_reset_seen = 1'b0;
+  bit rx_reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) core_reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_reset_n) rx_reset_seen <= 1'b1;
+  end
+
   a_take_only_ready: assert property (
-    @(posedge core_clk) disable iff (!core_reset_n) !take || entry_ready);
+    @(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen) !take || entry_ready);
 
   a_write_gray_one_bit: assert property (
-    @(posedge rx_clk) disable iff (!rx_reset_n) $countones(write_gray ^ $past(write_gray)) <= 1);
+    @(posedge rx_clk) disable iff (!rx_reset_n || !rx_reset_seen) $countones(write_gray ^ $past(write_gray)) <= 1);
+`endif
 
 endmodule

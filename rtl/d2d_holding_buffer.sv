@@ -71,13 +71,22 @@ module d2d_holding_buffer #(
     tail   <= tail_hold;
   end
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset, because the state is random until then
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) reset_seen <= 1'b1;
+  end
+
   a_middle_behind_head: assert property (
-    @(posedge clk) disable iff (!reset_n) !middle_valid || valid);
+    @(posedge clk) disable iff (!reset_n || !reset_seen) !middle_valid || valid);
 
   a_tail_behind_middle: assert property (
-    @(posedge clk) disable iff (!reset_n) !tail_valid || middle_valid);
+    @(posedge clk) disable iff (!reset_n || !reset_seen) !tail_valid || middle_valid);
 
   a_read_only_valid: assert property (
-    @(posedge clk) disable iff (!reset_n) !read || valid);
+    @(posedge clk) disable iff (!reset_n || !reset_seen) !read || valid);
+`endif
 
 endmodule

@@ -158,16 +158,30 @@ module d2d_tx_fifo
     read_data <= entry_data[read_binary[2:0]];
   end
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset of their domain, because the state is random until then
+  bit core_reset_seen = 1'b0;
+  bit tx_reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) core_reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_reset_n) tx_reset_seen <= 1'b1;
+  end
+
   a_no_write_when_full: assert property (
-    @(posedge core_clk) disable iff (!core_reset_n) !accept || used <= 4'd7);
+    @(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen) !accept || used <= 4'd7);
 
   a_write_gray_one_bit: assert property (
-    @(posedge core_clk) disable iff (!core_reset_n) $countones(write_gray ^ $past(write_gray)) <= 1);
+    @(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen) $countones(write_gray ^ $past(write_gray)) <= 1);
 
   a_read_gray_one_bit: assert property (
-    @(posedge tx_clk) disable iff (!tx_reset_n) $countones(read_gray ^ $past(read_gray)) <= 1);
+    @(posedge tx_clk) disable iff (!tx_reset_n || !tx_reset_seen) $countones(read_gray ^ $past(read_gray)) <= 1);
 
   a_read_not_past_write: assert property (
-    @(posedge tx_clk) disable iff (!tx_reset_n) available <= 4'd8);
+    @(posedge tx_clk) disable iff (!tx_reset_n || !tx_reset_seen) available <= 4'd8);
+`endif
 
 endmodule
