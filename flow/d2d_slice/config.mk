@@ -29,6 +29,8 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.80
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+# sign-off read setup 3 ps worse than the ECO on the same layout
+export SETUP_SLACK_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/place_post.tcl
 export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/parasitics.tcl

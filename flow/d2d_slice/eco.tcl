@@ -35,10 +35,11 @@ extract
 set setup [worst max]
 set hold [worst min]
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
 utl::info FLW 940 "routed: setup $setup, hold $hold"
 
 set misses 0
-foreach {corner slack} $setup { if {$slack < 0} { incr misses } }
+foreach {corner slack} $setup { if {$slack < $setup_margin / 2.0} { incr misses } }
 # hold is repaired down to a few ps of margin, which flat timing at the top takes up
 foreach {corner slack} $hold { if {$slack < $hold_margin / 2.0} { incr misses } }
 
@@ -47,7 +48,10 @@ if {$misses || [llength $unbuffered]} {
     foreach net $unbuffered {
         insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R
     }
-    repair_timing -setup -hold -hold_margin $hold_margin -verbose
+    # hold buffers eat into setup, and sign-off's extraction reads a few ps
+    # worse than this one, so setup is repaired again after hold, to a margin
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -setup -setup_margin $setup_margin -verbose
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
