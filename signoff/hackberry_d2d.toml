@@ -82,6 +82,51 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# write data above bit 15
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "No register has a writable field above bit 15 (hackberry-d2d interface, Register port). CTRL uses bits 1 and 0, REPLAY_TIMEOUT bits 15 to 0 and EVENTS bits 11 to 0, and writes to every other bit are ignored."
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_reg_port.u_request_sync.meta"]
+reason = "The four-phase register request passes a two-stage synchronizer (hackberry-d2d specification, Crossings, and interface, Register port). It is one level that holds until the acknowledge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+to = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+reason = "Direction, address and write data are stable two core cycles before the request rises and until the acknowledge (hackberry-d2d interface, Register port). The port samples them only while idle and keeps the value taken in the cycle in which the synchronized request is first seen."
+
+# resets and scan into the slices
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n*"]
+to = ["g_slice[*].u_slice.*_rst_n"]
+reason = "The reset pins of the slices lead only to the slice's own reset synchronizers (hackberry-d2d specification, Resets), which the slice's crossing check verifies. The slice's view shows no flip-flop here."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+reason = "The core reset asserts at once and is released through a reset synchronizer in core_clk (hackberry-d2d specification, Resets)."
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n*"]
+reason = "With test_mode at 1 the reset synchronizers pass the reset pins straight to their domains, so that the tester controls every reset (hackberry-d2d specification, Clocks and Resets). The pins are held inactive while the chains shift."
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_slice[*].u_slice.scan_in"]
+reason = "Scan inputs carry data only in scan shift mode (hackberry-d2d specification, Clocks). In functional mode scan_en is 0, so no flip-flop of a slice takes its scan input, and the tester holds the pins."
+
 # Bumps on a 43.2 um grid for each rail, VSS offset by half a pitch both
 # ways, each about 16 um wide: a bump feeds the two M9 straps of its rail
 # under it at four points.
