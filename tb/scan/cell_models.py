@@ -21,6 +21,29 @@ def main():
         print(result.stdout + result.stderr)
         return 1
 
+    # Verilog takes an unknown condition as false, so the generated flip-flop
+    # ignores an unknown RESETN or SETN. The output mux of these models shows
+    # the state as unknown instead, unless clear or preset would give the same.
+    with open(arguments.output) as handle:
+        models = handle.read()
+    flops = re.findall(r"^module (DFFASRHQN\w+)\(", models, re.M)
+    models = re.sub(r"^module DFFASRHQN\w+\(.*?^endmodule\n", "", models, flags=re.M | re.S)
+    for flop in flops:
+        models += f"""
+module {flop} (input CLK, input D, output QN, input RESETN, input SETN);
+  reg state;
+  wire clear = ~SETN;
+  wire preset = ~RESETN;
+  always @(posedge CLK, posedge clear, posedge preset)
+    if (clear) state <= 1'b0;
+    else if (preset) state <= 1'b1;
+    else state <= ~D;
+  assign QN = clear ? 1'b0 : preset ? 1'b1 : state;
+endmodule
+"""
+    with open(arguments.output, "w") as handle:
+        handle.write(models)
+
     gates = set()
     for path in arguments.netlist:
         with open(path) as handle:
@@ -31,7 +54,8 @@ def main():
             handle.write(f"\nmodule {gate} (output GCLK, input ENA, input SE, input CLK);\n"
                          f"  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\n"
                          f"endmodule\n")
-    print(f"cell models: {len(arguments.libs)} libraries, {len(gates)} clock gate wrappers")
+    print(f"cell models: {len(arguments.libs)} libraries, {len(flops)} set-reset flip-flops, "
+          f"{len(gates)} clock gate wrappers")
     return 0
 
 
