@@ -77,17 +77,23 @@ Run time
 ::
 
     slice shift: SCAN PASS: 12 chains, 0 failed, 1865 shift cycles at 4.0 ns (exit 0, 2 s)
-    slice reset: RESET PASS: 11 control outputs over 564 core_clk edges, 592 lane outputs over 400 tx_clk edges, reset 9.0 ns (exit 0, 1 s)
-    top shift: SCAN PASS: 64 chains, 0 failed, 1865 shift cycles at 4.0 ns (exit 0, 9 s)
-    top reset: RESET PASS: 3 control outputs over 564 core_clk edges, 2368 lane outputs over 400 tx_clk edges, reset 9.0 ns (exit 0, 6 s)
+    slice reset: RESET PASS: 11 control outputs over 564 core_clk edges, 592 lane outputs over 400 tx_clk edges, reset 9.0 ns (exit 0, 2 s)
+    top shift: SCAN PASS: 64 chains, 0 failed, 1865 shift cycles at 4.0 ns (exit 0, 11 s)
+    top reset: RESET PASS: 3 control outputs over 564 core_clk edges, 2368 lane outputs over 400 tx_clk edges, reset 9.0 ns (exit 0, 8 s)
 
-The whole target took 26 s on two threads, with 1.3 GB at its peak,
+The whole target took 29 s on two threads, with 1.4 GB at its peak,
 including the cell models and both traces.
 
 Bad inputs
 ----------
 
 Each check was run once on a copy of a netlist with one fault and failed.
+The cells are modelled from the kit's Liberty. In the generated model of the
+set-reset flip-flop (DFFASRHQNx1) an unknown ``RESETN`` or ``SETN`` had no
+effect, because Verilog takes an unknown condition as false, and the open
+``RESETN`` below first passed. Its model now shows the state as unknown while
+either pin is unknown, unless the state already holds the value that the
+pin would set.
 
 ==========================================  =====================================  ======================================
 fault                                       trace                                  simulation
@@ -98,6 +104,8 @@ slice: SI of that flip-flop moved to the    chain 6 forks after 1,146 flip-flops
 previous one's SI, bypassing it                                                    in the good netlist)
 slice: D of the ``txf_ready`` flip-flop     traced as good                         ``txf_ready`` unknown after reset
 left open
+slice: RESETN of the ``txf_ready``          traced as good                         ``txf_ready`` unknown after reset
+flip-flop left open
 top: SI of one flip-flop of chain 48        chain 48 reaches nothing after 1,491   chain 48 unknown for all 1,865 cycles
 left open                                   flip-flops
 top: SI of that flip-flop moved to the      chain 48 forks after 1,490 flip-flops  chain 48 measures 1,553
@@ -108,13 +116,6 @@ left open
 
 Not checked
 -----------
-
-The cells are modelled from the kit's Liberty, which gives an unknown
-asynchronous reset or set pin no effect on the flip-flop. A copy of the slice
-with the ``RESETN`` pin of the ``txf_ready`` flip-flop left open therefore
-passed the reset check, because the flag takes its known next value on the
-next clock edge. A reset net that does not reach its flip-flops is left to
-the structure check of sign-off.
 
 The simulation has no delays, so shift hold timing, and the skew between
 clocks that share the test clock, are not exercised. The capture cycle with
