@@ -12,7 +12,7 @@ def main():
     parser.add_argument("libs", nargs="+")
     arguments = parser.parse_args()
 
-    # The clock gates have no function in the Liberty, so yosys skips them and
+    # the clock gates have no function in the Liberty, so yosys skips them and
     # each one becomes a wrapper around the project's ICGx1 model.
     reads = "; ".join(f"read_liberty -ignore_miss_func {lib}" for lib in arguments.libs)
     result = subprocess.run(["yosys", "-q", "-p", f"{reads}; write_verilog -noattr {arguments.output}"],
@@ -21,7 +21,7 @@ def main():
         print(result.stdout + result.stderr)
         return 1
 
-    # Verilog takes an unknown condition as false, so the generated flip-flop
+    # an if takes an unknown condition as false, so the generated flip-flop
     # ignores an unknown RESETN or SETN. The output mux of these models shows
     # the state as unknown instead, unless clear or preset would give the same.
     with open(arguments.output) as handle:

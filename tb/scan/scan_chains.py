@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains of a routed netlist, traced from scan_in to scan_out through buffers and inverters."""
+"""scan chains of a routed netlist, traced from scan_in to scan_out through buffers and inverters."""
 
 import argparse
 import re
@@ -90,7 +90,7 @@ def scan_cell(cell):
 
 
 def trace_module(module, blocks):
-    """Return (length, inverts, blocks passed) per chain index, the faults and the unreached scan flip-flops.
+    """return (length, inverts, blocks passed) per chain index, the faults and the unreached scan flip-flops.
 
     blocks maps a hardened block's module name to its own chain table, so that a
     block instance passes scan_in[k] to scan_out[k] with that chain's length and polarity.
@@ -111,7 +111,7 @@ def trace_module(module, blocks):
                    for net in module.inputs if net.startswith("scan_in["))
 
     def step(net, inverts):
-        """Follow buffers and inverters from net to the one chain end it reaches."""
+        """follow buffers and inverters from net to the one chain end it reaches."""
         ends = []
         pending = [(net, inverts, 0)]
         while pending:

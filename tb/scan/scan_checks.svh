@@ -38,7 +38,7 @@ function automatic logic [63:0] next_pattern(logic [63:0] state);
   return state;
 endfunction
 
-// Each cycle samples scan_out, drives the next scan_in bit and then raises
+// each cycle samples scan_out, drives the next scan_in bit and then raises
 // every clock, so the bit sent in cycle c is seen in cycle c + length.
 task automatic shift_chains();
   for (int cycle = 0; cycle < SHIFTS; cycle++) begin
@@ -89,7 +89,7 @@ task automatic judge_chains();
            failures ? "FAIL" : "PASS", CHAINS, failures, SHIFTS, SHIFT_PERIOD / 1ns);
 endtask
 
-// The level testbench declares controls, lanes and their names and widths ahead of this file.
+// the level testbench declares controls, lanes and their names and widths ahead of this file
 localparam int LANES = DATA_BITS + DBI_BITS + PARITY_BITS;
 
 logic [CONTROLS-1:0] start_unknown;
