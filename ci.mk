@@ -15,9 +15,9 @@ CI_TOP_LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,slack
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-layout ci-equiv
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-layout ci-equiv ci-scan
 
-ci: ci-function ci-flow ci-early ci-floorplan ci-layout ci-equiv
+ci: ci-function ci-flow ci-early ci-floorplan ci-layout ci-equiv ci-scan
 
 # sources, benches and mutants at both levels
 ci-function:
@@ -51,5 +51,9 @@ ci-layout: ci-flow
 
 ci-equiv: ci-flow
 	$(MAKE) equiv
+
+# scan flush through every chain and the reset check of both final netlists
+ci-scan: ci-flow
+	$(MAKE) scan-sim
 
 $(shell mkdir -p $(CI_OUT))
