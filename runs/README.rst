@@ -32,4 +32,5 @@ run                                stage        WNS (ps)            TNS (ps)   h
 2026-12-24-top-route               ECO          core +69.7 routed,  0          +10.0  57        0      14,145
                                                 +8.4 after ECO
 2026-12-24-scan-sim                simulation   \-                  \-         \-     \-        \-     \-
+2026-12-24-equiv                   equivalence  \-                  \-         \-     \-        \-     \-
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
