@@ -49,6 +49,7 @@ ci-layout: ci-flow
 	$(SIGNOFF) run signoff/d2d_slice.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/d2d_slice-layout
 	$(SIGNOFF) run signoff/hackberry_d2d.toml --only $(CI_TOP_LAYOUT_CHECKS) --out $(CI_OUT)/hackberry_d2d-layout
 
+# the final netlists of both levels against the RTL, in functional mode
 ci-equiv: ci-flow
 	$(MAKE) equiv
 
