@@ -142,9 +142,13 @@ $(TOP_BUILD)/inputs/synth: $(TOP_FILELIST) $(TOP_RTL) $(TOP_SDC) tools/synth_top
 $(TOP_NETLIST): $(TOP_BUILD)/inputs/synth
 	$(top_synth)
 
+# The layout stages read the slice's LEF and both timing views (the clock
+# tree balances against the insertion that they give), so these are hashed
+# here even where the netlist comes out unchanged.
 $(TOP_BUILD)/inputs/floorplan: $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS)/d2d_slice.lef \
-		$(TOP_VIEWS)/d2d_slice_fast.lib $(addprefix $(TOP_FLOW)/,config.mk outline.tcl floorplan_pre.tcl \
-		pins.tcl floorplan_post.tcl macros.tcl ports.tcl pdn.tcl strip_supply.tcl) tools/top_hooks.tcl FORCE
+		$(TOP_VIEWS)/d2d_slice_slow.lib $(TOP_VIEWS)/d2d_slice_fast.lib \
+		$(addprefix $(TOP_FLOW)/,config.mk outline.tcl floorplan_pre.tcl pins.tcl floorplan_post.tcl \
+		macros.tcl ports.tcl pdn.tcl grid_post.tcl) tools/top_hooks.tcl FORCE
 	$(call input_list,$(TOP_ORFS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/inputs/floorplan
@@ -172,7 +176,8 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_FLOW)/eco.tcl
 	$(top_eco)
 
-$(TOP_GDS): $(TOP_RESULTS)/5_route.odb
+# the merge takes the slice's GDS, which the views rule copies only when the hand-off changes
+$(TOP_GDS): $(TOP_RESULTS)/5_route.odb $(TOP_VIEWS)/d2d_slice.lef
 	$(top_final)
 
 $(TOP_FINAL_DEF) $(TOP_RESULTS)/6_final.odb: $(TOP_GDS) ;

@@ -49,6 +49,7 @@ foreach bterm [$block getBTerms] {
         if {$distance < 80 * $dbu} continue
         set x [expr {min(max($px, [$die xMin] + $inset), [$die xMax] - $inset - [$box getDX])}]
         set y [expr {min(max($py, [$die yMin] + $inset), [$die yMax] - $inset - [$box getDY])}]
+        if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
         $inst setLocation $x $y
         lappend moved $inst
     }
@@ -58,7 +59,7 @@ utl::info FLW 994 "[llength $moved] port buffers moved to their pins"
 # Cells that stood before a repair keep their places, unless moved on
 # purpose: only new and moved cells are placed again, and only their nets and
 # the nets of resized cells are routed again.
-proc place_and_route {standing} {
+proc legalize {standing} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -69,6 +70,10 @@ proc place_and_route {standing} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
+}
+
+proc place_and_route {standing} {
+    legalize $standing
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 }
@@ -92,11 +97,15 @@ if {[llength $moved]} {
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
     }
+    # Moved buffers are legalized and held before any repair. The design
+    # repair otherwise draws a buffer whose output net became long back to
+    # its loads (core_rst_n went back 225 um), and the timing repair does
+    # the same along late paths.
+    legalize $kept
+    foreach inst $moved { $inst setPlacementStatus FIRM }
     estimate_parasitics -placement
     repair_design
     place_and_route $kept
-    # the timing repair would draw them back along the late paths
-    foreach inst $moved { $inst setPlacementStatus FIRM }
     extract
     set setup [worst max]
     set hold [worst min]
@@ -119,14 +128,16 @@ if {$misses} {
 }
 
 # Fill and the supplies of every new cell
-# The blockages that kept the placer out of the strip go first, so that fill
-# joins the wells of the strip buffers to their taps. The channels, which
-# have no taps, stay empty.
+# The blockages that kept the placer out of the strip and the top row go
+# first, so that fill joins the wells of the strip buffers to their taps. The
+# channels, which have no taps, stay empty.
 source [file join [file dirname [info script]] outline.tcl]
 outline::setup $::env(SLICE_LEF)
 set strip_top [expr {round($outline::strip * $dbu)}]
+set top_row [expr {[$die yMax] - round($outline::row_height * $dbu)}]
 foreach blockage [$block getBlockages] {
-    if {[[$blockage getBBox] yMax] <= $strip_top} { odb::dbBlockage_destroy $blockage }
+    set box [$blockage getBBox]
+    if {[$box yMax] <= $strip_top || [$box yMin] >= $top_row} { odb::dbBlockage_destroy $blockage }
 }
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

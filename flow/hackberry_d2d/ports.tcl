@@ -109,7 +109,8 @@ namespace eval top_ports {
     }
 
     # PHY ports: a fixed buffer in the strip right above each, in the row
-    # that keeps it nearest to its port
+    # that keeps it nearest to its port, below the top row, whose upper rail
+    # is fed only in the channels
     set phy {}
     set others {}
     foreach bterm [$block getBTerms] {
@@ -130,6 +131,7 @@ namespace eval top_ports {
         if {$buffer eq "NULL"} continue
         set best {1e9 -1 NULL}
         foreach row $rows {
+            if {[lindex [$row getOrigin] 1] + [[$row getSite] getHeight] >= $strip_top} continue
             lassign [$row getOrigin] row_x
             set wanted [expr {round(($x - $row_x - [$strip_buffer getWidth] / 2.0) / $site)}]
             lassign [nearest $row $wanted $width] distance start
@@ -170,6 +172,30 @@ namespace eval top_ports {
         }
     }
     utl::info FLW 943 "$blocked free runs of the strip blocked"
+
+    # The ground rail on the north edge lies half outside the die, and the
+    # north pins leave room for its vias only at the corners and in the
+    # outer channels, up to 100 um apart. The top row is blocked between its
+    # taps, so that no cell draws current from that rail. Fill goes in at
+    # the end.
+    set die [$block getDieArea]
+    set row_bottom [expr {[$die yMax] - [[[lindex $rows 0] getSite] getHeight]}]
+    set taken {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$inst isPlaced] && [$box yMax] > $row_bottom} { lappend taken [list [$box xMin] [$box xMax]] }
+    }
+    set start [$die xMin]
+    set top_runs 0
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list [$die xMax] [$die xMax]]]] {
+        lassign $span left right
+        if {$left > $start} {
+            odb::dbBlockage_create $block $start $row_bottom $left [$die yMax]
+            incr top_runs
+        }
+        set start [expr {max($start, $right)}]
+    }
+    utl::info FLW 945 "top row blocked in $top_runs runs"
 
     # other ports: a buffer that the placer puts next to the pin
     set buffered 0

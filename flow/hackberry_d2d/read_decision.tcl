@@ -23,9 +23,11 @@ namespace eval read_decision {
     }
     set centre [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2}]
 
-    # Fan-in cone of the rxf_read nets, up to registers, macros and ports. The
-    # register that drives a slice's rxf_read stays beside its pin: the cone
-    # goes on behind it to the decision, which alone is held in the middle.
+    # Fan-in cone of the rxf_read nets, up to registers, macros and port
+    # buffers. The register that drives a slice's rxf_read stays beside its
+    # pin: the cone goes on behind it to the decision, which alone is held in
+    # the middle. Port buffers stay beside their pins too (core_rst_n reaches
+    # the cone through the reset bypass, and its buffer was held 225 um away).
     set cone {}
     set queue [lmap net $reads { list $net 0 }]
     set seen {}
@@ -38,7 +40,7 @@ namespace eval read_decision {
             if {![$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            if {[$master isBlock] || [$inst isFixed]} continue
+            if {[$master isBlock] || [$inst isFixed] || [string match port_buffer_* [$inst getName]]} continue
             if {[$master isSequential] && !$behind} {
                 set data [$inst findITerm D]
                 if {$data ne "NULL" && [$data getNet] ne "NULL"} { lappend queue [list [$data getNet] 1] }
