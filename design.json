@@ -110,6 +110,7 @@
   "top": "hackberry_d2d_tb",
   "files": [
    "tb/models/ICGx1_ASAP7_75t_R.sv",
+   "tb/models/AO22x1_ASAP7_75t_R.sv",
    "tb/models/fakeram7_64x256.sv",
    "tb/d2d_tb_pkg.sv",
    "tb/d2d_channel.sv",

@@ -55,6 +55,7 @@
   "top": "d2d_slice_tb",
   "files": [
    "tb/models/ICGx1_ASAP7_75t_R.sv",
+   "tb/models/AO22x1_ASAP7_75t_R.sv",
    "tb/slice/d2d_slice_tb.sv"
   ],
   "inc": [],

@@ -18,7 +18,19 @@ module d2d_reset_sync (
     end
   end
 
-  // test mode hands the reset pin straight to the domain
-  assign reset_out_n = test_mode ? reset_in_n : released;
+  // Test mode hands the reset pin straight to the domain. The bypass is a kit
+  // cell, because synthesis otherwise adds a redundant term that keeps the pin
+  // wired to the domain in functional mode.
+  logic functional;
+
+  assign functional = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .Y  (reset_out_n),
+    .A1 (test_mode),
+    .A2 (reset_in_n),
+    .B1 (functional),
+    .B2 (released)
+  );
 
 endmodule

@@ -334,7 +334,7 @@ module d2d_slice_tb;
     if (test_name == "tx_vectors" && tx_compare_position < tx_vector_count) begin
       expected = file_word(tx_vectors[tx_compare_position][WORD_BITS-1:0]);
       if (!tx_compare_started) begin
-        if (word == expected) begin
+        if (core_rst_n && tx_rst_n && word == expected) begin
           tx_compare_started = 1'b1;
           tx_compare_position++;
         end
