@@ -58,6 +58,10 @@ set_clock_latency 0 [all_clocks]
 set gates [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# reset bypasses stay as drawn, so the reset pin reaches no domain in functional mode
+set bypasses [get_cells -hierarchical -quiet -filter {ref_name =~ AO22x1*}]
+if {[llength $bypasses]} { set_dont_touch $bypasses }
+
 synthesize -effort medium -stages $out/stages
 
 write_netlist $out/$top.v
