@@ -31,6 +31,8 @@ run                                stage        WNS (ps)            TNS (ps)   h
 2026-12-24-top-cts                 clock tree   core +6.2           0          +9.9   \-        \-     12,640
 2026-12-24-top-route               ECO          core +69.7 routed,  0          +10.0  57        0      14,145
                                                 +8.4 after ECO
+2026-12-24-top-ir                  ECO          core +74.7 routed,  0          +13.1  51        0      13,664
+                                                +7.4 after ECO
 2026-12-24-scan-sim                simulation   \-                  \-         \-     \-        \-     \-
 2026-12-24-equiv                   equivalence  \-                  \-         \-     \-        \-     \-
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
