@@ -77,17 +77,17 @@ Before is the whole sign-off run of the 16:48 layout. After is the layout of
 19:45, judged by ``signoff run --only ir,grid``, ``--only slack,electrical``
 and the check run below.
 
-===================================  ==========================  ==========================
-figure                               before                      after
-===================================  ==========================  ==========================
-drop, VDD                            85.7% (600 mV, strip)       1.98% (13.9 mV, band)
-drop, VSS                            95.9% (671 mV, strip)       1.81% (12.7 mV, band)
-drop in the strip, VDD and VSS       600 and 671 mV              2.6 and 2.5 mV
-drop on the north row, VSS           52.0 mV                     10.6 mV (fill only)
-worst slew at SS                     0.377 ns (port_buffer_4745) 0.267 ns (hold13907/A)
-setup at SS                          +21.9 ps                    +2.2 ps
-hold at FF                           +7.7 ps                     +7.5 ps
-===================================  ==========================  ==========================
+=================================  ============================  ===========================
+figure                             before                        after
+=================================  ============================  ===========================
+drop, VDD                          85.7% (600 mV, strip)         1.98% (13.9 mV, band)
+drop, VSS                          95.9% (671 mV, strip)         1.81% (12.7 mV, band)
+drop in the strip, VDD and VSS     600 and 671 mV                2.6 and 2.5 mV
+drop on the north row, VSS         52.0 mV                       10.6 mV (fill only)
+worst slew at SS                   0.377 ns (port_buffer_4745)   0.267 ns (hold13907/A)
+setup at SS                        +21.9 ps                      +2.2 ps
+hold at FF                         +7.7 ps                       +7.5 ps
+=================================  ============================  ===========================
 
 The worst drops now lie in the band, under the SRAMs' clock leaves. The flow's
 own figures of the ECO stage were::
