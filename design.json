@@ -130,7 +130,8 @@
    "+test=registers",
    "+test=stall",
    "+test=far_restart",
-   "+test=protocol"
+   "+test=protocol",
+   "+test=lanes"
   ],
   "timescale": "1ns/1ps"
  },

@@ -35,9 +35,17 @@ Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
 core_clk runs at ``+period_ns`` (0.709 ns by default). The four tx_clk and
-four rx_clk run at 1.0 ns with independent random phases. A run can stretch
-one cycle of any rx_clk to move its phase. Every run starts with all resets
-low together for 9 ns, the minimum length, and the far die disabled.
+four rx_clk run at 1.0 ns with independent random phases. Every run starts
+with all resets low together for 9 ns, the minimum length, and the far die
+disabled.
+
+A run can pause any rx_clk to move its phase. A phase move pauses every
+rx_clk for a random fraction of a cycle, and pauses the slices that would then
+lead the latest one by a word or more for whole cycles as well. The far die's
+four slices therefore stay less than one word apart over any number of moves.
+Fractional pauses alone add up from move to move, and after about ten moves
+the skew between slices can exceed the three words that the slice offsets
+cover, so that the near die never leaves training.
 
 Far die
 ~~~~~~~
@@ -82,7 +90,8 @@ the rest, so every delivered payload is checked bit for bit. Each direction
 keeps the serials in the order they were accepted (``fab_tx`` toward the far
 die, the far die's new DATA flits toward the near die). A delivery must be
 the oldest expected serial. A core reset of either die marks the expected
-serials of that moment as lossable. They may be skipped but never delivered
+serials of that moment as lossable, including a far die flit sent in the
+same instant that the scoreboard has not yet taken. They may be skipped but never delivered
 out of order, and those that remain when the far die accepts the near die's
 restarting INIT are dropped, so that a stale delivery later fails. At the end
 of every run the sources stop and every serial that is not lossable must
@@ -134,7 +143,9 @@ plusargs           what it does
 ``+test=retrain``  20 software retrainings under traffic, each with new
                    rx_clk phases and launch times and no drift. The worst
                    latency after each is kept and ``rx_latency_spread_ps``
-                   (at most 709) is printed. ``CNT_RETRAIN`` must read 20.
+                   (at most 709) is printed. ``CNT_RETRAIN`` must read 20,
+                   and the four slices of every measured flit must arrive
+                   less than 3.0 ns apart.
 ``+test=errors``   Single-bit errors on data, DBI and parity lanes of every
                    slice, each counted once by ``CNT_PARITY``, NAKed once and
                    replayed once. Two and six back-to-back errors take one
@@ -163,8 +174,11 @@ plusargs           what it does
                    injected errors), ``EVENTS`` write-1-to-clear, and
                    clearing link enable in traffic.
 ``+test=stall``    A 300-cycle ``fab_rx_ready`` stall (flits dropped with the
-                   receive buffer full, NAKed, replayed, none lost) and a far
-                   die whose buffer stays full for 200 ns.
+                   receive buffer full, NAKed, replayed, none lost), a far
+                   die whose buffer stays full for 200 ns, and core_clk
+                   slowed to 1.3 ns for 400 ns, after which every slice must
+                   show an underrun and an overrun in ``EVENTS`` and the
+                   link must retrain and lose no payload.
 ``+test=far_restart``  Far core resets of 700 ns (the near die loses markers
                    for more than 512 words) and of 40 ns, each checked
                    against ``CNT_LOST``.
@@ -172,6 +186,12 @@ plusargs           what it does
                    a far replay of flits already taken, acknowledgments held
                    back until the replay timer fires, the far die retraining
                    on its own, and a lost INIT.
+``+test=lanes``    Two trainings with every lane of every slice at a random
+                   delay of 1 to 45 UI, each followed by a drift of every
+                   lane by one UI at the same marker and back, with no
+                   retraining and no ``EVENTS`` bit. Then one lane in each
+                   slice moves two UI from its trained slip, and every slice
+                   must report its loss of alignment.
 =================  ==========================================================
 
 Review findings
@@ -201,8 +221,8 @@ files of ``rtl/top.f`` and the bench files of ``tb/top_tb.f``, Verilator
 builds it with ``--binary --timing`` (``--timescale 1ns/1ps`` only silences
 a warning, because the bench sets its own time unit), and each run takes
 ``+test=NAME`` and ``+period_ns=0.709``. ``make bench`` and
-``make bench-poppy`` (tools/sim.mk) build and run all ten. In Verilator the
-ten runs take about 22 s together on one thread, at about 3 us of simulated
+``make bench-poppy`` (tools/sim.mk) build and run all eleven. In Verilator the
+eleven runs take about 27 s together on one thread, at about 3 us of simulated
 time per second, and every run has a watchdog in simulated time (40 us for
 ``retrain``, 20 us for ``reset_sweep``, 12 us for the others).
 
@@ -210,52 +230,32 @@ Results
 -------
 
 The table gives the results with seed 1 and a 0.709 ns core clock, in
-Verilator, on the RTL of the first complete top level.
+Verilator, on the current RTL. Seeds 1 to 8 of every run passed, and seeds 1
+to 12 of ``far_restart`` and ``reset_sweep``. Over seeds 1 to 8,
+``rx_latency_spread_ps`` lies between 294 and 487.
 
 =================  =======  ==================================================
-run                result   figures and failure
+run                result   figures
 =================  =======  ==================================================
-``workload``       pass     ``flits_per_kslot`` 995, ``rx_latency_ps`` 8,146
-``retrain``        fail     retraining 14 never completes (see below).
-                            Seeds 2, 3 and 4 complete all 20 retrainings with
-                            ``rx_latency_spread_ps`` 823, 966 and 824
-``errors``         pass     ``recovered_flits_per_kslot`` 995
-``drift``          fail     27 and 17 parity errors over the four drift steps
-                            of each training, where at most 4 are allowed
+``workload``       pass     ``flits_per_kslot`` 995, ``rx_latency_ps`` 8,516
+``retrain``        pass     ``rx_latency_spread_ps`` 311
+``errors``         pass     ``recovered_flits_per_kslot`` 996
+``drift``          pass
 ``resets``         pass
 ``reset_sweep``    pass
 ``registers``      pass
 ``stall``          pass
 ``far_restart``    pass     ``CNT_LOST`` 64 for 60 and for 61 payloads lost
 ``protocol``       pass     ``rate_after_held_acks_per_kslot`` 996
+``lanes``          pass     seeds 1 to 6
 =================  =======  ==================================================
 
 Misses
 ~~~~~~
 
-Retraining stalls in OFFSET. In run ``retrain`` with seed 1, after the rx_clk
-phases move to 0.330, 0.865, 0.692 and 0.566 ns, the link cycles between
-TRAIN and OFFSET for the remaining 4 us (``STATUS`` alternates between
-0x001, 0x0d1 and 0xff1, and between 0xdf2 and 0xff2). No ``EVENTS`` bit is
-set. The lane skew is 0 to 10 UI, well inside the deskew range.
-
-Latency spread. Over 20 retrainings the worst latency after each training
-lies between 7.7 ns and 8.5 ns, so the spread exceeds one core cycle by up
-to 257 ps. The bench measures from the pins and cannot remove a slice offset
-that the design programs into the slice that arrives last. A slice measured
-one core cycle late is given a whole word (round(1 x 0.709) = 1), so an
-offset on the wrong slice is a likely cause. Either way the figure misses
-the 709 ps goal.
-
-Drift. Each one-UI drift costs several flits with parity errors, 2 plus the
-lane's deskew delay, instead of at most the one flit whose last UI the drift
-removes. The lane moves its slip when the marker reaches R4, and the words
-that R2 and R3 have already taken with the old slip fail parity. They are
-NAKed and replayed, no flit is delivered wrong and the link does not
-retrain, but traffic is not clean across a drift.
-
-Four-state simulation. In a four-state run (poppy from X) every word that is
-not a marker has unknown data, DBI and parity lanes for the whole run. The
+Four-state simulation. This was seen on the RTL of the first complete top
+level and has not been run again since. In a four-state run from X every
+word that is not a marker has unknown data, DBI and parity lanes for the whole run. The
 far die cannot decode any flit, and the link never leaves the INIT exchange
 (``STATUS`` 0x10f5 after 4 us). Verilator starts every register at 0 and
 does not show it.

@@ -1137,6 +1137,24 @@ module hackberry_d2d_tb;
     drain("registers");
   endtask
 
+  // a slow core clock starves the TX FIFOs and overruns the elastic buffers
+  task automatic slow_core_clock();
+    logic [31:0] events;
+    int retrains;
+    real period;
+    clear_counters();
+    period = core_period;
+    core_period = 1.3;
+    #400;
+    core_period = period;
+    require_link(4000.0, "core clock back at its period");
+    register_read(REG_EVENTS, events);
+    check(events[11:8] == 4'hF, $sformatf("slow core clock: EVENTS %h, expected an underrun in every slice", events));
+    check(events[7:4] == 4'hF, $sformatf("slow core clock: EVENTS %h, expected an overrun in every slice", events));
+    read_counter(REG_CNT_RETRAIN, retrains);
+    check(retrains >= 1, "slow core clock: no retraining");
+  endtask
+
   task automatic test_stall();
     int drops;
     int low_before;
@@ -1161,6 +1179,7 @@ module hackberry_d2d_tb;
     #300;
     expect_counter(REG_CNT_REPLAY, 1, 1000, "far die buffer full");
     check(tx_ready_low_cycles > low_before, "far die buffer full: fab_tx_ready never fell");
+    slow_core_clock();
     drain("stall");
   endtask
 
@@ -1245,6 +1264,64 @@ module hackberry_d2d_tb;
     drain("protocol");
   endtask
 
+  // every lane of every slice at a random slip and deskew, all drifting one UI at the same marker
+  task automatic drift_all(input int step [4][LINE_LANES], input string what);
+    int done;
+    realtime limit;
+    done = u_channel.drifts_done;
+    for (int k = 0; k < 4; k++)
+      for (int n = 0; n < LINE_LANES; n++) u_channel.drift_request[k][n] = step[k][n];
+    limit = $realtime + 700.0;
+    while (u_channel.drifts_done < done + 4 * LINE_LANES && $realtime < limit) #5;
+    if (u_channel.drifts_done < done + 4 * LINE_LANES) fail($sformatf("%s: drift not applied on every lane", what));
+    #200;
+  endtask
+
+  task automatic test_lanes();
+    int step [4][LINE_LANES];
+    int back [4][LINE_LANES];
+    int lane [4];
+    logic [31:0] events;
+    bring_up("lanes");
+    traffic(1'b1);
+    for (int round = 0; round < 2; round++) begin
+      register_write(REG_CTRL, 32'h3);
+      for (int k = 0; k < 4; k++) begin
+        for (int n = 0; n < LINE_LANES; n++) begin
+          u_channel.delay_ui[k][n] = random_range(1, 45);
+          step[k][n] = random_range(0, 1) ? 1 : -1;
+          back[k][n] = -step[k][n];
+        end
+      end
+      wait_far_training($sformatf("lanes, training %0d", round));
+      require_link(4000.0, $sformatf("lanes, training %0d", round));
+      #200;
+      clear_counters();
+      drift_all(step, $sformatf("lanes, training %0d, drift", round));
+      drift_all(back, $sformatf("lanes, training %0d, drift back", round));
+      expect_counter(REG_CNT_RETRAIN, 0, 0, $sformatf("lanes, training %0d", round));
+      register_read(REG_EVENTS, events);
+      check(events[3:0] == 4'h0, $sformatf("lanes, training %0d: loss of alignment reported (EVENTS %h)", round, events));
+    end
+
+    // one lane of each slice two UI from its trained slip
+    for (int k = 0; k < 4; k++) begin
+      lane[k] = random_range(0, LINE_LANES - 1);
+      for (int n = 0; n < LINE_LANES; n++) step[k][n] = 0;
+      step[k][lane[k]] = step[k][lane[k]] + ((u_channel.delay_ui[k][lane[k]] > 23) ? -1 : 1);
+    end
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < 4; k++) u_channel.drift_request[k][lane[k]] = step[k][lane[k]];
+      while (u_channel.drift_request[0][lane[0]] != 0 || u_channel.drift_request[1][lane[1]] != 0
+             || u_channel.drift_request[2][lane[2]] != 0 || u_channel.drift_request[3][lane[3]] != 0) #5;
+      #150;
+    end
+    require_link(4000.0, "lanes two UI away");
+    register_read(REG_EVENTS, events);
+    check(events[3:0] == 4'hF, $sformatf("lanes two UI away: EVENTS %h, expected a loss of alignment in every slice", events));
+    drain("lanes");
+  endtask
+
   // watchdog, in simulated time: about twice the longest passing run of each test
   initial begin
     real watchdog_ns;
@@ -1278,6 +1355,7 @@ module hackberry_d2d_tb;
       "stall": test_stall();
       "far_restart": test_far_restart();
       "protocol": test_protocol();
+      "lanes": test_lanes();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
     $display("delivered near to far %0d, far to near %0d, lost %0d and %0d", delivered[TOWARD_FAR],
