@@ -260,6 +260,22 @@ far die cannot decode any flit, and the link never leaves the INIT exchange
 (``STATUS`` 0x10f5 after 4 us). Verilator starts every register at 0 and
 does not show it.
 
+Slice offsets at the edge of the deskew range. A run that makes one far
+slice late by pausing its rx_clk was tried and is not in the bench. With the
+slice 3.2 to 3.5 words late, seeds 2, 3 and 6 never brought the link up
+(``STATUS`` 0x001, 0x0d1 or 0x8f2), where the specification gives an offset
+of 3 and the link should come up. With the slice 5 words late, seeds 2 and 6
+brought it up, where an offset above 3 should restart training. Whether the
+far-die model or the offset measurement is at fault is not settled. An
+offset that is measured modulo the four-entry elastic buffer would explain
+the second case.
+
+Mutants. Of 30 mutants drawn over all modules, 14 were caught (the bar is
+26), and 14 of 20 in the control draw, on the bench before the ``lanes`` run
+was added. The survivors lie mostly in the single-lane receive logic
+(``d2d_rx_lane``: drift constant, slip range, pattern constant, lane loss
+terms) and in synchronizer stages, which a zero-delay run does not exercise.
+
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~
 
