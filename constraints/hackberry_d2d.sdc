@@ -85,22 +85,24 @@ set_max_delay -ignore_clock_latency 1400 -from $access
 set_false_path -hold -from $access
 
 # scan chains: slice k on 12k to 12k+3 (core_clk), 12k+4 and 12k+5 (tx_clk k), 12k+6 to 12k+11 (rx_clk k);
-# the top's own chains on 48 to 63 (core_clk)
-proc scan_ports {clock first last} {
+# the top's own chains on 48 to 63 (core_clk). The core_clk chains count from the
+# mean arrival at the registers, like the fabric ports; the lane clocks have no
+# register at the top.
+proc scan_ports {reference first last} {
     for {set chain $first} {$chain <= $last} {incr chain} {
-        set_input_delay -clock $clock -max 300 [get_ports "scan_in\[$chain\]"]
-        set_input_delay -clock $clock -min 30 [get_ports "scan_in\[$chain\]"]
-        set_output_delay -clock $clock -max 300 [get_ports "scan_out\[$chain\]"]
-        set_output_delay -clock $clock -min 0 [get_ports "scan_out\[$chain\]"]
+        set_input_delay {*}$reference -max 300 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$reference -min 30 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$reference -max 300 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
     }
 }
 foreach slice {0 1 2 3} {
     set base [expr {12 * $slice}]
-    scan_ports core_clk $base [expr {$base + 3}]
-    scan_ports tx_clk$slice [expr {$base + 4}] [expr {$base + 5}]
-    scan_ports rx_clk$slice [expr {$base + 6}] [expr {$base + 11}]
+    scan_ports $core $base [expr {$base + 3}]
+    scan_ports [list -clock tx_clk$slice] [expr {$base + 4}] [expr {$base + 5}]
+    scan_ports [list -clock rx_clk$slice] [expr {$base + 6}] [expr {$base + 11}]
 }
-scan_ports core_clk 48 63
+scan_ports $core 48 63
 
 if {$mode eq "func"} {
     # scan ports: chains shift only in shift mode, and outside it the ports
