@@ -104,7 +104,11 @@ if {[llength $moved]} {
     legalize $kept
     foreach inst $moved { $inst setPlacementStatus FIRM }
     estimate_parasitics -placement
-    repair_design
+
+    # The repair judges the new long nets by placement estimates, and routed
+    # detours then added about 5% (a scan_in net of 154 um reached 0.333 ns
+    # against 0.32 at sign-off), so it keeps 20% of each slew limit in hand.
+    repair_design -slew_margin 20
     place_and_route $kept
     extract
     set setup [worst max]
