@@ -3,8 +3,10 @@ Top supply drop and port slew
 
 The routed top of the routing record (runs/2026-12-24-top-route.rst) failed
 two sign-off checks: the static drop of both rails and one port slew. The
-layout was rebuilt from the floorplan with the fixes below, on the same
-netlist and the slice's hand-off of 15:40.
+layout was rebuilt from the floorplan with the fixes below, first on the
+same slice hand-off (15:40) and then, once the slice was handed off again,
+on its hand-off of 20:52 and the RTL of f1028b4. The make rules took up the
+new views by their content and redid synthesis and every layout stage.
 
 .. image:: 2026-12-24-top-ir.png
 
@@ -70,48 +72,58 @@ decision's cone, and the ECO takes a moved buffer out of any region, then
 legalizes the moved buffers and holds them before the design repair, which
 otherwise draws a buffer with a long output net back to its loads.
 
+Slew after the hand-off of 20:52
+--------------------------------
+
+The first layout on the new hand-off passed the core_rst_n pin but failed
+the slew limit at ``hold36561/A`` (0.333 ns). The ECO had moved the buffer of
+``scan_in[5]`` to its pin on the east edge, 154 um from its load at slice 2,
+and the design repair, which judges that net by placement estimates, left it
+unbuffered. The repair after the moves now keeps 20% of each slew limit in
+hand.
+
 Results
 -------
 
-Before is the whole sign-off run of the 16:48 layout. After is the layout of
-19:45, judged by ``signoff run --only ir,grid``, ``--only slack,electrical``
-and the check run below.
-
-=================================  ============================  ===========================
-figure                             before                        after
-=================================  ============================  ===========================
-drop, VDD                          85.7% (600 mV, strip)         1.98% (13.9 mV, band)
-drop, VSS                          95.9% (671 mV, strip)         1.81% (12.7 mV, band)
-drop in the strip, VDD and VSS     600 and 671 mV                2.6 and 2.5 mV
-drop on the north row, VSS         52.0 mV                       10.6 mV (fill only)
-worst slew at SS                   0.377 ns (port_buffer_4745)   0.267 ns (hold13907/A)
-setup at SS                        +21.9 ps                      +2.2 ps
-hold at FF                         +7.7 ps                       +7.5 ps
-=================================  ============================  ===========================
-
-The worst drops now lie in the band, under the SRAMs' clock leaves. The flow's
-own figures of the ECO stage were::
-
-    [INFO FLW-0990] routed: setup WC 74.7 BC 113.2, hold WC -138.1 BC -82.6
-    [INFO FLW-0994] 65 port buffers moved to their pins
-    [INFO FLW-0995] port buffers at their pins: setup WC 7.3 BC 113.1, hold WC -4.6 BC 5.4
-    [INFO FLW-0991] after the repair: setup WC 7.4 BC 113.1, hold WC 13.1 BC 10.0
-
-Setup fell from +21.9 ps to +2.2 ps at sign-off. The worst path runs from
-``u_link_ctrl.state[2]`` to ``u_reg_port.reg_rdata[12]`` at the west end, away
-from the strip and the top row, and the flow read it at +7.4 ps. The margin
-moves by this much between placements of the same floorplan.
-
-The check run ``--only placement,macros,grid,routing,antenna,slack,electrical,ir,lvs``
-on the final layout passed placement, macros, grid, routing, slack,
-electrical, ir and lvs (the kit has no antenna rules). Its only failures are
+Before is the whole sign-off run of the 16:48 layout. After is the final
+layout of 21:00, judged by ``signoff run --only
+placement,macros,grid,routing,antenna,slack,electrical,ir,lvs``, which passed
+every check that it ran (the kit has no antenna rules). Its only failures are
 the open-item rows of the two drops and the slew, which now have nothing
-under them.
+under them. The middle column is the layout of 19:45 on the old hand-off.
+
+=================================  ============================  ======================  ======================
+figure                             before (16:48)                19:45                   after (21:00)
+=================================  ============================  ======================  ======================
+drop, VDD                          85.7% (600 mV, strip)         1.98% (13.9 mV, band)   1.93% (13.5 mV, band)
+drop, VSS                          95.9% (671 mV, strip)         1.81% (12.7 mV, band)   1.93% (13.5 mV, band)
+drop in the strip, VDD and VSS     600 and 671 mV                2.6 and 2.5 mV          5.3 and 8.5 mV
+drop on the north row, VSS         52.0 mV                       10.6 mV                 10.8 mV (fill only)
+worst slew at SS                   0.377 ns (port_buffer_4745)   0.267 ns                0.311 ns (hold44135/A)
+setup at SS                        +21.9 ps                      +2.2 ps                 +30.6 ps
+hold at FF                         +7.7 ps                       +7.5 ps                 +7.2 ps
+=================================  ============================  ======================  ======================
+
+The worst drops lie in the band, near the clock leaves and the east column.
+The flow's own figures of the final ECO stage were::
+
+    [INFO FLW-0990] routed: setup WC 58.5 BC 127.0, hold WC -144.0 BC -87.3
+    [INFO FLW-0994] 62 port buffers moved to their pins
+    [INFO FLW-0995] port buffers at their pins: setup WC 1.5 BC 126.9, hold WC -6.6 BC 3.8
+    [INFO FLW-0991] after the repair: setup WC 7.0 BC 126.9, hold WC 19.6 BC 10.0
+
+Setup at sign-off moves by some 30 ps between placements of the same
+floorplan: the worst path of the 19:45 layout ran from
+``u_link_ctrl.state[2]`` to ``u_reg_port.reg_rdata[12]`` at +2.2 ps, and that
+of the final layout runs inside the register port at +30.6 ps.
 
 Not checked
 -----------
 
 The drc check was left to the whole sign-off run, so the new stacks have been
 judged only by the router's checker (no marker) and the routing check. The
+final layout was synthesized before the constraints of c64dcfe (scan port
+budgets from the mean core_clk arrival), which sign-off read, and its core_clk
+skew across the hierarchy was not measured. The
 column pitch of 2.7 um was not varied, and the drop of the strip's top rail
 rests on that row holding no cell that draws current.
