@@ -33,7 +33,7 @@ run                                stage        WNS (ps)            TNS (ps)   h
                                                 +8.4 after ECO
 2026-12-24-top-ir                  ECO          core +74.7 routed,  0          +13.1  51        0      13,664
                                                 +7.4 after ECO
-2026-12-24-top-ir (hand-off 20:52) ECO          core +58.5 routed,  0          +19.6  107       0      13,825
+2026-12-24-top-ir (run 2)          ECO          core +58.5 routed,  0          +19.6  107       0      13,825
                                                 +7.0 after ECO
 2026-12-24-scan-sim                simulation   \-                  \-         \-     \-        \-     \-
 2026-12-24-equiv                   equivalence  \-                  \-         \-     \-        \-     \-
