@@ -35,6 +35,8 @@ run                                stage        WNS (ps)            TNS (ps)   h
                                                 +7.4 after ECO
 2026-12-24-top-ir (run 2)          ECO          core +58.5 routed,  0          +19.6  107       0      13,825
                                                 +7.0 after ECO
+2026-12-24-top-signoff             sign-off     core +21.9          0          +7.7   \-        0      14,033
+2026-12-24-slice-signoff (run 6)   sign-off     +11.4               0          +8.3   \-        0      12,433
 2026-12-24-scan-sim                simulation   \-                  \-         \-     \-        \-     \-
 2026-12-24-equiv                   equivalence  \-                  \-         \-     \-        \-     \-
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
