@@ -124,9 +124,11 @@ with the ``rxf_more`` output budget in the constraints and the ECO's setup
 margin. The whole run (run 6, 34 minutes, ``--record``) passed every check
 but the supply drop::
 
-    PASS  crossings    9 of 10 items passed, 266 s
+    FAIL  crossings    9 of 10 items passed, 266 s
+            fail pending/reset/core_rst_n: nothing fails under the pending row d2d_slice:crossings:reset/core_rst_n: remove the row
     PASS  slack        39 of 39 items passed, 397 s
-    PASS  gatesim      24 of 25 items passed, 997 s
+    FAIL  gatesim      24 of 25 items passed, 997 s
+            fail pending/*: nothing fails under the pending row d2d_slice:gatesim: remove the row
     PASS  mutants      2 of 2 items passed, 1181 s
     PASS  sdc          24 of 24 items passed, 2021 s
     FAIL  ir           0 of 2 items passed, 1103 s
