@@ -43,7 +43,7 @@ $(SLICE_NETLIST): $(SLICE_BUILD)/inputs/synth
 	$(slice_synth)
 
 $(SLICE_BUILD)/inputs/floorplan: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW)/config.mk \
-		$(SLICE_FLOW)/floorplan_pre.tcl $(SLICE_FLOW)/pins.tcl $(SLICE_FLOW)/pdn.tcl \
+		$(SLICE_FLOW)/floorplan_pre.tcl $(SLICE_FLOW)/pins.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/grid_post.tcl \
 		$(SLICE_FLOW)/floorplan_post.tcl FORCE
 	$(call input_list,$(SLICE_ORFS))
 

@@ -22,6 +22,7 @@ export PRE_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/floorplan_pre.tcl
 export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/floorplan_post.tcl
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_FLOW_DIR)/grid_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
