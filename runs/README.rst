@@ -37,6 +37,8 @@ run                                stage        WNS (ps)            TNS (ps)   h
                                                 +7.0 after ECO
 2026-12-24-top-signoff             sign-off     core +21.9          0          +7.7   \-        0      14,033
 2026-12-24-slice-signoff (run 6)   sign-off     +11.4               0          +8.3   \-        0      12,433
+2026-12-24-slice-ir                ECO          +15.7 routed,       -11.1      +10.0  226       0      12,377
+                                                -1.9 after ECO
 2026-12-24-scan-sim                simulation   \-                  \-         \-     \-        \-     \-
 2026-12-24-equiv                   equivalence  \-                  \-         \-     \-        \-     \-
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
