@@ -1,6 +1,6 @@
 TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
-TOP_VIEWS := $(TOP_ROOT)/build/hackberry_d2d/slice_views
+TOP_VIEWS := $(or $(WORK_HOME),$(TOP_ROOT)/build/hackberry_d2d)/slice_views
 
 export PLATFORM = asap7
 export DESIGN_NAME = hackberry_d2d

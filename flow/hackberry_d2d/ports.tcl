@@ -41,10 +41,12 @@ namespace eval top_ports {
         return $buffer
     }
 
-    # The channels between the slices carry wires only: their taps go, and a
-    # placement blockage covers their rows. The rows stay, because the
-    # placement check of the sign-off indexes rows by height and stops on a
-    # gap in them.
+    # The channels between the slices carry wires only: the tapcell step's
+    # taps go, and a placement blockage covers their rows. The rows stay,
+    # because the placement check of the sign-off indexes rows by height and
+    # stops on a gap in them. Each row gets back one fixed tap at its west
+    # end, outside the blockage, since the channels are 8 um wide and would
+    # otherwise lie up to 80 um from the taps of the strip and the band.
     set strip_top [expr {round($outline::strip * $dbu)}]
     set band_bottom [expr {round($outline::band_bottom * $dbu)}]
     set channel_taps 0
@@ -56,11 +58,19 @@ namespace eval top_ports {
             incr channel_taps
         }
     }
+    set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
+    set tap_width [$tap_master getWidth]
     set channels {}
+    set row_taps 0
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box yMin] < $strip_top || [$box yMin] >= $band_bottom} continue
-        set key [list [$box xMin] [$box xMax]]
+        set tap [odb::dbInst_create $block $tap_master channel_tap_$row_taps]
+        $tap setOrient [$row getOrient]
+        $tap setLocation [$box xMin] [$box yMin]
+        $tap setPlacementStatus LOCKED
+        incr row_taps
+        set key [list [expr {[$box xMin] + $tap_width}] [$box xMax]]
         if {[dict exists $channels $key]} {
             lassign [dict get $channels $key] low high
             dict set channels $key [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
@@ -71,7 +81,7 @@ namespace eval top_ports {
     dict for {key span} $channels {
         odb::dbBlockage_create $block [lindex $key 0] [lindex $span 0] [lindex $key 1] [lindex $span 1]
     }
-    utl::info FLW 944 "[dict size $channels] channels blocked, $channel_taps taps removed"
+    utl::info FLW 944 "[dict size $channels] channels blocked, $channel_taps taps replaced by $row_taps"
 
     # strip rows below the slices, as lists of free sites
     set rows {}
