@@ -28,3 +28,51 @@ tapcell step, and the strip rows are not touched.
 
 The layout flow now also reads the slice views from its own build folder, so
 that a build in another folder leaves the default one alone.
+
+SRAM clock leaves
+-----------------
+
+The tree is built with the SRAMs' clock pins taken off core_clk, and the
+clock script after the tree (flow/hackberry_d2d/cts_post.tcl) hung each SRAM
+on the leaf net of its nearest ungated register. An SRAM clock pin loads
+25 fF, against about 0.5 fF for a flip-flop, and the leaf driver was sized
+for its registers alone. The eight SRAMs sat on six leaves of 5 to 17 sinks,
+whose nets spread over up to 68 by 51 um to reach them, and every register on
+such a leaf had a slow edge. These are the only leaves over 50 ps in the
+layout of 21:00, as in the audit run on the layout of 16:48::
+
+    slew/func/TT: 78.625 ps (at most 60), u_flit_rx.g_column[0].u_column.word[91]$_DFF_P_/CLK; 7 of 24881 pins over
+
+A first trial bounded the leaves with a sink slew of 45 ps in the tree
+arguments. The tree builder already aims at 33 ps from the libraries, so the
+bound changed nothing, and the setting was dropped.
+
+Each SRAM now gets a buffer of its own, of the same cell as the leaf buffer,
+driven from the net that drives that leaf and placed beside the SRAM's clock
+pin. The SRAM keeps the register leaf's depth in the tree, and the register
+leaves keep the load that they were built for.
+
+Slew and latency were measured by flow/hackberry_d2d/clock_slew.tcl in the
+layout tool, with one corner's libraries loaded a session, the extraction
+rules of the platform and the functional constraints. The table counts the
+24,881 register clock pins of the top (the slices' and the SRAMs' pins
+apart).
+
+=====================================  ==============  ==============  ==============
+figure                                 before (21:00)  sink slew 45    after
+=====================================  ==============  ==============  ==============
+worst register clock slew, SS          121.6 ps        117.6 ps        46.5 ps
+worst register clock slew, TT          87.0 ps         90.0 ps         37.4 ps
+register pins over 50 ps, SS           114             54              0
+register pins over 60 ps, TT           51              43              0
+worst SRAM clock slew, SS              95.7 ps         88.6 ps         56.5 ps
+top register latency, SS               293 to 341 ps   308 to 362 ps   283 to 325 ps
+top register latency, TT               \-              \-              213 to 243 ps
+flow setup after the ECO, WC           +7.0 ps         -5.3 ps         +11.3 ps
+flow hold after the ECO, WC            +19.6 ps        +14.0 ps        +24.6 ps
+=====================================  ==============  ==============  ==============
+
+The flow's figures of the final ECO stage were::
+
+    [INFO FLW-0990] routed: setup WC 82.3 BC 121.7, hold WC -119.9 BC -66.7
+    [INFO FLW-0991] after the repair: setup WC 11.3 BC 121.8, hold WC 24.6 BC 10.0

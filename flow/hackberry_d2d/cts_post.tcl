@@ -43,6 +43,7 @@ namespace eval top_clocks {
             lappend registers [list $x $y $net]
         }
     }
+    set sram_buffers 0
     foreach {inst old_net} $::sram_clocks {
         set pin [$inst findITerm clk]
         set box [$pin getBBox]
@@ -61,8 +62,28 @@ namespace eval top_clocks {
         if {$best eq ""} {
             utl::error FLW 983 "no ungated register leaf for [$inst getName]"
         }
-        $pin connect $best
-        utl::info FLW 981 [format "%s clocked from %s, %.1f um away" [$inst getName] [$best getName] \
+        # The SRAM clock pin loads 25 fF, and on a register leaf it slowed the
+        # edge at every register there to 80 ps: each SRAM gets a buffer of
+        # its own on the net that drives that leaf, beside its clock pin.
+        set leaf_driver [driver $best]
+        set leaf_buffer [$leaf_driver getInst]
+        if {[string match BUF* [[$leaf_buffer getMaster] getName]]} {
+            set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$sram_buffers]
+            set sram_net [odb::dbNet_create $block sram_clock_$sram_buffers]
+            $sram_net setSigType CLOCK
+            [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+            [$buffer findITerm Y] connect $sram_net
+            $pin connect $sram_net
+            set sram_box [$inst getBBox]
+            set bx [expr {$px > ([$sram_box xMin] + [$sram_box xMax]) / 2 ?
+                [$sram_box xMax] : [$sram_box xMin] - [[$buffer getMaster] getWidth]}]
+            $buffer setLocation [expr {max($bx, 0)}] $py
+            $buffer setPlacementStatus PLACED
+            incr sram_buffers
+        } else {
+            $pin connect $best
+        }
+        utl::info FLW 981 [format "%s clocked beside %s, %.1f um away" [$inst getName] [$best getName] \
             [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     }
 
