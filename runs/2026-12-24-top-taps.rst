@@ -35,11 +35,12 @@ SRAM clock leaves
 The tree is built with the SRAMs' clock pins taken off core_clk, and the
 clock script after the tree (flow/hackberry_d2d/cts_post.tcl) hung each SRAM
 on the leaf net of its nearest ungated register. An SRAM clock pin loads
-25 fF, against about 0.5 fF for a flip-flop, and the leaf driver was sized
-for its registers alone. The eight SRAMs sat on six leaves of 5 to 17 sinks,
-whose nets spread over up to 68 by 51 um to reach them, and every register on
-such a leaf had a slow edge. These are the only leaves over 50 ps in the
-layout of 21:00, as in the audit run on the layout of 16:48::
+25 fF, against well under 1 fF for a flip-flop, and the leaf driver was sized
+for its registers alone. In the layout of 21:00 each SRAM sat on a leaf of
+its own, of 8 to 17 sinks, whose net spread over up to 73 by 54 um to reach
+it, and every register on these eight leaves had a slow edge. Three further
+leaves without an SRAM also read over 50 ps at SS there. The audit run
+on the layout of 16:48 reported::
 
     slew/func/TT: 78.625 ps (at most 60), u_flit_rx.g_column[0].u_column.word[91]$_DFF_P_/CLK; 7 of 24881 pins over
 
@@ -76,3 +77,25 @@ The flow's figures of the final ECO stage were::
 
     [INFO FLW-0990] routed: setup WC 82.3 BC 121.7, hold WC -119.9 BC -66.7
     [INFO FLW-0991] after the repair: setup WC 11.3 BC 121.8, hold WC 24.6 BC 10.0
+
+Sign-off checks
+---------------
+
+The early run on the placed DEF of the final layout passed lock, placement,
+sdc, constrained and exceptions, with 0% of the rows and no cell over 30 um
+from a tap. ``signoff run --only placement,grid,routing,slack,electrical,ir``
+on the final layout passed placement, grid, electrical and slack. At sign-off
+the worst setup slack is +18.9 ps (functional, SS) and the worst hold slack
++6.8 ps (FF), against +30.6 and +7.2 ps on the layout of 21:00.
+
+Not checked
+-----------
+
+The routing and ir checks of that run had not finished when this record was
+written. The clocks check, which takes about two hours at the top, was not
+run, so the register clock slew rests on the measurement above, whose
+extraction may differ from that of the sign-off (it read 87 ps at TT on the
+21:00 layout where the audit run read 79 ps on the 16:48 one). core_clk skew
+across the hierarchy was not measured flat. The SRAM clock pins reach 56.5 ps
+at SS, inside the 60 ps limit of the register pins but above the 50 ps aimed
+at, because each SRAM buffer is the leaf buffer's cell and drives 25 fF.
