@@ -84,15 +84,14 @@ Sign-off checks
 The early run on the placed DEF of the final layout passed lock, placement,
 sdc, constrained and exceptions, with 0% of the rows and no cell over 30 um
 from a tap. ``signoff run --only placement,grid,routing,slack,electrical,ir``
-on the final layout passed placement, grid, electrical and slack. At sign-off
+on the final layout passed all six checks. At sign-off
 the worst setup slack is +18.9 ps (functional, SS) and the worst hold slack
 +6.8 ps (FF), against +30.6 and +7.2 ps on the layout of 21:00.
 
 Not checked
 -----------
 
-The routing and ir checks of that run had not finished when this record was
-written. The clocks check, which takes about two hours at the top, was not
+The clocks check, which takes about two hours at the top, was not
 run, so the register clock slew rests on the measurement above, whose
 extraction may differ from that of the sign-off (it read 87 ps at TT on the
 21:00 layout where the audit run read 79 ps on the 16:48 one). core_clk skew
