@@ -52,16 +52,18 @@ read_sdc $::env(FLAT_SDC)
 # The top's SDC knows nothing of the crossings inside a slice, so the slice SDC runs once more
 # inside each copy for its exceptions alone. Its clocks, port delays, derates and loads are the
 # top's, and get_ports would name the slice's own ports, so those commands are stubbed meanwhile.
+# So is source, since the slice SDC sources the clock-arrival helper, which would bring back
+# the real at_mean_arrival.
 if {$flat_view eq "flat"} {
     set stubbed {create_clock set_clock_uncertainty set_timing_derate set_case_analysis
-        set_driving_cell set_load set_input_delay set_output_delay get_ports at_mean_arrival}
+        set_driving_cell set_load set_input_delay set_output_delay get_ports at_mean_arrival source}
     foreach command $stubbed {
         rename $command flat_saved_$command
         proc $command {args} { return {} }
     }
     foreach slice $slices {
         current_instance $slice
-        source $::env(FLAT_SLICE_SDC)
+        flat_saved_source $::env(FLAT_SLICE_SDC)
     }
     current_instance
     foreach command $stubbed {
