@@ -71,3 +71,39 @@ minutes while the rest of the run shared the machine. The configuration now
 sets ``patience = 8`` and the audit is run alone. ``levels`` needs a whole
 run of the slice on the GDS that the top was built with, and ``record`` a
 passing run. Each item stands in signoff/pending.
+
+Second whole run
+----------------
+
+The top was built again on the frozen RTL with the strip columns, the moved
+reset buffer and the slice's 20:52 hand-off (runs/2026-12-24-top-ir.rst) and
+run whole with ``--record``. The machine ran out of memory 1,588 s in, while
+other runs shared it, and the kernel stopped the run before it wrote a
+report. Every check that had finished passed::
+
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  macros       11 of 11 items passed, 89 s
+    PASS  bench        22 of 22 items passed, 140 s
+    FAIL  crossings    8 of 9 items passed, 174 s
+            fail pending/reset/core_rst_n: nothing fails under the pending row hackberry_d2d:crossings:reset/core_rst_n: remove the row
+    PASS  coverage     3 of 3 items passed, 204 s
+    PASS  equiv        6 of 6 items passed, 251 s
+    PASS  electrical   13 of 13 items passed, 305 s
+    PASS  slack        45 of 45 items passed, 318 s
+    PASS  gatesim      22 of 22 items passed, 662 s
+    PASS  rtl          6 of 6 items passed, 766 s
+    PASS  routing      5 of 5 items passed, 935 s
+    PASS  lvs          7 of 7 items passed, 1357 s
+    PASS  ir           2 of 2 items passed, 1361 s
+
+The crossings fail only on a pending row that the reset bypass cell had
+emptied, and the row was removed. The constraint audit, DRC and mutants did
+not finish. A run of the audit and DRC alone was started after it and
+stopped by hand, to leave memory to a clean CI run. The constraint audit of
+the first layout, run alone for 113 minutes, had passed ``exceptions`` and
+``constrained`` and failed ``sdc`` on the shift-mode budgets of the 32
+core_clk scan chains and ``clocks`` on seven register clock pins at 78.6 ps of
+slew at TT. Both were mended in the constraints and the clock tree
+(runs/2026-12-24-top-taps.rst) but have not been judged again. CI measures the
+mutants: 17 of 30 caught against a bar of 26.
