@@ -9,20 +9,20 @@ supply-drop layout. The slice SDC now runs inside each copy with ``source``
 stubbed as well, since it sources the clock-arrival helper, which had brought
 the real ``at_mean_arrival`` back and stopped the flat run.
 
-=========================================  ==============  ==============  ===========
-figure (ps)                                slow            fast            limit
-=========================================  ==============  ==============  ===========
-core_clk setup slack, flat (top view)      -90.7 (+6.1)    +167.0 (+154.1) 0
-core_clk hold slack, flat (top view)       +27.7 (+23.3)   +7.4 (+7.4)     0
-rx_clk setup / hold slack, flat            +85.9 / +28.0   +164.3 / +9.8   0
-tx_clk setup / hold slack, flat            +77.4 / +35.0   +347.3 / +12.6  0
-core_clk skew / insertion, all registers   68.4 / 332.3    40.9 / 203.9    120 / 650
-tx_clk skew / insertion, each slice        8.3 / 194.8     8.7 / 119.5     60 / 380
-rx_clk skew / insertion, each slice        12.0 / 224.4    12.8 / 138.8    60 / 380
-Gray bus delay, worst                      125.4           56.2            500
-Gray bus skew, worst                       6.8             2.7             80
-SLVT share, slice / top                    7.8% / 2.6%                     32%
-=========================================  ==============  ==============  ===========
+=========================================  ================  ================  ===========
+figure (ps)                                slow              fast              limit
+=========================================  ================  ================  ===========
+core_clk setup slack, flat (top view)      -90.7 (+6.1)      +167.0 (+154.1)   0
+core_clk hold slack, flat (top view)       +27.7 (+23.3)     +7.4 (+7.4)       0
+rx_clk setup / hold slack, flat            +85.9 / +28.0     +164.3 / +9.8     0
+tx_clk setup / hold slack, flat            +77.4 / +35.0     +347.3 / +12.6    0
+core_clk skew / insertion, all registers   68.4 / 332.3      40.9 / 203.9      120 / 650
+tx_clk skew / insertion, each slice        8.3 / 194.8       8.7 / 119.5       60 / 380
+rx_clk skew / insertion, each slice        12.0 / 224.4      12.8 / 138.8      60 / 380
+Gray bus delay, worst                      125.4             56.2              500
+Gray bus skew, worst                       6.8               2.7               80
+SLVT share, slice / top                    7.8% / 2.6%                         32%
+=========================================  ================  ================  ===========
 
 The clock trees meet their budgets flat across the hierarchy, and every Gray
 bus arrives well inside its bounds (runs/gray_buses.rst).
