@@ -39,6 +39,9 @@ run                                stage        WNS (ps)            TNS (ps)   h
 2026-12-24-slice-signoff (run 6)   sign-off     +11.4               0          +8.3   \-        0      12,433
 2026-12-24-slice-ir                ECO          +15.7 routed,       -11.1      +10.0  226       0      12,377
                                                 -1.9 after ECO
+2026-12-24-top-taps (run 2)        ECO          core +82.3 routed,  0          +24.6  43        0      13,603
+                                                +11.3 after ECO
+2026-12-24-flat-final              flat timing  core -90.7 flat     \-         +7.4   \-        \-     \-
 2026-12-24-scan-sim                simulation   \-                  \-         \-     \-        \-     \-
 2026-12-24-equiv                   equivalence  \-                  \-         \-     \-        \-     \-
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
