@@ -154,3 +154,27 @@ placed cells, cell area        72,721, 12,433 um2
 utilization                    81.0%
 power (TT)                     31.8 mW
 =============================  ==========================
+
+Supply-drop layout
+------------------
+
+The layout with the M3 grid columns (runs/2026-12-24-slice-ir.rst, run 2) was
+run whole with ``--record`` (run 7). The machine ran out of memory 1,161 s in,
+while other runs shared it, and the kernel stopped the run. Every check that
+had finished passed: placement, size, design, structure, grid, crossings,
+lvs, bench, equiv, parasitics, electrical, corners and slack. The remaining
+checks then ran with ``--only`` and ``--record`` (51 minutes), and all passed::
+
+    PASS  routing      5 of 5 items passed, 1644 s
+    PASS  rtl          6 of 6 items passed, 1810 s
+    PASS  power        5 of 5 items passed, 1979 s
+    PASS  drc          3 of 3 items passed, 2678 s
+    PASS  ir           2 of 2 items passed, 2701 s
+    PASS  gatesim      24 of 24 items passed, 2759 s
+    PASS  mutants      2 of 2 items passed, 3042 s
+    PASS  sdc          24 of 24 items passed, 3107 s
+    SIGNOFF PARTIAL d2d_slice (not signed off): 11 passed
+
+Every check of the slice has therefore passed on this layout, but split over
+two runs, so no single run says SIGNOFF PASS, and the top's levels check has
+no run to read. The figures of run 7 renewed runs/signoff.csv.
