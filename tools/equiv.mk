@@ -26,6 +26,7 @@ define equiv_run
 	test -f $(4) || { echo "no netlist $(4)"; exit 1; }
 	rm -rf build/equiv/$(1) && mkdir -p build/equiv/$(1)/in
 	$(GATESYN) ref --top $(2) --lib $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+		--lib $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
 		$(foreach box,$(7),--blackbox $(box)) $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
 		-o build/equiv/$(1)/in/ref.v --findings build/equiv/$(1)/findings.txt \
 		$$(sed -e 's|//.*||' -e '/^[[:space:]]*-f/d' -e '/^[[:space:]]*$$/d' $(3)) $(8) \
