@@ -178,3 +178,13 @@ checks then ran with ``--only`` and ``--record`` (51 minutes), and all passed::
 Every check of the slice has therefore passed on this layout, but split over
 two runs, so no single run says SIGNOFF PASS, and the top's levels check has
 no run to read. The figures of run 7 renewed runs/signoff.csv.
+
+A second whole run of the same layout (run 8, 40 minutes, ``--record``) then
+finished on a quieter machine::
+
+    PASS  slack        39 of 39 items passed, 781 s
+    PASS  ir           2 of 2 items passed, 1487 s
+    SIGNOFF PASS d2d_slice: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its figures (setup +8.1 ps at SS, hold +9.4 ps at FF, cell area 12,377 um2,
+power 31.9 mW) are in runs/signoff.csv.
