@@ -81,3 +81,12 @@ output_ns = [-0.03, 0.35]
 against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# outline at the specification's 72% utilization, fixed at RTL freeze: the
+# frozen slice's 12,377 um2 of cells over 72% is 17,190 um2 of core; with the
+# 1.08 um core margin on each side and the shape that puts four slices and
+# their channels under the retry-buffer band at about 1.8:1, the die is about
+# 104.0 um by 171.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 17800

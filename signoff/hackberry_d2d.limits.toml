@@ -112,3 +112,11 @@ max = 11000
 [[goal]]
 figure = "bench_rx_latency_spread_ps"
 max = 709
+
+# outline at the specification's 72% slice utilization, fixed at RTL freeze:
+# four 104.0 um slices with three channels of at most 10 um (8.06 um as laid
+# out), 440.2 um along the PHY edge, by a 171.1 um slice and the 73.5 um
+# retry-buffer and flit-layer band, 244.6 um, about 1.8:1
+[[goal]]
+figure = "die_area_um2"
+max = 108000
