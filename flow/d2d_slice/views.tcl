@@ -17,8 +17,9 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# the final layout's parasitics: without them the model sees no wire inside
+# the slice, and its input checks came out up to 150 ps short of flat timing
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set name [[ord::get_db_block] getName]
 write_timing_model -library_name ${name}_$::env(VIEW_NAME) $::env(VIEW_DIR)/${name}_$::env(VIEW_NAME).lib
