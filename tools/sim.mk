@@ -15,7 +15,7 @@ BENCH_PERIOD ?= 0.709
 # starts the design from random values instead
 BENCH_POPPY_START ?=
 
-.PHONY: bench bench-poppy
+.PHONY: bench bench-poppy bench-four-state
 
 $(BENCH_BUILD)/verilator/tb: $(BENCH_RTL) $(BENCH_FILES) tb/top_tb.f
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -39,3 +39,19 @@ bench-poppy:
 			+test=$$test +seed=$(BENCH_SEED) > $(BENCH_BUILD)/poppy-$$test.log 2>&1; \
 		echo "$$test: $$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/poppy-$$test.log || echo 'no verdict')"; \
 	done
+
+# one short run from X in four states; the verdict is the bench's own last
+# line, and a run that ends without one, times out or exits non-zero fails
+BENCH_FOUR_STATE_TEST ?= workload
+BENCH_FOUR_STATE_LIMIT ?= 600
+
+bench-four-state:
+	@mkdir -p $(BENCH_BUILD)
+	@log=$(BENCH_BUILD)/four-state-$(BENCH_FOUR_STATE_TEST).log; \
+	timeout $(BENCH_FOUR_STATE_LIMIT) $(POPPY) sim -f rtl/top.f -f tb/top_tb.f --top $(BENCH_TOP) \
+		--timescale 1ns/1ps --seed $(BENCH_SEED) --threads 2 \
+		+test=$(BENCH_FOUR_STATE_TEST) +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	echo "$(BENCH_FOUR_STATE_TEST) from X: $${verdict:-no verdict} (exit $$status, $$log)"; \
+	test "$$status" = 0 && test "$$verdict" = "BENCH PASS"
