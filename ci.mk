@@ -19,10 +19,12 @@ CHECK_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLAT
 
 ci: ci-function ci-flow ci-early ci-floorplan ci-layout ci-equiv ci-scan
 
-# sources, benches, coverage (since the RTL freeze) and mutants at both levels
+# sources, benches, coverage (since the RTL freeze) and mutants at both levels,
+# and the top bench from X in four states
 ci-function:
 	$(SIGNOFF) run signoff/d2d_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/d2d_slice-function
 	$(SIGNOFF) run signoff/hackberry_d2d.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hackberry_d2d-function
+	$(MAKE) bench-four-state
 
 # both levels at full size: the slice to GDS and its views, the top as far as its flow goes
 ci-flow:
