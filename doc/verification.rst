@@ -226,6 +226,11 @@ eleven runs take about 27 s together on one thread, at about 3 us of simulated
 time per second, and every run has a watchdog in simulated time (40 us for
 ``retrain``, 20 us for ``reset_sweep``, 12 us for the others).
 
+Verilator starts every register at 0, which hides a register that reaches the
+lanes before it is written. ``make bench-four-state`` therefore runs
+``workload`` from X in the four-state simulator and fails unless the bench
+ends with ``BENCH PASS``. CI runs it with the function checks.
+
 Results
 -------
 
@@ -250,15 +255,46 @@ run                result   figures
 ``lanes``          pass     seeds 1 to 6
 =================  ===========================================================
 
+Four-state run
+~~~~~~~~~~~~~~
+
+On the RTL of the first complete top level (before commit 40d0817) the link
+never left the INIT exchange in a four-state run from X. The far die was
+aligned and had seen 29 markers in every slice, but it received no INIT flit,
+and ``STATUS`` read 0x10f5 after 4 us. The unknown values came from the two
+skid entries of each transmit column (``g_entry[i].value`` in
+``d2d_tx_column``). They are not reset and are written only when a fabric
+flit moves, so they stay X until the first flit. The column's word register
+took the selected entry as payload for every flit, IDLE and INIT included,
+and from there the X reached the FIFOs, the scrambled lanes, the DBI bits and
+parity. The encoder's kind, its scrambler state and the flit header were
+known at every sample from 20 ns to 3.5 us. In hardware the entries hold some
+value, and the same RTL started from random register values (two seeds)
+passed ``workload``, but there its IDLE and INIT flits carry whatever the
+entries hold.
+
+The frozen RTL already carries the fix. Each column takes a payload flag with
+its word (``payload_valid``, reset to 0) and masks the word unless it holds a
+new or replayed flit, so IDLE and INIT payloads are zero. The skid entries
+still start as X, but no unknown bit reaches a slice. No RTL change was
+needed. The table counts the unknown bits in ``workload`` with seed 1.
+
+==================================  =======  ==============  ==========
+signal                              time     before 40d0817  frozen RTL
+==================================  =======  ==============  ==========
+column 0 skid entry 0               20 ns    480 of 480      480 of 480
+column 1 data to its slice          20 ns    512 of 512      0 of 512
+column 1 data to its slice          1 us     512 of 512      0 of 512
+slice 0 lanes (data, DBI, parity)   1 us     592 of 592      0 of 592
+``workload`` verdict                         fail (0x10f5)   pass
+==================================  =======  ==============  ==========
+
+On the frozen RTL all eleven runs pass from X with seed 1, and ``workload``
+gives ``flits_per_kslot`` 996 and ``rx_latency_ps`` 9,553. Other seeds were
+not run from X.
+
 Misses
 ~~~~~~
-
-Four-state simulation. This was seen on the RTL of the first complete top
-level and has not been run again since. In a four-state run from X every
-word that is not a marker has unknown data, DBI and parity lanes for the whole run. The
-far die cannot decode any flit, and the link never leaves the INIT exchange
-(``STATUS`` 0x10f5 after 4 us). Verilator starts every register at 0 and
-does not show it.
 
 Slice offsets at the edge of the deskew range. A run that makes one far
 slice late by pausing its rx_clk was tried and is not in the bench. With the
