@@ -2,9 +2,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# the timer sees an extraction only once it is read back as SPEF
 proc extract {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+    read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 proc worst {side} {
