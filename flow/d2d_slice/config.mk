@@ -16,8 +16,10 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
-export DIE_AREA = 0 0 99.36 160.92
-export CORE_AREA = 1.08 1.08 98.28 159.84
+# 72% utilization of the frozen slice's cells (doc/plan.rst, Floorplan): the
+# width is a whole number of 144 nm steps, the height of 270 nm rows
+export DIE_AREA = 0 0 103.968 171.18
+export CORE_AREA = 1.08 1.08 102.888 170.10
 export PRE_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/floorplan_pre.tcl
 export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/floorplan_post.tcl
