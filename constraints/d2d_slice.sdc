@@ -49,11 +49,12 @@ set_output_delay {*}$tx_reference -min -30 $tx_lanes
 
 # core side, against the mean core_clk arrival at the slice's registers
 set core [at_mean_arrival core_clk]
-set txf_inputs [get_ports {txf_write txf_kind[*] txf_data[*]}]
-set_input_delay {*}$core -max 250 $txf_inputs
+set txf_inputs [get_ports {txf_kind[*] txf_data[*]}]
+set_input_delay {*}$core -max 400 $txf_inputs
 set_input_delay {*}$core -min 30 $txf_inputs
-set_input_delay {*}$core -max 400 [get_ports rxf_read]
-set_input_delay {*}$core -min 30 [get_ports rxf_read]
+set registered_inputs [get_ports {txf_write rxf_read}]
+set_input_delay {*}$core -max 300 $registered_inputs
+set_input_delay {*}$core -min 30 $registered_inputs
 set control_inputs [get_ports {ctl_rx_train ctl_rx_offset[*]}]
 set_input_delay {*}$core -max 400 $control_inputs
 set_input_delay {*}$core -min 30 $control_inputs

@@ -25,17 +25,33 @@ sdc = ["constraints/d2d_slice.sdc"]
 # core-side budgets toward the flit layer, against the mean core_clk arrival
 # (derived in flow/d2d_slice/README.rst)
 [[timing.port]]
-name = "txf_*"
-input_ns = [0.03, 0.25]
-output_ns = [0.0, 0.56]
+name = "txf_write"
+input_ns = [0.03, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "txf_kind*"
+input_ns = [0.03, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "txf_data*"
+input_ns = [0.03, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "txf_r*"
+output_ns = [0.0, 0.56]
 load_ff = 4
 
 [[timing.port]]
-name = "rxf_*"
-input_ns = [0.03, 0.4]
-output_ns = [0.0, 0.56]
+name = "rxf_read"
+input_ns = [0.03, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rxf_[dfmv]*"
+output_ns = [0.0, 0.56]
 load_ff = 4
 
 [[timing.port]]
