@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 6
+THREADS ?= 8
 
 SLICE := d2d_slice
 SLICE_BUILD := build/$(SLICE)
@@ -265,6 +265,29 @@ measure:
 	@status=0; for target in flat-timing gray-buses measurements; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
+
+# sign-off of both levels from RTL: both layouts to GDS, the sign-off command on
+# each, then every check of the project's own; any failure fails the target
+SIGNOFF_RUN ?= signoff
+SIGNOFF_ARGS ?= -j 4
+.PHONY: signoff
+signoff:
+	$(MAKE) final views
+	$(MAKE) top-final
+	@status=0; \
+	for level in $(SLICE) $(TOP); do \
+		$(SIGNOFF_RUN) run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(MEASURE_REPORTS)/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory clocks || status=1; \
+	$(MAKE) --no-print-directory bench | tee $(BENCH_BUILD)/bench.txt; \
+	grep -E '^[a-z_]+: ' $(BENCH_BUILD)/bench.txt > $(BENCH_BUILD)/verdicts.txt; \
+	[ $$(grep -c 'BENCH PASS$$' $(BENCH_BUILD)/verdicts.txt) = $(words $(BENCH_TESTS)) ] \
+		&& ! grep -v 'BENCH PASS$$' $(BENCH_BUILD)/verdicts.txt || status=1; \
+	for target in measure scan-sim equiv; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAILED"; fi; \
+	exit $$status
 
 # simulation, equivalence, protocol models and continuous integration
 include tools/sim.mk
