@@ -58,7 +58,9 @@ namespace eval outline {
         set slice_pitch [up [expr {$slice_width + $channel_least}] $track_step]
         set channel [expr {$slice_pitch - $slice_width}]
         set strip [expr {$strip_rows * $row_height}]
-        set width [expr {3 * $slice_pitch + $slice_width}]
+        # rows take whole 54 nm sites, so the east edge goes out to the next
+        # common step of sites and tracks
+        set width [up [expr {3 * $slice_pitch + $slice_width}] 0.432]
         set height [snap [expr {$width / $aspect}] $row_height]
         set band_bottom [expr {$strip + $slice_lift + $slice_height}]
         set band_height [expr {$height - $band_bottom}]
