@@ -572,6 +572,36 @@ and ``fab_rx_ready`` are captured before they steer anything.
 whose select is a captured copy of ``fab_rx_ready`` in each column. Its
 path is one clock-to-output delay, the multiplexer and the port buffer.
 
+Slice core-side pins
+~~~~~~~~~~~~~~~~~~~~
+
+The slice's core-side pins are timed against the mean core_clk arrival at
+the slice's registers, and each budget is split between the two levels at
+what the top delivers, with margin.
+
+==============================  =========  =========  ====================================
+pins                            top (ps)   slice      path at the top
+==============================  =========  =========  ====================================
+``txf_write``, ``rxf_read``     300        388 ps     register in the rows beside the slice
+``txf_kind``, ``txf_data``      400        288 ps     column register, then the payload
+                                                      gate, whose enable fans out to 512
+                                                      bits a column
+``ctl_rx_train``,               400        288 ps     link control at the west end, up to
+``ctl_rx_offset``                                     330 um away
+``txf_ready``, ``txf_room``,    149        560 ps     slice output register to a top
+``rxf_*``, ``sts_*``            (slice)    (top)      register
+==============================  =========  =========  ====================================
+
+The slice's share is what remains of the 709 ps period after the top's share
+and 21 ps of setup uncertainty. The top times each slice by the slice's own
+Liberty views, written from the final layout with its parasitics, one corner
+a session, so that the top's repair sees the slice's input paths as they are
+drawn. The top drives every slice input from a cell sized for its wire, and
+a slow edge at a slice pin is paid for inside the slice, which the views
+carry. Flat timing across both levels must be met on every clock at SS and
+FF, and it is compared with the top's own view for each class of boundary
+pins.
+
 Receive latency
 ~~~~~~~~~~~~~~~
 
@@ -668,17 +698,39 @@ unless the count at 32 comes to more than about 395,000 cells.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-A scan flip-flop is taken at 0.36 um2 and other cells at 0.12 um2 on average.
-A slice then holds 12,480 um2 of cells, or 17,300 um2 at 72% utilization,
-which a slice of 102 x 170 um provides. Four slices with 8 um channels make
-the port 4 x 102 + 3 x 8 = 432 um wide, and the 1.8:1 outline makes it 240 um
-tall. Above the 2 um strip and the 170 um slices that leaves a flit-layer
-band of 432 x 68 um (29,380 um2). The eight SRAMs take 12,450 um2 of it, and
-the top's 11,280 um2 of cells fill the rest to about 67%. The port is about
-0.104 mm2.
+The outline was fixed at the RTL freeze from the frozen slice's cells. Its
+last layout at the earlier outline held 12,377 um2 of cells, taps, clock
+buffers and repair included. At 72% utilization that needs 17,190 um2 of
+core, and with 1.08 um of margin on each side a slice of about 104 x 171 um.
+The shape follows from the top. Four slices with three channels of at most
+10 um stand side by side along the PHY edge, and the retry-buffer band above
+them needs about 71 um for the 46.8 um SRAMs and the rows of interface and
+fabric registers below and above them. A slice of that area and that height
+gives the port its 1.8:1 outline.
+
+==================  =======================  ====================================
+item                size (um)                derivation
+==================  =======================  ====================================
+slice               103.968 x 171.18         722 steps of 144 nm (the M3 and M5
+                                             track steps of both levels) by 634
+                                             rows; 17,797 um2
+slice core          101.808 x 169.02         17,207 um2, 72.0% for 12,377 um2
+channel             8.064                    the least whole number of 144 nm
+                                             steps above 8 um
+port                440.208 x 244.62         four slices and three channels, out
+                                             to a whole number of 432 nm steps
+                                             (sites and tracks); height 1/1.8 of
+                                             the width in whole rows
+flit-layer band     440.208 x 71.24          above the 2.16 um strip and the
+                                             slices
+==================  =======================  ====================================
+
+The port comes to 107,684 um2, or 0.108 mm2. The eight SRAMs take 12,450 um2
+of the band's 31,360 um2. The utilization of each slice's final layout must
+lie within 1.5 points of 72%.
 
 The slice's width also has to hold its pins. The south edge carries 1,186 PHY
-pins on 102 um, one every 86 nm. M3 and M5 take them in turn, and each
+pins on 104 um, one every 88 nm. M3 and M5 take them in turn, and each
 layer has a pin every 172 nm.
 
 IR drop and power
@@ -724,7 +776,7 @@ slice's holding buffer has a cycle of its own.
 Floorplan
 ---------
 
-The port is a rectangle of about 432 x 240 um with the PHY along the south
+The port is a rectangle of 440.208 x 244.62 um with the PHY along the south
 edge.
 
 =====  ====================================================  ==========
@@ -740,16 +792,16 @@ east   ``scan_in``, ``scan_out``, ``scan_en``,               M4, M6
        ``test_mode``
 =====  ====================================================  ==========
 
-==================  ===================  ==================
-object              lower left (um)      size (um)
-==================  ===================  ==================
-port buffer strip   (0, 0)               432 x 2
-``u_slice<k>``      (110k, 2)            102 x 170
-flit-layer band     (0, 172)             432 x 68
-==================  ===================  ==================
+==================  ======================  ==================
+object              lower left (um)         size (um)
+==================  ======================  ==================
+port buffer strip   (0, 0)                  440.208 x 2.16
+``u_slice<k>``      (112.032k, 2.196)       103.968 x 171.18
+flit-layer band     (0, 173.376)            440.208 x 71.24
+==================  ======================  ==================
 
-The slices stand in lane order with slice 0 at the west and 8 um channels
-between them. The strip below them holds one buffer for each PHY port,
+The slices stand in lane order with slice 0 at the west and 8.064 um
+channels between them. The strip below them holds one buffer for each PHY port,
 clocks included, so that no top port meets a slice pin directly. Each top
 PHY port lies on the same track as its slice pin 2 um above it.
 
