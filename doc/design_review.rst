@@ -4,7 +4,9 @@ hackberry-d2d design review
 The plan was reviewed before design work by reading the requirements and the
 plan, working concrete cases through them step by step and recomputing the
 pin, area and timing budgets. Rows 1 to 13 come from that review and rows 14
-to 17 from a second reading of the corrected plan. Every fault was shown by a
+to 17 from a second reading of the corrected plan. Rows 18 to 26 come from a
+review of the outline at 72% utilization and of the slice's core-side
+budgets, made from the requirements and the changed plan alone. Every fault was shown by a
 worked case, none by a simulation, and every fix is part of the
 specification.
 
@@ -214,3 +216,88 @@ specification.
        section "Alignment of the four slices", step 5).
      - Murphi message model. Top testbench, run ``test=retrain``, with a
        far-die model that leaves training by the same rule.
+   * - 18
+     - The output class of the slice's core-side pins was given 149 ps in the
+       slice and 560 ps at the top, 730 ps with the uncertainty. On the
+       common read loop of slice 3 (``rxf_valid``, about 210 um each way)
+       that fails by 21 ps before any skew.
+     - serious
+     - The table was wrong, not the constraints. The slice's output delay of
+       560 ps leaves the slice 128 ps after the uncertainty, and the slice
+       closes against that. The table now says 128 ps.
+     - Slice sign-off (``rxf_valid`` is the slice's worst path). Flat
+       timing, boundary table, class ``rxf`` at SS and FF.
+   * - 19
+     - The input classes add to exactly 709 ps and keep nothing for the
+       120 ps of core_clk spread. ``ctl_rx_offset`` to slice 3 with its
+       launch clock 60 ps late fails flat by 60 ps.
+     - moderate
+     - No change. The budgets count from the mean arrival, and the top
+       times each slice by its views, which carry the slice's real
+       insertion, so the spread shows up in the top's own timing and is
+       repaired there. Flat timing is the figure of record.
+     - Flat timing, boundary table, every class at SS and FF, and the
+       core_clk tree across the hierarchy (at most 120 ps).
+   * - 20
+     - core_clk skew and insertion have no split between the levels. A slice
+       built with 70 ps of core_clk skew under a top tree with 60 ps could
+       reach 130 ps across the hierarchy.
+     - moderate
+     - The limit is checked across the hierarchy on the flat layout, where
+       every register of both levels counts, rather than split into two
+       limits.
+     - Flat timing, clock tree table of core_clk over all registers at SS
+       and FF.
+   * - 21
+     - Hold across the boundary has no budget. ``txf_write`` at FF with the
+       top's register clocked 100 ps after the slice's fails hold by about
+       70 ps, and the slice's own constraints cannot show it.
+     - moderate
+     - The minimum input delay of 30 ps is the top's clock to output at FF.
+       Hold across the boundary is repaired at the top against the slices'
+       FF views, which now carry the slice's parasitics.
+     - Top sign-off, hold at FF. Flat timing, boundary table, hold of every
+       class at FF.
+   * - 22
+     - No transition is given at the slice's inputs. A slice closed with a
+       sharp edge that receives a slow one is slower inside than its share.
+     - moderate
+     - The views are written from the final layout with its parasitics and
+       carry setup tables over input transition, so the top pays for a slow
+       edge at its own repair. On the earlier layout this difference had
+       been 112 ps on ``txf_data``, because the views had no wires.
+     - Flat timing, boundary table: top view and flat within 10 ps for
+       ``txf``, ``rxf`` and ``ctl``.
+   * - 23
+     - The plan compares flat timing with the views but gives no tolerance,
+       and the views exist for the functional mode only, so the scan paths
+       into and out of the slices are not timed at the top in shift mode.
+     - moderate
+     - A class that differs by more than 10 ps is marked and explained in
+       the run record. Shift-mode views are not written: the sign-off
+       command takes one Liberty view a corner for a macro. The scan paths
+       across the boundary are checked by the flush of every chain in the
+       final netlists.
+     - Flat timing, boundary table. Scan flush of all 64 top chains.
+       Shift-mode timing across the boundary is a listed gap.
+   * - 24
+     - West and east pins could fall beside a slice, where M4 and M6 are
+       blocked, and a pin placer would put ``rx_rst_n3`` there.
+     - moderate
+     - No change. The pin script places the west and east pins only in the
+       band, from its bottom edge upward, found from the slice's outline.
+     - CI floorplan check and the top's routing check.
+   * - 25
+     - The slices stand 36 nm off the site grid in x and off the row grid in
+       y, which a FinFET deck could flag on the merged layout.
+     - minor
+     - No change. The offset keeps the slices' tracks on the top's and their
+       edges off the row rails. The design rules are checked on the merged
+       GDS.
+     - Top sign-off, checks ``drc`` and ``lvs`` on the merged GDS.
+   * - 26
+     - Three figures of the derivation were off: the pin pitch a layer, the
+       utilization of the 12,377 um2 and the band's height.
+     - minor
+     - Corrected to 175 nm, 71.9% and 71.244 um.
+     - CI floorplan check.

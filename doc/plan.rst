@@ -588,19 +588,25 @@ pins                            top (ps)   slice      path at the top
                                                       bits a column
 ``ctl_rx_train``,               400        288 ps     link control at the west end, up to
 ``ctl_rx_offset``                                     330 um away
-``txf_ready``, ``txf_room``,    149        560 ps     slice output register to a top
-``rxf_*``, ``sts_*``            (slice)    (top)      register
+``txf_ready``, ``txf_room``,    560        128 ps     slice output register to a top
+``rxf_*``, ``sts_*``                                  register
 ==============================  =========  =========  ====================================
 
 The slice's share is what remains of the 709 ps period after the top's share
-and 21 ps of setup uncertainty. The top times each slice by the slice's own
+and 21 ps of setup uncertainty. The budgets count from the mean arrival, so
+the spread of core_clk across the hierarchy (at most 120 ps) falls on the
+top, which times each slice by its real insertion. The minimum input delay
+of 30 ps is the top's clock to output at FF, and hold across the boundary is
+repaired at the top against the slices' FF views. The top times each slice by the slice's own
 Liberty views, written from the final layout with its parasitics, one corner
 a session, so that the top's repair sees the slice's input paths as they are
 drawn. The top drives every slice input from a cell sized for its wire, and
 a slow edge at a slice pin is paid for inside the slice, which the views
 carry. Flat timing across both levels must be met on every clock at SS and
 FF, and it is compared with the top's own view for each class of boundary
-pins.
+pins, at both corners. Flat timing is the figure of record, and a class
+whose worst slack differs by more than 10 ps between the two is explained in
+the run record.
 
 Receive latency
 ~~~~~~~~~~~~~~~
@@ -714,14 +720,14 @@ item                size (um)                derivation
 slice               103.968 x 171.18         722 steps of 144 nm (the M3 and M5
                                              track steps of both levels) by 634
                                              rows; 17,797 um2
-slice core          101.808 x 169.02         17,207 um2, 72.0% for 12,377 um2
+slice core          101.808 x 169.02         17,207 um2, 71.9% for 12,377 um2
 channel             8.064                    the least whole number of 144 nm
                                              steps above 8 um
 port                440.208 x 244.62         four slices and three channels, out
                                              to a whole number of 432 nm steps
                                              (sites and tracks); height 1/1.8 of
                                              the width in whole rows
-flit-layer band     440.208 x 71.24          above the 2.16 um strip and the
+flit-layer band     440.208 x 71.244         above the 2.16 um strip and the
                                              slices
 ==================  =======================  ====================================
 
@@ -731,7 +737,7 @@ lie within 1.5 points of 72%.
 
 The slice's width also has to hold its pins. The south edge carries 1,186 PHY
 pins on 104 um, one every 88 nm. M3 and M5 take them in turn, and each
-layer has a pin every 172 nm.
+layer has a pin every 175 nm.
 
 IR drop and power
 ~~~~~~~~~~~~~~~~~
@@ -797,7 +803,7 @@ object              lower left (um)         size (um)
 ==================  ======================  ==================
 port buffer strip   (0, 0)                  440.208 x 2.16
 ``u_slice<k>``      (112.032k, 2.196)       103.968 x 171.18
-flit-layer band     (0, 173.376)            440.208 x 71.24
+flit-layer band     (0, 173.376)            440.208 x 71.244
 ==================  ======================  ==================
 
 The slices stand in lane order with slice 0 at the west and 8.064 um
