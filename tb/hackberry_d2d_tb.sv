@@ -1322,11 +1322,14 @@ module hackberry_d2d_tb;
     drain("lanes");
   endtask
 
+  `include "tb/hackberry_d2d_offsets.svh"
+
   // watchdog, in simulated time: about twice the longest passing run of each test
   initial begin
     real watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
-    watchdog_ns = (test_name == "retrain") ? 40000.0 : (test_name == "reset_sweep") ? 20000.0 : 12000.0;
+    watchdog_ns = (test_name == "retrain") ? 40000.0 : (test_name == "reset_sweep") ? 20000.0 :
+                  (test_name.substr(0, 6) == "offsets") ? 30000.0 : 12000.0;
     #(watchdog_ns);
     abort_run($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
   end
@@ -1356,6 +1359,7 @@ module hackberry_d2d_tb;
       "far_restart": test_far_restart();
       "protocol": test_protocol();
       "lanes": test_lanes();
+      "offsets", "offsets_wrap": test_offsets();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
     $display("delivered near to far %0d, far to near %0d, lost %0d and %0d", delivered[TOWARD_FAR],
