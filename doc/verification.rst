@@ -12,20 +12,24 @@ ends with ``BENCH PASS`` or ``BENCH FAIL`` and the first failed check.
 Testbench
 ---------
 
-===========================  ===================================================
-file                         contents
-===========================  ===================================================
-``tb/d2d_tb_pkg.sv``         lane code (scrambler, parity, DBI, marker words),
-                             flit header and the payload of each serial number
-``tb/d2d_far_die.sv``        far die: lane encoder and decoder per slice,
-                             alignment, LOCKED and INIT exchange, go-back-N
-                             sender and receiver, error injection
-``tb/d2d_channel.sv``        receive channel: lane skew, one-UI drift, launch
-                             time after the falling edge of each rx_clk
-``tb/hackberry_d2d_tb.sv``   clocks, resets, fabric source and sink, register
-                             driver, scoreboard and the runs
-``tb/top_tb.f``              testbench file list, read after ``rtl/top.f``
-===========================  ===================================================
+================================  ===============================================
+file                              contents
+================================  ===============================================
+``tb/d2d_tb_pkg.sv``              lane code (scrambler, parity, DBI, marker
+                                  words), flit header and the payload of each
+                                  serial number
+``tb/d2d_far_die.sv``             far die: lane encoder and decoder per slice,
+                                  alignment, LOCKED and INIT exchange,
+                                  go-back-N sender and receiver, error injection
+``tb/d2d_channel.sv``             receive channel: lane skew, one-UI drift,
+                                  launch time after the falling edge of each
+                                  rx_clk
+``tb/hackberry_d2d_tb.sv``        clocks, resets, fabric source and sink,
+                                  register driver, scoreboard and the runs
+``tb/hackberry_d2d_offsets.svh``  the slice offset runs, included by the bench
+``tb/top_tb.f``                   testbench file list, read after
+                                  ``rtl/top.f``
+================================  ===============================================
 
 The clock and SRAM models in ``tb/models/`` are compiled with it. The bench
 instantiates the design once as ``dut`` with its default parameters and
@@ -131,68 +135,83 @@ Runs
 
 Every run takes ``+test=NAME`` and an optional ``+seed=N``.
 
-=====================  ==========================================================
-plusargs               what it does
-=====================  ==========================================================
-``+test=workload``     Sustained traffic both ways at full rate with random
-                       ``fab_rx_ready`` stalls of one to four cycles (5% chance
-                       after at least 12 ready cycles). Prints
-                       ``flits_per_kslot`` (at least 990) and ``rx_latency_ps``
-                       (at most 11,000) over 3,000 ns, then checks that no
-                       counter and no ``EVENTS`` bit moved.
-``+test=retrain``      20 software retrainings under traffic, each with new
-                       rx_clk phases and launch times and no drift. The worst
-                       latency after each is kept and ``rx_latency_spread_ps``
-                       (at most 709) is printed. ``CNT_RETRAIN`` must read 20,
-                       and the four slices of every measured flit must arrive
-                       less than 3.0 ns apart.
-``+test=errors``       Single-bit errors on data, DBI and parity lanes of every
-                       slice, each counted once by ``CNT_PARITY``, NAKed once and
-                       replayed once. Two and six back-to-back errors take one
-                       NAK each, and the rate after recovery is printed as
-                       ``recovered_flits_per_kslot``. Errors toward the far die
-                       each cause one replay (``CNT_REPLAY``). A NAK lost to an
-                       error is covered by the replay timer.
-``+test=drift``        Two trainings with lanes at slip 15 and deskew 3, slip 0
-                       and deskew 0, slip 15 and deskew 0 and slip 0 and deskew
-                       1, each drifting one UI both ways, with no retraining and
-                       at most one parity error per drift. A lane moved two UI
-                       from its trained slip must retrain and set its ``EVENTS``
-                       bit.
-``+test=resets``       Each reset alone (``core_rst_n``, ``tx_rst_n``,
-                       ``rx_rst_n0..3``) at a random time in traffic, 9 ns to
-                       15 ns long, with a register write waiting at the port and
-                       ``fab_tx_valid`` held high across it.
-``+test=reset_sweep``  Each reset alone and all together at the minimum length
-                       of 9 ns, started at successive cycles after a
-                       ``fab_tx`` transfer (core and tx resets) or an rx_clk
-                       edge (rx resets).
-``+test=registers``    Reset values, unused addresses, the width of
-                       ``REPLAY_TIMEOUT``, retrain while training in each
-                       training state that a read can catch, counter reads while
-                       the counter counts (the reads must add up to the 50
-                       injected errors), ``EVENTS`` write-1-to-clear, and
-                       clearing link enable in traffic.
-``+test=stall``        A 300-cycle ``fab_rx_ready`` stall (flits dropped with the
-                       receive buffer full, NAKed, replayed, none lost), a far
-                       die whose buffer stays full for 200 ns, and core_clk
-                       slowed to 1.3 ns for 400 ns, after which every slice must
-                       show an underrun and an overrun in ``EVENTS`` and the
-                       link must retrain and lose no payload.
-``+test=far_restart``  Far core resets of 700 ns (the near die loses markers
-                       for more than 512 words) and of 40 ns, each checked
-                       against ``CNT_LOST``.
-``+test=protocol``     Cases from the protocol model: a NAK outside the window,
-                       a far replay of flits already taken, acknowledgments held
-                       back until the replay timer fires, the far die retraining
-                       on its own, and a lost INIT.
-``+test=lanes``        Two trainings with every lane of every slice at a random
-                       delay of 1 to 45 UI, each followed by a drift of every
-                       lane by one UI at the same marker and back, with no
-                       retraining and no ``EVENTS`` bit. Then one lane in each
-                       slice moves two UI from its trained slip, and every slice
-                       must report its loss of alignment.
-=====================  ==========================================================
+======================  ==========================================================
+plusargs                what it does
+======================  ==========================================================
+``+test=workload``      Sustained traffic both ways at full rate with random
+                        ``fab_rx_ready`` stalls of one to four cycles (5% chance
+                        after at least 12 ready cycles). Prints
+                        ``flits_per_kslot`` (at least 990) and ``rx_latency_ps``
+                        (at most 11,000) over 3,000 ns, then checks that no
+                        counter and no ``EVENTS`` bit moved.
+``+test=retrain``       20 software retrainings under traffic, each with new
+                        rx_clk phases and launch times and no drift. The worst
+                        latency after each is kept and ``rx_latency_spread_ps``
+                        (at most 709) is printed. ``CNT_RETRAIN`` must read 20,
+                        and the four slices of every measured flit must arrive
+                        less than 3.0 ns apart.
+``+test=errors``        Single-bit errors on data, DBI and parity lanes of every
+                        slice, each counted once by ``CNT_PARITY``, NAKed once and
+                        replayed once. Two and six back-to-back errors take one
+                        NAK each, and the rate after recovery is printed as
+                        ``recovered_flits_per_kslot``. Errors toward the far die
+                        each cause one replay (``CNT_REPLAY``). A NAK lost to an
+                        error is covered by the replay timer.
+``+test=drift``         Two trainings with lanes at slip 15 and deskew 3, slip 0
+                        and deskew 0, slip 15 and deskew 0 and slip 0 and deskew
+                        1, each drifting one UI both ways, with no retraining and
+                        at most one parity error per drift. A lane moved two UI
+                        from its trained slip must retrain and set its ``EVENTS``
+                        bit.
+``+test=resets``        Each reset alone (``core_rst_n``, ``tx_rst_n``,
+                        ``rx_rst_n0..3``) at a random time in traffic, 9 ns to
+                        15 ns long, with a register write waiting at the port and
+                        ``fab_tx_valid`` held high across it.
+``+test=reset_sweep``   Each reset alone and all together at the minimum length
+                        of 9 ns, started at successive cycles after a
+                        ``fab_tx`` transfer (core and tx resets) or an rx_clk
+                        edge (rx resets).
+``+test=registers``     Reset values, unused addresses, the width of
+                        ``REPLAY_TIMEOUT``, retrain while training in each
+                        training state that a read can catch, counter reads while
+                        the counter counts (the reads must add up to the 50
+                        injected errors), ``EVENTS`` write-1-to-clear, and
+                        clearing link enable in traffic.
+``+test=stall``         A 300-cycle ``fab_rx_ready`` stall (flits dropped with the
+                        receive buffer full, NAKed, replayed, none lost), a far
+                        die whose buffer stays full for 200 ns, and core_clk
+                        slowed to 1.3 ns for 400 ns, after which every slice must
+                        show an underrun and an overrun in ``EVENTS`` and the
+                        link must retrain and lose no payload.
+``+test=far_restart``   Far core resets of 700 ns (the near die loses markers
+                        for more than 512 words) and of 40 ns, each checked
+                        against ``CNT_LOST``.
+``+test=protocol``      Cases from the protocol model: a NAK outside the window,
+                        a far replay of flits already taken, acknowledgments held
+                        back until the replay timer fires, the far die retraining
+                        on its own, and a lost INIT.
+``+test=lanes``         Two trainings with every lane of every slice at a random
+                        delay of 1 to 45 UI, each followed by a drift of every
+                        lane by one UI at the same marker and back, with no
+                        retraining and no ``EVENTS`` bit. Then one lane in each
+                        slice moves two UI from its trained slip, and every slice
+                        must report its loss of alignment.
+``+test=offsets``       One far slice made late by 2.5, 3.2 and 3.5 words, where
+                        the link must come up and stay up without another
+                        training, and by 4.7 and 5 words, where it must keep
+                        restarting its training (at least three trainings in
+                        4 us, ``STATUS`` never past OFFSET, far die never
+                        active). The lag is measured where each slot finishes
+                        at the lane pins, with all launch times at 200 ps, and
+                        the rx_clk pauses are set from it. A lag within half a
+                        word of 4 fails as having no verdict, because the
+                        offsets are summed over four marker intervals that can
+                        each be a core cycle off. After each case the slices
+                        are made equal again and the link must come back.
+                        ``+late_words=W`` runs one case, ``+late_slice=K``
+                        (3 by default) picks the late slice.
+``+test=offsets_wrap``  The same at 13 words.
+======================  ==========================================================
 
 Review findings
 ---------------
@@ -221,10 +240,11 @@ files of ``rtl/top.f`` and the bench files of ``tb/top_tb.f``, Verilator
 builds it with ``--binary --timing`` (``--timescale 1ns/1ps`` only silences
 a warning, because the bench sets its own time unit), and each run takes
 ``+test=NAME`` and ``+period_ns=0.709``. ``make bench`` and
-``make bench-poppy`` (tools/sim.mk) build and run all eleven. In Verilator the
-eleven runs take about 27 s together on one thread, at about 3 us of simulated
-time per second, and every run has a watchdog in simulated time (40 us for
-``retrain``, 20 us for ``reset_sweep``, 12 us for the others).
+``make bench-poppy`` (tools/sim.mk) build and run all thirteen. In Verilator
+the thirteen runs take about 34 s together on one thread, at about 3 us of
+simulated time per second, and every run has a watchdog in simulated time
+(40 us for ``retrain``, 30 us for ``offsets`` and ``offsets_wrap``, 20 us for
+``reset_sweep``, 12 us for the others).
 
 Verilator starts every register at 0, which hides a register that reaches the
 lanes before it is written. ``make bench-four-state`` therefore runs
@@ -235,8 +255,9 @@ Results
 -------
 
 The table gives the results with seed 1 and a 0.709 ns core clock, in
-Verilator, on the current RTL. Seeds 1 to 8 of every run passed, and seeds 1
-to 12 of ``far_restart`` and ``reset_sweep``. Over seeds 1 to 8,
+Verilator, on the current RTL. Seeds 1 to 8 of every run but
+``offsets_wrap`` passed, and seeds 1 to 12 of ``far_restart`` and
+``reset_sweep``. Over seeds 1 to 8,
 ``rx_latency_spread_ps`` lies between 294 and 487.
 
 =================  ===========================================================
@@ -253,6 +274,8 @@ run                result   figures
 ``far_restart``    pass     ``CNT_LOST`` 64 for 60 and for 61 payloads lost
 ``protocol``       pass     ``rate_after_held_acks_per_kslot`` 996
 ``lanes``          pass     seeds 1 to 6
+``offsets``        pass     30 trainings in 4 us at 4.7 and at 5 words
+``offsets_wrap``   fail     link active at 13 words, 13 trainings in 4 us
 =================  ===========================================================
 
 Four-state run
@@ -279,7 +302,11 @@ new or replayed flit, so IDLE and INIT payloads are zero. The skid entries
 still start as X, but no unknown bit reaches a slice. No RTL change was
 needed. The table counts the unknown bits in ``workload`` with seed 1.
 
-==================================  =======  ==============  ==========
+==================================  =======  ==============  ===
+
+Slice offsets
+~~~~~~~~~~~~~
+
 signal                              time     before 40d0817  frozen RTL
 ==================================  =======  ==============  ==========
 column 0 skid entry 0               20 ns    480 of 480      480 of 480
@@ -292,19 +319,42 @@ slice 0 lanes (data, DBI, parity)   1 us     592 of 592      0 of 592
 On the frozen RTL all eleven runs pass from X with seed 1, and ``workload``
 gives ``flits_per_kslot`` 996 and ``rx_latency_ps`` 9,553. Other seeds were
 not run from X.
+=======
+An earlier run made one far
+slice late by pausing its rx_clk and took the pause as the lag. At pauses of
+3.2 to 3.5 ns seeds 2, 3 and 6 did not bring the link up, and at 5 ns seeds 2
+and 6 did. A pause moves a slice only from where it stood, and the far die's
+slices stand up to about a word apart, because each slice starts on its own
+rx_clk with its own phase and launch time. Measured at the lane pins, launch
+time included, pauses of 3.2 and 3.5 ns gave lags of 2.84 to 4.04 ns over
+seeds 1 to 8, and a pause of 5 ns gave 4.64 to 5.54 ns. With the same pauses
+after bring-up, every seed came up at 3.2 and 3.5 ns and none at 5 ns, so the
+recorded outcomes were not reproduced. A debug build that prints the flit
+layer's measurement showed it right in every run. With the lag placed at the
+pins, its sum over four marker
+intervals came within two core cycles of the lag (20 cycles at 3.5 words, 26
+to 28 at 4.7 and 28 or 29 at 5, against 19.7, 26.5 and 28.2), and the
+elastic buffer plays no part in it. The ``offsets`` run places the lag at the
+pins and passes on seeds 1 to 8, and on seed 2 with slice 0 late. The RTL
+was not changed.
 
 Misses
 ~~~~~~
 
-Slice offsets at the edge of the deskew range. A run that makes one far
-slice late by pausing its rx_clk was tried and is not in the bench. With the
-slice 3.2 to 3.5 words late, seeds 2, 3 and 6 never brought the link up
-(``STATUS`` 0x001, 0x0d1 or 0x8f2), where the specification gives an offset
-of 3 and the link should come up. With the slice 5 words late, seeds 2 and 6
-brought it up, where an offset above 3 should restart training. Whether the
-far-die model or the offset measurement is at fault is not settled. An
-offset that is measured modulo the four-entry elastic buffer would explain
-the second case.
+Slice offsets past half a marker interval. The ``offsets_wrap`` run fails
+on seeds 1 to 8. The offsets are taken from the core cycles at which each
+slice shows a marker-follow word, and markers come every 16 words, so a slice
+13 words late looks 3 words early. The flit layer then gives the late slice
+an offset of 3 and no fault (a sum of 17 cycles for slice 3, and
+``ctl_rx_offset`` 0xc0), and the link goes through ALIGN and EXCHANGE to ACTIVE with that slice
+16 words behind. About 40 ns later the link falls back to training, and this
+repeats 12 or 13 times in 4 us. No payload was corrupted or lost in these
+runs. In the debug build, lags of 8 and 10 words were also seen from the
+wrong side (as about 8 and 6 words early), but still above 3, so training
+restarted as specified. The
+specification gives no bound on the skew between far slices and no way to
+tell such a lag from an early slice, so whether a lag of 12 words or more
+must be covered is left open.
 
 Mutants. Of 30 mutants drawn over all modules, 14 were caught (the bar is
 26), and 14 of 20 in the control draw, on the bench before the ``lanes`` run
