@@ -272,7 +272,12 @@ software retrain.
    one interval alone can be a core cycle off either way through the pointer
    synchronizers, and an offset that is too large delays every flit, while
    one that is too small is taken up by the hold in step 4. An offset above
-   3 restarts the training. The offsets are sent by ``ctl_rx_offset``; each
+   3 restarts the training. The port therefore accepts far slices that lag
+   the latest by up to 3 words, and a lag of 4 to 11 words restarts the
+   training. The marker-follow words of one slice come every 16 words, so
+   a lag of 12 words or more is read modulo 16 and can look like a small
+   lead. The far die's PHY and the channel must keep its slices within
+   11 words of each other. The offsets are sent by ``ctl_rx_offset``; each
    slice applies its offset at once and locks again.
 4. Align. The flit layer drains each slice until its head is a
    marker-follow word and then holds it, until all four heads are. From
