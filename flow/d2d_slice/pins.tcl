@@ -1,4 +1,6 @@
 # the flow sources this inside a procedure, so its names live in a namespace of their own
+source [file join [file dirname $::env(FOOTPRINT_TCL)] .. hackberry_d2d outline.tcl]
+
 namespace eval slice_pins {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -16,8 +18,20 @@ namespace eval slice_pins {
     set strap_offset 0.3
     set strap_clearance 0.06
 
+    # The slices stand at four offsets under the top's band straps. An M5 pin
+    # of the north edge keeps clear of those straps at every offset, or the
+    # top's wire to it has to leave M5 under the strap's end.
+    set slice_pitch [outline::pitch_of [expr {[$die xMax] / double($dbu)}]]
+    proc clear_of_band {x} {
+        variable slice_pitch
+        for {set k 0} {$k < 4} {incr k} {
+            if {![outline::clear_of_straps M5 [expr {$x + $k * $slice_pitch}]]} { return 0 }
+        }
+        return 1
+    }
+
     # every second track of a layer between two x, as {x layer}
-    proc pin_slots {layer_name x_low x_high} {
+    proc pin_slots {layer_name x_low x_high {edge south}} {
         variable block
         variable dbu
         variable core_left
@@ -39,6 +53,7 @@ namespace eval slice_pins {
                 if {$phase < 0} { set phase [expr {$phase + $strap_pitch}] }
                 set covered [expr {2 * $strap_width + $strap_spacing}]
                 if {$phase < $covered + $strap_clearance || $phase > $strap_pitch - $strap_clearance} continue
+                if {$edge eq "north" && ![clear_of_band $x]} continue
             }
             lappend slots [list $x $layer_name]
         }
@@ -48,7 +63,7 @@ namespace eval slice_pins {
     # spreads an ordered list of ports evenly over the free slots of a span
     proc place_row {names x_low x_high edge} {
         variable die_top
-        set slots [lsort -real -index 0 [concat [pin_slots M3 $x_low $x_high] [pin_slots M5 $x_low $x_high]]]
+        set slots [lsort -real -index 0 [concat [pin_slots M3 $x_low $x_high] [pin_slots M5 $x_low $x_high $edge]]]
         set count [llength $names]
         if {$count > [llength $slots]} {
             utl::error FLW 901 "[llength $slots] pin slots for $count pins between $x_low and $x_high"

@@ -37,6 +37,13 @@ namespace eval outline {
     variable slice_lift 0.036
     variable sram_lift 0.048
 
+    # slice pitch for a slice of this width
+    proc pitch_of {slice_width} {
+        variable track_step
+        variable channel_least
+        up [expr {$slice_width + $channel_least}] $track_step
+    }
+
     proc setup {slice_lef} {
         variable track_step
         variable row_height
@@ -55,7 +62,7 @@ namespace eval outline {
         variable band_height
 
         lassign [lef_size $slice_lef] slice_width slice_height
-        set slice_pitch [up [expr {$slice_width + $channel_least}] $track_step]
+        set slice_pitch [pitch_of $slice_width]
         set channel [expr {$slice_pitch - $slice_width}]
         set strip [expr {$strip_rows * $row_height}]
         # rows take whole 54 nm sites, so the east edge goes out to the next

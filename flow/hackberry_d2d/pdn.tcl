@@ -1,4 +1,5 @@
 source [file join [file dirname $::env(PDN_TCL)] outline.tcl]
+outline::setup $::env(SLICE_LEF)
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -29,7 +30,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slices: their M6 supply pins join the M7 straps above them
-define_pdn_grid -name slices -macro -cells d2d_slice -voltage_domains CORE -halo 0
+# The band's straps stop at the first row above the slices rather than at
+# their edge, so that the wires into the slices' north pins have room to
+# leave M5 there (flush, ten of them broke the spacing rules on M4).
+set first_row [expr {ceil($outline::band_bottom / $outline::row_height - 1e-6) * $outline::row_height}]
+define_pdn_grid -name slices -macro -cells d2d_slice -voltage_domains CORE \
+    -halo [list 0 0 0 [format %.3f [expr {$first_row - $outline::band_bottom}]]]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: their M4 supply pins join the M5 straps above them
