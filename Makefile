@@ -44,7 +44,7 @@ $(SLICE_NETLIST): $(SLICE_BUILD)/inputs/synth
 
 $(SLICE_BUILD)/inputs/floorplan: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW)/config.mk \
 		$(SLICE_FLOW)/floorplan_pre.tcl $(SLICE_FLOW)/pins.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/grid_post.tcl \
-		$(SLICE_FLOW)/floorplan_post.tcl FORCE
+		$(SLICE_FLOW)/floorplan_post.tcl flow/hackberry_d2d/outline.tcl FORCE
 	$(call input_list,$(SLICE_ORFS))
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_BUILD)/inputs/floorplan
@@ -115,6 +115,17 @@ $(SLICE_BUILD)/$(SLICE).png: $(SLICE_FINAL_DEF) $(SLICE_FLOW)/picture.tcl
 
 # top level, hackberry_d2d, with the four hardened slices
 include tools/top.mk
+
+# picture of the routed top: wiring hidden, so that slices, SRAMs, the strip
+# and the pin edges stand out
+.PHONY: top-picture
+top-picture: $(TOP_BUILD)/$(TOP).png
+$(TOP_BUILD)/$(TOP).png: $(TOP_FINAL_DEF) $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.4 \
+	PICTURE_HIDDEN="Nets/Signal Nets/Clock Nets/Power Nets/Ground" \
+	PICTURE_LEFS="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(TOP_VIEWS)/d2d_slice.lef $(ASAP7_PLATFORM)/lef/fakeram7_64x256.lef" \
+	openroad -exit -no_splash -threads 2 $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
 top-views: $(TOP_VIEWS)/d2d_slice.lef
