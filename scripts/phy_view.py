@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+"""Write the PHY view of the top: pin map, timing table and interface constraints."""
+
+import argparse
+import csv
+import re
+import sys
+from pathlib import Path
+
+LANE_BUS = re.compile(r"^(tx|rx)_lane_(data|dbi|par)\[(\d+)\]$")
+CLOCK_PIN = re.compile(r"^(tx|rx)_clk([0-3])$")
+PORT = re.compile(r"\[get_ports \{([^}]+)\}\]")
+CLOCK_NAME = re.compile(r"^(tx|rx)_clk[0-3]$")
+
+
+def fail(message):
+    sys.exit(f"phy_view: {message}")
+
+
+def read_table(path):
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows:
+        fail(f"{path} has no rows")
+    return rows
+
+
+def lane_of(name):
+    """Slice, kind, slice-local lane and unit interval of a lane pin, or None for a clock."""
+    match = LANE_BUS.match(name)
+    if match:
+        side, bus, index = match.group(1), match.group(2), int(match.group(3))
+        if bus == "data":
+            slice_index, local = divmod(index, 512)
+            return side, slice_index, "data", local // 16, local % 16
+        if bus == "dbi":
+            slice_index, local = divmod(index, 64)
+            return side, slice_index, "dbi", 32 + local // 16, local % 16
+        slice_index, local = divmod(index, 16)
+        return side, slice_index, "parity", 36, local
+    match = CLOCK_PIN.match(name)
+    if match:
+        return match.group(1), int(match.group(2)), "clock", None, None
+    fail(f"{name} is no PHY pin")
+
+
+def write_pins(pins_tsv, output):
+    rows = read_table(pins_tsv)
+    seen = set()
+    with open(output, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["pin", "slice", "kind", "lane", "bit", "direction", "clock", "edge", "layer",
+                         "x_um", "y_um", "width_um", "height_um"])
+        for row in rows:
+            name = row["pin"]
+            if name in seen:
+                fail(f"{name} has more than one shape")
+            seen.add(name)
+            side, slice_index, kind, lane, bit = lane_of(name)
+            xmin, ymin, xmax, ymax = (float(row[key]) for key in ("xmin_um", "ymin_um", "xmax_um", "ymax_um"))
+            if ymin != 0.0:
+                fail(f"{name} is not on the south edge (lower edge at {ymin} um)")
+            writer.writerow([name, slice_index, kind, "" if lane is None else lane, "" if bit is None else bit,
+                             row["direction"], f"{side}_clk{slice_index}", "south", row["layer"],
+                             f"{(xmin + xmax) / 2:.3f}", f"{(ymin + ymax) / 2:.3f}",
+                             f"{xmax - xmin:.3f}", f"{ymax - ymin:.3f}"])
+    expected = 4 * (2 * (512 + 64 + 16) + 2)
+    if len(seen) != expected:
+        fail(f"{len(seen)} PHY pins found, {expected} expected")
+    return len(seen)
+
+
+def interface_lines(sdc):
+    """The lines of the constraints that concern the PHY clocks and lanes, and the budgets in them."""
+    lines = []
+    budgets = {}
+    for line in Path(sdc).read_text().splitlines():
+        words = line.split()
+        if not words or line.startswith("#"):
+            continue
+        ports = PORT.findall(line)
+        if words[0] == "current_design":
+            lines.append(line)
+        elif words[0] == "create_clock":
+            if CLOCK_NAME.match(words[2]):
+                lines.append(line)
+                budgets.setdefault("period", set()).add(float(words[4]))
+        elif words[0] in ("set_clock_uncertainty", "set_propagated_clock"):
+            clocks = re.findall(r"\b[tr]x_clk[0-3]\b", line)
+            if clocks and len(clocks) == len(re.findall(r"\b\w+_clk\d*\b", line)):
+                lines.append(line)
+                if words[0] == "set_clock_uncertainty":
+                    budgets.setdefault(f"uncertainty{words[1]}", set()).add(float(words[2]))
+        elif words[0] == "set_timing_derate" and "get_lib_cells" not in line:
+            lines.append(line)
+        elif ports and all(LANE_BUS.match(port) or CLOCK_PIN.match(port) for port in ports):
+            lines.append(line)
+            if words[0] in ("set_input_delay", "set_output_delay"):
+                side = "max" if "-max" in words else "min"
+                budgets.setdefault(f"{words[0]}-{side}", set()).add(float(words[1]))
+    for key, values in budgets.items():
+        if len(values) != 1:
+            fail(f"{sdc}: the PHY budget {key} differs between lanes: {sorted(values)}")
+    budgets = {key: values.pop() for key, values in budgets.items()}
+    for key in ("period", "uncertainty-setup", "uncertainty-hold", "set_input_delay-max", "set_input_delay-min",
+                "set_output_delay-max", "set_output_delay-min"):
+        if key not in budgets:
+            fail(f"{sdc}: no {key} for the PHY lanes")
+    return lines, budgets
+
+
+def write_interface(sdc, origin, output):
+    lines, budgets = interface_lines(sdc)
+    with open(output, "w") as handle:
+        handle.write("# Generated by scripts/phy_view.py, not edited by hand.\n")
+        handle.write(f"# The PHY clocks and lanes of the constraints in {origin}.\n")
+        handle.write("# Times in ps, capacitances in fF.\n")
+        handle.write("\n".join(lines) + "\n")
+    return budgets
+
+
+def write_timing(corners, top_tables, slice_tables, budgets, output):
+    slices = {}
+    for path in slice_tables:
+        for row in read_table(path):
+            slices[(row["corner"], row["clock"])] = row
+    fields = ["corner", "slice", "clock", "direction", "period_ps", "window_min_ps", "window_max_ps",
+              "strip_early_ps", "strip_late_ps", "register_clock_min_ps", "register_clock_max_ps", "registers",
+              "setup_slack_ps", "hold_slack_ps", "data_min_ps", "data_max_ps"]
+    count = 0
+    with open(output, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=fields)
+        writer.writeheader()
+        for path in top_tables:
+            for row in read_table(path):
+                corner = row["corner"]
+                if corner not in corners:
+                    fail(f"{path}: unknown corner {corner}")
+                direction = row["clock"][:2]
+                inner = slices.get((corner, f"{direction}_clk"))
+                if inner is None:
+                    fail(f"no slice table for {direction}_clk at the {corner} corner")
+                setup, hold = float(row["setup_slack_ps"]), float(row["hold_slack_ps"])
+                if direction == "rx":
+                    low, high = budgets["set_input_delay-min"], budgets["set_input_delay-max"]
+                    data_min, data_max = low - hold, high + setup
+                else:
+                    low, high = budgets["set_output_delay-min"], budgets["set_output_delay-max"]
+                    data_min, data_max = float(row["arrival_min_ps"]), float(row["arrival_max_ps"])
+                strip_early, strip_late = float(row["pin_early_ps"]), float(row["pin_late_ps"])
+                writer.writerow({
+                    "corner": corner, "slice": row["slice"], "clock": row["clock"], "direction": direction,
+                    "period_ps": f"{budgets['period']:.1f}",
+                    "window_min_ps": f"{low:.1f}", "window_max_ps": f"{high:.1f}",
+                    "strip_early_ps": f"{strip_early:.1f}", "strip_late_ps": f"{strip_late:.1f}",
+                    "register_clock_min_ps": f"{strip_early + float(inner['early_min_ps']):.1f}",
+                    "register_clock_max_ps": f"{strip_late + float(inner['late_max_ps']):.1f}",
+                    "registers": inner["registers"],
+                    "setup_slack_ps": f"{setup:.1f}", "hold_slack_ps": f"{hold:.1f}",
+                    "data_min_ps": f"{data_min:.1f}", "data_max_ps": f"{data_max:.1f}",
+                })
+                count += 1
+    if count != 8 * len(corners):
+        fail(f"{count} timing rows, {8 * len(corners)} expected")
+    return count
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--pins", required=True, help="pin shapes of the top, from phy_top.tcl")
+    parser.add_argument("--top", nargs="+", required=True, help="the top's table of each corner, from phy_top.tcl")
+    parser.add_argument("--slice", nargs="+", required=True, help="the slice's table of each corner, from phy_slice.tcl")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--sdc", required=True, help="the top's stand-alone functional constraints")
+    parser.add_argument("--origin", required=True, help="layout and constraints named in the interface constraints")
+    parser.add_argument("--output", required=True, help="folder of the view")
+    args = parser.parse_args()
+
+    output = Path(args.output)
+    output.mkdir(parents=True, exist_ok=True)
+    pins = write_pins(args.pins, output / "phy_pins.csv")
+    budgets = write_interface(args.sdc, args.origin, output / "phy_interface.sdc")
+    rows = write_timing(args.corners, args.top, args.slice, budgets, output / "phy_timing.csv")
+    print(f"phy view: {pins} pins, {rows} timing rows, receive window {budgets['set_input_delay-min']:g} to "
+          f"{budgets['set_input_delay-max']:g} ps, transmit {budgets['set_output_delay-max']:g} ps before and "
+          f"{-budgets['set_output_delay-min']:g} ps after the edge")
+
+
+if __name__ == "__main__":
+    main()
