@@ -307,6 +307,9 @@ signoff:
 	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
 
+# hand-off views of both levels and the PHY view, from the final databases
+include tools/handoff.mk
+
 # simulation, equivalence, protocol models and continuous integration
 include tools/sim.mk
 include tools/slice_sim.mk
