@@ -1,0 +1,339 @@
+hackberry-d2d integration notes
+===============================
+
+The port is integrated into the die as one hard block, ``hackberry_d2d``. It
+holds four hardened slices (``d2d_slice``, instances ``g_slice[0].u_slice`` to
+``g_slice[3].u_slice``) in a row along its south edge, the PHY edge, and above
+them the flit layer with its eight retry-buffer SRAMs (``fakeram7_64x256``).
+Ports and registers are given in the interface description, and the design in
+the specification.
+
+The views for integration are written by ``make handoff`` from the final
+databases of both levels into ``build/handoff/``, and ``make handoff-check``
+reads each of them back. Figures that depend on the layout, such as the
+outline, the pin positions and the scan chain lengths, are read from those
+files. Where a figure is quoted below, the layout it was measured on is named.
+
+Outline and pins
+----------------
+
+The outline is a rectangle whose size is the ``SIZE`` of
+``build/handoff/hackberry_d2d/hackberry_d2d.lef``, which ``make handoff-check``
+also prints. It is derived from the slice's outline by
+``flow/hackberry_d2d/outline.tcl``:
+
+- The slices stand on a pitch of the slice width plus at least 8 um, rounded up
+  to whole 0.144 um steps so that the M3 and M5 tracks of every slice fall on
+  the top's tracks.
+- The width is three pitches plus one slice width.
+- The height is the width divided by 1.8, rounded to whole 0.27 um rows.
+- A strip of eight rows (2.16 um) along the south edge holds one buffer for
+  each PHY port. Slice k is placed at (k x pitch, 2.196 um), and the flit-layer
+  band fills the outline above the slices.
+
+For a slice of 103.968 x 171.18 um the rule gives 440.064 x 244.350 um.
+
+Every signal pin lies on the die boundary. The counts below follow from the
+ports and do not change with the layout.
+
+=====  ==============================================================  =======  =====
+edge   pins                                                            layers   count
+=====  ==============================================================  =======  =====
+south  ``tx_lane_*``, ``rx_lane_*``, ``tx_clk0..3``, ``rx_clk0..3``    M3, M5   4,744
+north  ``fab_*`` in flit bit order, ``core_clk`` in the middle         M3, M5   4,037
+west   ``reg_*``, ``core_rst_n``, ``tx_rst_n``, ``rx_rst_n0..3``       M4, M6   85
+east   ``scan_in[63:0]``, ``scan_out[63:0]``, ``scan_en``,             M4, M6   130
+       ``test_mode``
+=====  ==============================================================  =======  =====
+
+Each PHY pin lies on the track of its slice pin, which stands 2.196 um above
+it. The PHY pins of slice k lie within that slice's width, TX lanes in the
+west half with ``tx_clk<k>`` in their middle and RX lanes in the east half
+with ``rx_clk<k>`` in theirs. The exact positions are in the pin map of the PHY view.
+
+Signals use M1 to M7, and M8 and M9 carry power alone. The abstract blocks
+every layer from M1 to M9 over the whole outline, so the die routes nothing
+across the port.
+
+Power
+-----
+
+The port has one supply pair, ``VDD`` and ``VSS``. Its grid runs from M1 and
+M2 rails through M5 and M6 straps to M7, M8 and M9, and the slices' M6 supply
+pins are joined to the M7 straps above them. The supply pins of the abstract
+are the M9 straps, which run north to south over the whole height.
+
+=====  ==========  ==========  ==========  ============================
+layer  direction   width (um)  pitch (um)  centres of the straps (um)
+=====  ==========  ==========  ==========  ============================
+M9     vertical    1.6         10.8        VSS x = 5.0 + 10.8 i,
+                                           VDD x = 8.2 + 10.8 i
+M8     horizontal  1.6         10.8        VSS y = 3.0 + 10.8 j,
+                                           VDD y = 6.2 + 10.8 j
+=====  ==========  ==========  ==========  ============================
+
+The die feeds the port from bumps over its whole outline and not along the
+thin layers from an edge. The top's supply-drop analysis takes each bump as
+about 16 um wide, feeding the two M9 straps of its rail below it at four
+points 4 um apart. The bumps of each rail stand on a 43.2 um grid, with VSS
+offset by about half a pitch each way, and ``[power]`` of
+``signoff/hackberry_d2d.toml`` lists the points. The die's own M8 and M9 must
+stop at the outline, or continue onto the port exactly on its straps, because
+the abstract blocks both layers elsewhere.
+
+The static drop from the bumps to any cell may be 3% of the supply on each
+rail. The two levels share it as below, with ideal supplies at the bump points.
+Drop in the package, the bumps and whatever joins the bumps to the port's M9
+is not in this budget and must be allowed for by the die.
+
+====================================  ==========  ===============================
+part                                  budget      measured on the earlier layouts
+====================================  ==========  ===============================
+bump points to the slices' M6 pins    2.5%        2.01% VDD, 1.86% VSS
+slice M6 pins to any cell             0.5%        0.28% VDD, 0.31% VSS
+====================================  ==========  ===============================
+
+The figures are from the run records "Top taps in the channels and SRAM clock
+leaves" (run 2) and "Slice supply drop". By the estimate of the specification
+the port draws about 2.3 W/mm2, some 0.24 W over the outline.
+
+Clocks
+------
+
+All clocks are asynchronous to each other. The constraints declare no clock
+groups, and every crossing is bounded by its own ``set_max_delay`` with a
+``set_false_path -hold``, so the die's constraints must leave those paths as
+the port's constraints give them.
+
+=============  ===========================  =============  =========  ===========================
+clock          source                       period (func)  (shift)    tree
+=============  ===========================  =============  =========  ===========================
+``core_clk``   the die's core clock         709 ps         4,000 ps   top tree from the middle of
+                                                                      the north edge, 650 ps
+                                                                      insertion and 120 ps skew
+                                                                      at most, slices included
+``tx_clk<k>``  PHY transmit clock of        1,000 ps       4,000 ps   one strip buffer, then the
+               slice k                                                slice's tree, 380 ps
+                                                                      insertion and 60 ps skew at
+                                                                      most
+``rx_clk<k>``  PHY receive clock of slice   1,000 ps       4,000 ps   as ``tx_clk<k>``, built for
+               k, forwarded from the far                              about 250 ps of insertion
+               die
+=============  ===========================  =============  =========  ===========================
+
+The setup uncertainty is 21 ps on ``core_clk`` and 30 ps on the PHY clocks,
+and the hold uncertainty is 8 ps on every clock. Cells and wires are derated
+by 5% each way. The SRAMs are derated by 10%, because their timing view is
+typical only.
+
+Modes
+-----
+
+=========  ===========  =============  ==============================================
+mode       ``scan_en``  ``test_mode``  use
+=========  ===========  =============  ==============================================
+func       0            0              operation; the scan ports carry nothing
+shift      1            1              scan shift at 4.0 ns on every clock pin; the
+                                       reset synchronizers pass the reset pins through
+=========  ===========  =============  ==============================================
+
+Both pins must be held at the values of the mode. Only these two modes are
+constrained, and sign-off judges both.
+
+Resets
+------
+
+======================  =================  ==================================================
+reset                   domain             also clears
+======================  =================  ==================================================
+``core_rst_n``          ``core_clk``       TX FIFO read side and TX pipeline of every slice,
+                                           the ``rx_clk`` domain of every slice, elastic
+                                           buffer read side, holding buffers, register port
+``tx_rst_n``            all ``tx_clk``     TX FIFO write side
+``rx_rst_n<k>``         ``rx_clk<k>``      slice k's elastic buffer read side and holding
+                                           buffer
+======================  =================  ==================================================
+
+Each reset is asserted asynchronously and released through a reset
+synchronizer in every domain it reaches, so the specification sets no order
+between them. Any reset makes the link train again.
+
+A reset must be held for at least 9 cycles of the slowest clock it reaches,
+which is 9 ns in functional mode and 36 ns in scan shift mode. The count is of
+clock edges seen with the reset asserted, so the clocks must run while a reset
+is held. The constraints bound each reset pin at 1,000 ps to every register it
+reaches, with no hold relation to any clock.
+
+In shift mode ``test_mode`` passes the reset pins straight to their domains,
+and they must be held inactive while the chains shift.
+
+Scan chains
+-----------
+
+There are 64 chains, each from ``scan_in[n]`` to ``scan_out[n]`` on the east
+edge, shifted with ``scan_en`` and ``test_mode`` at 1.
+
+================  =================  ====================================
+chains            clock              flip-flops of
+================  =================  ====================================
+12k to 12k+3      ``core_clk``       slice k
+12k+4, 12k+5      ``tx_clk<k>``      slice k
+12k+6 to 12k+11   ``rx_clk<k>``      slice k
+48 to 63          ``core_clk``       the flit layer
+================  =================  ====================================
+
+The length of each chain, and whether its output is inverted, are in
+``build/handoff/hackberry_d2d/hackberry_d2d_scan_chains.tsv``, traced from the
+final netlist. On the earlier layouts the chains held 1,418 to 1,609
+flip-flops, 98,777 in all, and 41 of them deliver the complement of what was
+shifted in.
+
+The scan ports have an input delay of 30 to 300 ps and an output delay of 0 to
+300 ps. The ``core_clk`` chains count from the mean clock arrival at the
+registers, and the lane-clock chains from the clock at the pin. In functional
+mode the scan ports are false paths.
+
+SRAMs
+-----
+
+The retry buffer is eight ``fakeram7_64x256`` of the kit, whose LEF and
+typical Liberty view are all that exists. Every corner is timed with the
+typical view and the 10% derate. Each SRAM is assumed to draw 5 mW, 40 mW for
+the eight, so every power and supply-drop figure that includes them is an
+estimate. The GDS holds the eight SRAM cells without shapes.
+
+Hand-off views
+--------------
+
+``build/handoff/d2d_slice/`` and ``build/handoff/hackberry_d2d/`` hold the
+following files for each level, with ``SHA256SUMS`` over all of them.
+
+=================================  ==============================================================
+file                               contents
+=================================  ==============================================================
+``<level>.gds``                    layout; the top's holds the slices' layout
+``<level>.lef``                    abstract with the supply pins
+``<level>_<corner>.lib``           timing model at ``slow`` (SS), ``typical`` (TT) and ``fast``
+                                   (FF)
+``<level>.v``                      final netlist
+``<level>.spef``                   parasitics of the final layout, for every corner
+``<level>_<mode>_<corner>.sdc``    stand-alone constraints, ``func`` or ``shift``, for each
+                                   corner
+``<level>_scan_chains.tsv``        chain lengths and inversions
+=================================  ==============================================================
+
+The slice's LEF and Liberty views are those its views step wrote from its
+final layout, and the top was built with them. The top's are written from its
+final layout in the same way, one session a corner with the final SPEF, in
+functional mode and from constraints without ``set_driving_cell``. The model
+leaves out path exceptions that have ``-through`` or ``-to``, so it is too
+tight on ``reg_req`` into its synchronizer and times ``scan_out`` in
+functional mode. No timing model of shift mode is written, and shift mode is
+timed with the netlist.
+
+The kit has one extraction model, so the one SPEF of each level serves all
+three corners, as it does in the flow's own timing.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+A timing session reads, in this order: the kit's technology and cell LEFs, the
+slice and SRAM LEFs, the Liberty of the kit's cells at one corner with the
+slice view of that corner and the SRAM view, the netlist, the SPEF and the
+constraints of the mode at the same corner. ``make handoff-check`` does so for
+every corner and mode of both levels.
+
+The project's constraints time the core-side ports from the mean clock arrival
+at the registers, which they measure in the layout. The hand-off constraints
+are written from a timing session on the routed layout with its parasitics at
+each corner, and each such delay is turned into a delay against the clock
+port. An input delay grows by the reference register's clock arrival, late
+for ``-max`` and early for ``-min``. An output delay shrinks by it, early for
+``-max`` and late for ``-min``. The head of each file names the script, the
+layout, its parasitics and the constraints, with their checksums. Every clock
+is propagated.
+
+Two differences from the project's constraints follow. Outputs lose the credit
+for the clock path that the launching register shares with the reference, a
+few ps of pessimism (9.6 ps at the slice's core outputs at SS). Paths under
+``set_max_delay -ignore_clock_latency`` that end at such an output, from the
+reset pins, gain the reference's early arrival (159 to 254 ps at the earlier
+top), because the timer leaves it out of a reference pin's delay there. Both
+were measured on the earlier layouts (run record "Hand-off views of the
+earlier final layouts").
+
+PHY view
+--------
+
+``build/handoff/phy/`` describes the port's side of the PHY edge. It is
+generated from the top's final layout and, for the clock trees inside the
+slices, from the slice's.
+
+``phy_pins.csv`` has one row for every PHY pin of the top.
+
+===============  ================================================================
+column           contents
+===============  ================================================================
+``pin``          port name
+``slice``        0 to 3
+``kind``         ``data``, ``dbi``, ``parity`` or ``clock``
+``lane``         lane within the slice: 0 to 31 data, 32 to 35 DBI, 36 parity
+``bit``          unit interval, 0 sent first
+``direction``    ``input`` or ``output``
+``clock``        the PHY clock the pin is timed to
+``edge``         ``south``
+``layer``        pin layer
+``x_um, y_um``   centre of the pin shape
+``width_um``,    size of the pin shape
+``height_um``
+===============  ================================================================
+
+``phy_timing.csv`` has a row for each corner, slice and PHY clock. Times are
+in ps from the rising edge at the top's clock pin.
+
+===========================  ==============================================================
+column                       contents
+===========================  ==============================================================
+``window_min_ps``,           RX: the receive data changes within this window, launched on
+``window_max_ps``            the falling edge and valid 50 to 400 ps after it. TX: the
+                             data must hold ``-window_min_ps`` after the edge and be at the
+                             pin ``window_max_ps`` before it
+``strip_early_ps``,          clock from the top's pin through its strip buffer to the
+``strip_late_ps``            slice's clock pin
+``register_clock_min_ps``,   clock arrival at the RX capture or TX launch registers, early
+``register_clock_max_ps``    and late with the derates, over all of them
+``registers``                number of those registers
+``setup_slack_ps``,          worst slack at the slice's lane pins
+``hold_slack_ps``
+``data_min_ps``,             RX: earliest and latest change of the data that the port
+``data_max_ps``              still captures. TX: earliest and latest change of the data at
+                             the pins
+===========================  ==============================================================
+
+The register arrivals add the strip, measured at the top with the slice's
+timing view, to the slice's own insertion from its clock pin, measured on the
+slice's layout with its parasitics. The setup and hold slacks and the data
+times are from the top.
+
+``phy_interface.sdc`` holds the PHY clocks and lane constraints of the top's
+functional constraints: the clocks, their uncertainties, the windows above as
+``set_input_delay`` and ``set_output_delay``, and the drivers and loads of the
+lane pins. It reads alone with the top's netlist.
+
+Open items
+----------
+
+- The SRAMs are the kit's ``fakeram7_64x256``, with no layout and a typical
+  timing view only (see SRAMs).
+- The views were tested on the earlier final layouts, of a 99.36 x 160.92 um
+  slice and a 421.632 x 234.36 um top. The layouts of the current rebuild need
+  ``make handoff`` and ``make handoff-check`` again.
+- The M1 and M2 rails and the V1 vias at the south and north edges reach 9 nm
+  outside the outline, and the GDS of the earlier top measured
+  421.632 x 234.406 um.
+- Flat timing of the earlier layouts missed ``core_clk`` setup by 90.7 ps at
+  SS on the common TX write into a slice, which the slice's timing view does
+  not show (run record "Flat measurements of the final layouts").
+- The top is not signed off, and its last whole sign-off run was stopped by
+  the machine running out of memory (run record "Top sign-off, first routed
+  layout").
