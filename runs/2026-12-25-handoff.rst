@@ -75,6 +75,19 @@ FF      rx     13.0 to 15.2     139.3 to 169.6    121.7 / 443.4       106.6 to 1
 FF      tx     12.4 to 14.4     118.8 to 141.8    434.6 / 118.4       156.4 to 185.4
 ======  =====  ===============  ================  ==================  =================
 
+The register arrivals add the strip at the top to the slice's own insertion.
+Timed flat at SS, with both netlists and both SPEFs in one session, the same
+registers of slices 0 and 3 were clocked 1.7 to 4.0 ps earlier.
+
+==============  ================  ================
+registers       PHY view (ps)     flat (ps)
+==============  ================  ================
+RX, slice 0     231.4 to 280.8    228.8 to 276.8
+TX, slice 0     204.4 to 245.2    202.7 to 242.5
+RX, slice 3     231.5 to 280.9    228.9 to 277.0
+TX, slice 3     204.4 to 245.2    202.7 to 242.5
+==============  ================  ================
+
 The receive window of the specification, 550 to 900 ps after the rising edge,
 lies inside what the port captures at every corner, with at least 121.7 ps to
 spare at its late end and 377.8 ps at its early end. Transmit data leaves by
@@ -109,7 +122,5 @@ Not checked
 -----------
 
 The views were not read by any tool of the die's own flow. The interface SDC
-was read with the top's netlist, not with its timing view. The register clock
-arrivals of the PHY view, the strip at the top added to the slice's own
-insertion, were not compared with flat timing of the two levels. No view of
-the layouts of the current rebuild was made.
+was read with the top's netlist, not with its timing view. No view of the layouts
+of the current rebuild was made.
