@@ -121,7 +121,7 @@ include tools/top.mk
 .PHONY: top-picture
 top-picture: $(TOP_BUILD)/$(TOP).png
 $(TOP_BUILD)/$(TOP).png: $(TOP_FINAL_DEF) $(TOP_FLOW)/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.4 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.2 \
 	PICTURE_HIDDEN="Nets/Signal Nets/Clock Nets/Power Nets/Ground" \
 	PICTURE_LEFS="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(TOP_VIEWS)/d2d_slice.lef $(ASAP7_PLATFORM)/lef/fakeram7_64x256.lef" \

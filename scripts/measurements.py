@@ -11,7 +11,6 @@ SLVT_MAX_PCT = 32.0
 UTILIZATION_PCT = (70.5, 73.5)
 CHANNEL_MAX_UM = 10.0
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-FILL = re.compile(r"^(FILLER|DECAP)")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--slice-def", required=True)
@@ -107,7 +106,7 @@ def utilization():
     if not rows or site_height is None:
         raise Missing(f"{arguments.slice_def} has no rows, or no LEF gives the site")
     area = sum(width * height for width, height in
-               (cell_size(master) for _, master, _ in components if not FILL.match(master)))
+               (cell_size(master) for _, master, _ in components if not PHYSICAL.match(master)))
     west = min(x for x, _, _ in rows)
     east = max(x + width for x, _, width in rows)
     south = min(y for _, y, _ in rows)
