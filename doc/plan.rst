@@ -683,6 +683,8 @@ core cycles (182 ns) allows about 140 ns of PHYs and channel.
 Size
 ~~~~
 
+Before the first synthesis the sizes were estimated as below.
+
 =========================  ===========  ===============  =========  ============
 level                      flip-flops   cells as placed  instances  total cells
 =========================  ===========  ===============  =========  ============
@@ -700,11 +702,32 @@ buffer, the flit registers, the four-entry receive buffer (8,064) and the
 SRAM data registers.
 
 The requirements put the port at about 310,000 cells as placed, and the
-estimate is 8% above. The first synthesis counts the cells, and ``LANES`` is
-then set to 32 or 16, whichever gives a total nearer to 310,000. At 16 a
-slice halves to about 36,000 cells and the port comes to about 190,000,
-before the flit layer's second word phase. ``LANES`` therefore stays at 32
-unless the count at 32 comes to more than about 395,000 cells.
+estimate was 8% above. ``LANES`` stays at 32, because the count at 32 stays
+under about 395,000 cells, while at 16 the port would come to about 190,000,
+well below the requirements' figure.
+
+The final layouts of the RTL freeze (runs/2026-12-25-slice-outline.rst and
+runs/2026-12-25-top-outline.rst) hold the counts below, as logic cells
+without taps and fill.
+
+=========================  ===========  ===============  =========  ============
+level                      flip-flops   cells as placed  instances  total cells
+=========================  ===========  ===============  =========  ============
+``d2d_slice``              18,566       73,698           4          294,792
+``hackberry_d2d``, own     24,881       83,289           1          83,289
+port                                                                378,081
+=========================  ===========  ===============  =========  ============
+
+The port is 22% above the requirements' 310,000. The top's own cells come to
+about twice the estimate of 40,000 (46,000 with the four-entry receive
+buffer). Synthesis gives 46,405, and the layout adds the rest: 21,239 hold buffers, almost all in front of the
+flit registers of the transmit and receive columns (11,613 on data inputs,
+from the fabric ports, the SRAM outputs and the slices' ``rxf_*`` outputs,
+and 6,573 on scan inputs, for the shift mode), 8,964 port buffers (one for
+every PHY and fabric port, the 4,744 of the strip included), 6,370 cells of
+timing repair and 758 clock buffers. In a slice, synthesis gives 62,567
+cells, and repair (8,568), hold buffers (2,716), port buffers (2,226) and the
+clock trees (1,087) make up the rest.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
