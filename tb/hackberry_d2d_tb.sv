@@ -736,7 +736,9 @@ module hackberry_d2d_tb;
     real spread;
     real low;
     real high;
+    real spread_limit_ps = 709.0;
     int retrains;
+    void'($value$plusargs("spread_limit_ps=%f", spread_limit_ps));
     bring_up("retrain");
     traffic(1'b1);
     #200;
@@ -760,7 +762,9 @@ module hackberry_d2d_tb;
       check(latency_samples >= 20, $sformatf("retraining %0d: only %0d latency samples", i, latency_samples));
       check(slice_spread_ns < 3.0, $sformatf("retraining %0d: far die slices arrive %0.2f ns apart, beyond the slice offsets",
                                             i, slice_spread_ns));
-      $display("retraining %0d: latency %0.0f ps", i, worst[i]);
+      $display("retraining %0d: latency %0.0f ps, rx_clk phases %0.3f %0.3f %0.3f %0.3f ns, launch %0d %0d %0d %0d ps", i,
+               worst[i], rx_phase_now[0], rx_phase_now[1], rx_phase_now[2], rx_phase_now[3], u_channel.launch_ps[0],
+               u_channel.launch_ps[1], u_channel.launch_ps[2], u_channel.launch_ps[3]);
     end
     low = worst[0];
     high = worst[0];
@@ -770,7 +774,7 @@ module hackberry_d2d_tb;
     end
     spread = high - low;
     $display("FIGURE rx_latency_spread_ps %0d", int'($ceil(spread)));
-    check(spread <= 709.0, $sformatf("retrain: latency spread %0.0f ps above 709", spread));
+    check(spread <= spread_limit_ps, $sformatf("retrain: latency spread %0.0f ps above %0.0f", spread, spread_limit_ps));
     read_counter(REG_CNT_RETRAIN, retrains);
     check(retrains == 20, $sformatf("retrain: CNT_RETRAIN reads %0d after 20 retrainings", retrains));
     drain("retrain");
