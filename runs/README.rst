@@ -47,4 +47,5 @@ run                                stage        WNS (ps)            TNS (ps)   h
 2026-12-25-flat-boundary           flat timing  core -90.7 flat     \-         +7.4   \-        \-     \-
 2026-12-25-handoff                 hand-off     slice -11.2,        \-         +12.8  \-        \-     \-
                                                 top +6.1
+retrain_latency                    simulation   \-                  \-         \-     \-        \-     \-
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
