@@ -56,3 +56,23 @@ bench-four-state:
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	echo "$(BENCH_FOUR_STATE_TEST) from X: $${verdict:-no verdict} (exit $$status, $$log)"; \
 	test "$$status" = 0 && test "$$verdict" = "BENCH PASS"
+
+# receive latency after each of the 20 retrainings, seeds 1 to 8, written up in runs/
+RETRAIN_SEEDS ?= 1 2 3 4 5 6 7 8
+RETRAIN_BUILD := $(BENCH_BUILD)/retrain
+RETRAIN_RECORD ?= runs/retrain_latency.rst
+retrain_commit = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl tb || echo ' with local changes in rtl/ or tb/')
+
+.PHONY: retrain-latency
+
+retrain-latency: $(BENCH_BUILD)/verilator/tb scripts/retrain_latency.py
+	@mkdir -p $(RETRAIN_BUILD)
+	@for seed in $(RETRAIN_SEEDS); do \
+		$(BENCH_BUILD)/verilator/tb +test=retrain +seed=$$seed +period_ns=$(BENCH_PERIOD) \
+			> $(RETRAIN_BUILD)/rtl-seed$$seed.log 2>&1; \
+		echo "seed $$seed: $$(grep -E '^BENCH (PASS|FAIL)' $(RETRAIN_BUILD)/rtl-seed$$seed.log || echo 'no verdict')"; \
+	done
+	python3 scripts/retrain_latency.py --output $(RETRAIN_RECORD) --commit "$(retrain_commit)" \
+		--design "The RTL of rtl/top.f was simulated, as last changed at commit $$(git log -1 --format=%h -- rtl)." \
+		--simulator "$$($(VERILATOR) --version)" --command "make retrain-latency" \
+		$(foreach seed,$(RETRAIN_SEEDS),$(RETRAIN_BUILD)/rtl-seed$(seed).log)
