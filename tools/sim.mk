@@ -76,3 +76,42 @@ retrain-latency: $(BENCH_BUILD)/verilator/tb scripts/retrain_latency.py
 		--design "The RTL of rtl/top.f was simulated, as last changed at commit $$(git log -1 --format=%h -- rtl)." \
 		--simulator "$$($(VERILATOR) --version)" --command "make retrain-latency" \
 		$(foreach seed,$(RETRAIN_SEEDS),$(RETRAIN_BUILD)/rtl-seed$(seed).log)
+
+# the same record from the final netlists, the top's with the slice's in its four instances, cells
+# from the kit's Liberty and no delays. RETRAIN_TOP_NETLIST and RETRAIN_SLICE_NETLIST name others.
+RETRAIN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+RETRAIN_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+RETRAIN_GATES_BUILD ?= build/retrain_gates
+RETRAIN_GATES_RECORD ?= runs/retrain_latency_netlist.rst
+RETRAIN_GATES_TITLE ?= Receive latency over 20 retrainings, final netlists
+RETRAIN_GATES_JOBS ?= 3
+RETRAIN_GATES_FILES = $(RETRAIN_GATES_BUILD)/cells.v $(filter-out tb/models/AO22x1_ASAP7_75t_R.sv,$(BENCH_FILES))
+netlist_stamp = $(2) (sha256 $$(sha256sum $(1) | cut -c1-12), written $$(date -r $(1) '+%Y-%m-%d %H:%M'))
+RETRAIN_GATES_DESIGN ?= The netlists were the top's $(call netlist_stamp,$(RETRAIN_TOP_NETLIST),$(RETRAIN_TOP_NETLIST)) \
+	and the slice's $(call netlist_stamp,$(RETRAIN_SLICE_NETLIST),$(RETRAIN_SLICE_NETLIST)) in its four instances
+
+.PHONY: retrain-latency-gates
+
+$(RETRAIN_GATES_BUILD)/cells.v: tb/scan/cell_models.py $(RETRAIN_TOP_NETLIST) $(RETRAIN_SLICE_NETLIST)
+	@mkdir -p $(@D)
+	python3 tb/scan/cell_models.py --output $@ --netlist $(RETRAIN_TOP_NETLIST) --netlist $(RETRAIN_SLICE_NETLIST) \
+		$(call asap7_corner_libs,TT)
+
+# verilation alone takes about 19 minutes and 5.2 GB on one thread for the 370,000 cells
+$(RETRAIN_GATES_BUILD)/verilator/tb: $(RETRAIN_GATES_FILES) $(RETRAIN_TOP_NETLIST) $(RETRAIN_SLICE_NETLIST)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 --top $(BENCH_TOP) \
+		$(RETRAIN_GATES_FILES) $(RETRAIN_SLICE_NETLIST) $(RETRAIN_TOP_NETLIST) -Mdir $(@D) -o tb \
+		> $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+retrain-latency-gates: $(RETRAIN_GATES_BUILD)/verilator/tb scripts/retrain_latency.py
+	@echo $(RETRAIN_SEEDS) | tr ' ' '\n' | xargs -P $(RETRAIN_GATES_JOBS) -I SEED sh -c \
+		'$(RETRAIN_GATES_BUILD)/verilator/tb +test=retrain +seed=SEED +period_ns=$(BENCH_PERIOD) \
+			> $(RETRAIN_GATES_BUILD)/netlist-seedSEED.log 2>&1; \
+		echo "seed SEED: $$(grep -E "^BENCH (PASS|FAIL)" $(RETRAIN_GATES_BUILD)/netlist-seedSEED.log || echo "no verdict")"'
+	python3 scripts/retrain_latency.py --output $(RETRAIN_GATES_RECORD) --commit "$(retrain_commit)" \
+		--title "$(RETRAIN_GATES_TITLE)" \
+		--design "$(RETRAIN_GATES_DESIGN), with the cells modelled from the TT Liberty and the SRAM and clock gate \
+models of tb/models." \
+		--simulator "$$($(VERILATOR) --version)" --command "make retrain-latency-gates" \
+		$(foreach seed,$(RETRAIN_SEEDS),$(RETRAIN_GATES_BUILD)/netlist-seed$(seed).log)
