@@ -157,6 +157,11 @@ def main():
             for item in run["problems"] + [f"check failed: {failure}" for failure in run["failures"][:5]]:
                 text.append(f"- ``{run['path']}``: {item}")
 
+    text += [""] + textwrap.wrap(
+        "The simulation has no delays, so a netlist's latencies show its logic and not its timing. Clock "
+        "insertion delay, the PHY's data valid window inside the launch time and metastable synchronizer "
+        "stages are not modelled.", 79)
+
     for run in runs:
         if not run["rows"]:
             continue
