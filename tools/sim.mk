@@ -97,7 +97,7 @@ $(RETRAIN_GATES_BUILD)/cells.v: tb/scan/cell_models.py $(RETRAIN_TOP_NETLIST) $(
 	python3 tb/scan/cell_models.py --output $@ --netlist $(RETRAIN_TOP_NETLIST) --netlist $(RETRAIN_SLICE_NETLIST) \
 		$(call asap7_corner_libs,TT)
 
-# verilation alone takes about 19 minutes and 5.2 GB on one thread for the 370,000 cells
+# about 37 minutes and 5.3 GB for the 370,000 cells, half of it verilation on one thread
 $(RETRAIN_GATES_BUILD)/verilator/tb: $(RETRAIN_GATES_FILES) $(RETRAIN_TOP_NETLIST) $(RETRAIN_SLICE_NETLIST)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 --top $(BENCH_TOP) \
