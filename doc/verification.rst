@@ -135,7 +135,6 @@ Runs
 
 Every run takes ``+test=NAME`` and an optional ``+seed=N``.
 
-<<<<<<< HEAD
 ======================  ==========================================================
 plusargs                what it does
 ======================  ==========================================================
@@ -147,10 +146,12 @@ plusargs                what it does
                         counter and no ``EVENTS`` bit moved.
 ``+test=retrain``       20 software retrainings under traffic, each with new
                         rx_clk phases and launch times and no drift. The worst
-                        latency after each is kept and ``rx_latency_spread_ps``
-                        (at most 709) is printed. ``CNT_RETRAIN`` must read 20,
-                        and the four slices of every measured flit must arrive
-                        less than 3.0 ns apart.
+                        latency after each is printed with the rx_clk phases
+                        and launch times drawn for it, and
+                        ``rx_latency_spread_ps`` (at most 709, or
+                        ``+spread_limit_ps=N``) is printed. ``CNT_RETRAIN``
+                        must read 20, and the four slices of every measured
+                        flit must arrive less than 3.0 ns apart.
 ``+test=errors``        Single-bit errors on data, DBI and parity lanes of every
                         slice, each counted once by ``CNT_PARITY``, NAKed once and
                         replayed once. Two and six back-to-back errors take one
@@ -213,72 +214,6 @@ plusargs                what it does
                         (3 by default) picks the late slice.
 ``+test=offsets_wrap``  The same at 13 words.
 ======================  ==========================================================
-=======
-=====================  ==========================================================
-plusargs               what it does
-=====================  ==========================================================
-``+test=workload``     Sustained traffic both ways at full rate with random
-                       ``fab_rx_ready`` stalls of one to four cycles (5% chance
-                       after at least 12 ready cycles). Prints
-                       ``flits_per_kslot`` (at least 990) and ``rx_latency_ps``
-                       (at most 11,000) over 3,000 ns, then checks that no
-                       counter and no ``EVENTS`` bit moved.
-``+test=retrain``      20 software retrainings under traffic, each with new
-                       rx_clk phases and launch times and no drift. The worst
-                       latency after each is printed with the rx_clk phases
-                       and launch times drawn for it, and
-                       ``rx_latency_spread_ps`` (at most 709, or
-                       ``+spread_limit_ps=N``) is printed. ``CNT_RETRAIN``
-                       must read 20, and the four slices of every measured
-                       flit must arrive less than 3.0 ns apart.
-``+test=errors``       Single-bit errors on data, DBI and parity lanes of every
-                       slice, each counted once by ``CNT_PARITY``, NAKed once and
-                       replayed once. Two and six back-to-back errors take one
-                       NAK each, and the rate after recovery is printed as
-                       ``recovered_flits_per_kslot``. Errors toward the far die
-                       each cause one replay (``CNT_REPLAY``). A NAK lost to an
-                       error is covered by the replay timer.
-``+test=drift``        Two trainings with lanes at slip 15 and deskew 3, slip 0
-                       and deskew 0, slip 15 and deskew 0 and slip 0 and deskew
-                       1, each drifting one UI both ways, with no retraining and
-                       at most one parity error per drift. A lane moved two UI
-                       from its trained slip must retrain and set its ``EVENTS``
-                       bit.
-``+test=resets``       Each reset alone (``core_rst_n``, ``tx_rst_n``,
-                       ``rx_rst_n0..3``) at a random time in traffic, 9 ns to
-                       15 ns long, with a register write waiting at the port and
-                       ``fab_tx_valid`` held high across it.
-``+test=reset_sweep``  Each reset alone and all together at the minimum length
-                       of 9 ns, started at successive cycles after a
-                       ``fab_tx`` transfer (core and tx resets) or an rx_clk
-                       edge (rx resets).
-``+test=registers``    Reset values, unused addresses, the width of
-                       ``REPLAY_TIMEOUT``, retrain while training in each
-                       training state that a read can catch, counter reads while
-                       the counter counts (the reads must add up to the 50
-                       injected errors), ``EVENTS`` write-1-to-clear, and
-                       clearing link enable in traffic.
-``+test=stall``        A 300-cycle ``fab_rx_ready`` stall (flits dropped with the
-                       receive buffer full, NAKed, replayed, none lost), a far
-                       die whose buffer stays full for 200 ns, and core_clk
-                       slowed to 1.3 ns for 400 ns, after which every slice must
-                       show an underrun and an overrun in ``EVENTS`` and the
-                       link must retrain and lose no payload.
-``+test=far_restart``  Far core resets of 700 ns (the near die loses markers
-                       for more than 512 words) and of 40 ns, each checked
-                       against ``CNT_LOST``.
-``+test=protocol``     Cases from the protocol model: a NAK outside the window,
-                       a far replay of flits already taken, acknowledgments held
-                       back until the replay timer fires, the far die retraining
-                       on its own, and a lost INIT.
-``+test=lanes``        Two trainings with every lane of every slice at a random
-                       delay of 1 to 45 UI, each followed by a drift of every
-                       lane by one UI at the same marker and back, with no
-                       retraining and no ``EVENTS`` bit. Then one lane in each
-                       slice moves two UI from its trained slip, and every slice
-                       must report its loss of alignment.
-=====================  ==========================================================
->>>>>>> 576f8d1 (Retrain test prints each retraining's latency with the rx_clk phases and launch times drawn for it on one line, and takes +spread_limit_ps to tighten the 709 ps spread check, so a record can be built from the log and the check can be seen to fail)
 
 Review findings
 ---------------
@@ -369,11 +304,7 @@ new or replayed flit, so IDLE and INIT payloads are zero. The skid entries
 still start as X, but no unknown bit reaches a slice. No RTL change was
 needed. The table counts the unknown bits in ``workload`` with seed 1.
 
-==================================  =======  ==============  ===
-
-Slice offsets
-~~~~~~~~~~~~~
-
+==================================  =======  ==============  ==========
 signal                              time     before 40d0817  frozen RTL
 ==================================  =======  ==============  ==========
 column 0 skid entry 0               20 ns    480 of 480      480 of 480
@@ -386,9 +317,11 @@ slice 0 lanes (data, DBI, parity)   1 us     592 of 592      0 of 592
 On the frozen RTL all eleven runs pass from X with seed 1, and ``workload``
 gives ``flits_per_kslot`` 996 and ``rx_latency_ps`` 9,553. Other seeds were
 not run from X.
-=======
-An earlier run made one far
-slice late by pausing its rx_clk and took the pause as the lag. At pauses of
+
+Slice offsets
+~~~~~~~~~~~~~
+
+An earlier run made one far slice late by pausing its rx_clk and took the pause as the lag. At pauses of
 3.2 to 3.5 ns seeds 2, 3 and 6 did not bring the link up, and at 5 ns seeds 2
 and 6 did. A pause moves a slice only from where it stood, and the far die's
 slices stand up to about a word apart, because each slice starts on its own
