@@ -200,6 +200,8 @@ MEASURE_BUILD := build/measure
 MEASURE_CORNERS := slow:SS fast:FF
 MEASURE_BENCH ?= build/tb_top
 MEASURE_REPORTS ?= build/signoff
+# the sign-off run that the measured layouts belong to, named in the tables
+MEASURE_RUN ?=
 
 # each level's final netlist, SPEF and DEF, or its placed DEF with placement parasitics until it is routed
 routed = $(and $(wildcard $(1)/6_final.v),$(wildcard $(1)/6_final.spef))
@@ -268,7 +270,7 @@ gray-buses: measure-parasitics scripts/gray_table.py
 			|| { tail -3 $(MEASURE_BUILD)/gray_buses_$$name.log; status=1; }; \
 	done; \
 	python3 scripts/gray_table.py --slow $(MEASURE_BUILD)/gray_buses_slow.tsv --fast $(MEASURE_BUILD)/gray_buses_fast.tsv \
-		--layouts "$(strip $(MEASURE_LAYOUTS))" --output runs/gray_buses.rst || status=1; exit $$status
+		--layouts "$(strip $(MEASURE_LAYOUTS))" --run "$(MEASURE_RUN)" --output runs/gray_buses.rst || status=1; exit $$status
 
 # the bench logs come from make -f tools/sim.mk bench, the reports from a whole sign-off run of each level
 measurements: scripts/measurements.py
