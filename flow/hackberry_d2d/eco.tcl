@@ -123,9 +123,17 @@ if {[llength $moved]} {
     }
 }
 
-if {$misses} {
+# slew misses of the routed wires, which the placement estimates did not see
+# (a 0.355 ns edge against 0.32 at sign-off)
+set slew_misses [sta::max_slew_violation_count]
+utl::info FLW 996 "$slew_misses pins over their slew limit"
+
+if {$misses || $slew_misses} {
     set kept [standing {}]
     global_route -start_incremental
+    if {$slew_misses} {
+        repair_design -slew_margin 10
+    }
     repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     place_and_route $kept
     extract
