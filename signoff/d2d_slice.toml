@@ -50,7 +50,22 @@ input_ns = [0.03, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = "rxf_[dfmv]*"
+name = "rxf_valid"
+output_ns = [0.0, 0.56]
+load_ff = 4
+
+[[timing.port]]
+name = "rxf_more"
+output_ns = [0.0, 0.56]
+load_ff = 4
+
+[[timing.port]]
+name = "rxf_data*"
+output_ns = [0.0, 0.56]
+load_ff = 4
+
+[[timing.port]]
+name = "rxf_flags*"
 output_ns = [0.0, 0.56]
 load_ff = 4
 
