@@ -173,10 +173,13 @@ if {$level eq "d2d_slice"} {
     set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
     set utilization [expr {100.0 * $cell_area / $core_area}]
     puts [format "     placed cell area %.0f um2 in a core of %.0f um2, %.1f%%" $cell_area $core_area $utilization]
-    if {$utilization >= 70.0 && $utilization <= 80.0} {
-        pass "slice utilization within 70% to 80% after placement (72% planned at the floorplan)"
+    # The final layout must lie within 1.5 points of 72% (make measurements).
+    # The clock trees and the repair after placement add about 4 points, so a
+    # placed slice stands between 68% and the final upper bound.
+    if {$utilization >= 68.0 && $utilization <= 73.5} {
+        pass "slice utilization within 68% to 73.5% after placement (72% planned for the final layout)"
     } else {
-        fail [format "slice utilization %.1f%%, outside 70%% to 80%%" $utilization]
+        fail [format "slice utilization %.1f%%, outside 68%% to 73.5%% after placement" $utilization]
     }
 
     # launch and capture registers kept in their rows behind the pins
