@@ -25,13 +25,15 @@ also prints. It is derived from the slice's outline by
 - The slices stand on a pitch of the slice width plus at least 8 um, rounded up
   to whole 0.144 um steps so that the M3 and M5 tracks of every slice fall on
   the top's tracks.
-- The width is three pitches plus one slice width.
+- The width is three pitches plus one slice width, out to whole 0.432 um
+  steps, the common step of the 54 nm sites and the tracks.
 - The height is the width divided by 1.8, rounded to whole 0.27 um rows.
 - A strip of eight rows (2.16 um) along the south edge holds one buffer for
   each PHY port. Slice k is placed at (k x pitch, 2.196 um), and the flit-layer
   band fills the outline above the slices.
 
-For a slice of 103.968 x 171.18 um the rule gives 440.064 x 244.350 um.
+For the final slice of 103.968 x 171.18 um the rule gives 440.208 x 244.620 um
+(runs/2026-12-25-top-outline.rst).
 
 Every signal pin lies on the die boundary. The counts below follow from the
 ports and do not change with the layout.
@@ -325,15 +327,19 @@ Open items
 
 - The SRAMs are the kit's ``fakeram7_64x256``, with no layout and a typical
   timing view only (see SRAMs).
-- The views were tested on the earlier final layouts, of a 99.36 x 160.92 um
-  slice and a 421.632 x 234.36 um top. The layouts of the current rebuild need
-  ``make handoff`` and ``make handoff-check`` again.
-- The M1 and M2 rails and the V1 vias at the south and north edges reach 9 nm
-  outside the outline, and the GDS of the earlier top measured
-  421.632 x 234.406 um.
-- Flat timing of the earlier layouts missed ``core_clk`` setup by 90.7 ps at
-  SS on the common TX write into a slice, which the slice's timing view does
-  not show (run record "Flat measurements of the final layouts").
+- The views of the final layouts were built and read back by
+  ``make handoff handoff-check`` (runs/2026-12-25-handoff-final.rst). No tool
+  of the die's own flow has read them yet.
+- The M1 and M2 rails and the V1 vias at the south and north edges reach
+  23 nm outside the outline, and the GDS of the final top measures
+  440.208 x 244.666 um against the 440.208 x 244.620 um outline.
+- Flat timing of the final layouts meets setup and hold on every clock at SS
+  and FF (runs/2026-12-25-boundary-fix.rst). Shift mode is not timed flat,
+  and the slices' timing views are functional only, so the scan paths across
+  a slice's edge are covered by the scan flush of the final netlists alone.
+- A lag of 12 words or more between the far die's slices is read modulo the
+  16-word marker interval (specification, section "Alignment of the four
+  slices"). The far PHY must keep its slices within 11 words.
 - The top is not signed off, and its last whole sign-off run was stopped by
   the machine running out of memory (run record "Top sign-off, first routed
   layout").
