@@ -48,4 +48,11 @@ run                                stage        WNS (ps)            TNS (ps)   h
 2026-12-25-handoff                 hand-off     slice -11.2,        \-         +12.8  \-        \-     \-
                                                 top +6.1
 retrain_latency                    simulation   \-                  \-         \-     \-        \-     \-
+retrain_latency_earlier_netlist    simulation   \-                  \-         \-     \-        \-     \-
+2026-12-25-slice-outline (run 4)   ECO          +16.0 routed        0          +9.3   \-        0      12,572
+2026-12-25-top-outline             ECO          core +19.9 routed   0          +7.6   \-        0      \-
+2026-12-25-boundary-fix            flat timing  core +21.0 flat     \-         +7.6   \-        \-     \-
+2026-12-25-slice-signoff           sign-off     +37.3               0          +8.9   \-        0      12,572
+2026-12-25-handoff-final           hand-off     slice +2.0,         \-         +9.3   \-        \-     \-
+                                                top +8.8
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
