@@ -131,7 +131,8 @@
    "+test=stall",
    "+test=far_restart",
    "+test=protocol",
-   "+test=lanes"
+   "+test=lanes",
+   "+test=directed"
   ],
   "timescale": "1ns/1ps"
  },

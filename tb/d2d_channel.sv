@@ -20,6 +20,7 @@ module d2d_channel
   int drift_to [4][LINE_LANES];
   longint drift_start [4][LINE_LANES];
   int launch_ps [4];
+  logic [15:0] marker_flip [4][LINE_LANES];
 
   logic [79:0] history [4][LINE_LANES];
   longint words [4];
@@ -38,6 +39,7 @@ module d2d_channel
         drift_request[k][n] = 0;
         drift_to[k][n] = 0;
         drift_start[k][n] = -1;
+        marker_flip[k][n] = '0;
         history[k][n] = '0;
       end
     end
@@ -66,6 +68,7 @@ module d2d_channel
 
       for (int lane = 0; lane < LINE_LANES; lane++) begin
         history[k][lane] = {line_in[k][16*lane +: 16], history[k][lane][79:16]};
+        if (marker_in[k]) history[k][lane][79:64] ^= marker_flip[k][lane];
 
         // a drift moves the lane by one UI so that the change falls just ahead of a marker
         if (marker_in[k] && drift_request[k][lane] != 0 && drift_start[k][lane] < 0) begin

@@ -85,7 +85,13 @@ module d2d_far_die
   int receive_inject_slice = 0;
   int receive_inject_bit = 0;
 
+  // the next marker of one slice goes a word late
+  int marker_late_slice = -1;
+  bit marker_holding = 1'b0;
+  tx_entry_t marker_held;
+
   // counters
+  int dbi_faults = 0;
   int trainings = 0;
   int loss_of_alignment = 0;
   int lost = 0;
@@ -219,6 +225,7 @@ module d2d_far_die
           end else begin
             entry.error = |decode_data(line, entry.prbs, entry.word);
             if (entry.error) rx_data_errors[k]++;
+            if (enabled && !entry.error && !dbi_balanced(line)) dbi_faults++;
           end
           entry.follow = rx_follow[k];
           rx_follow[k] = 1'b0;
@@ -229,6 +236,19 @@ module d2d_far_die
       end
     end
   end
+
+  // an inverted byte group carries at most three ones in its UI, any other at most four
+  function automatic bit dbi_balanced(input line_t line);
+    int ones;
+    for (int g = 0; g < 4; g++) begin
+      for (int u = 0; u < 16; u++) begin
+        ones = 0;
+        for (int l = 8*g; l < 8*g + 8; l++) ones += int'(line[16*l + u]);
+        if (ones > (line[16*(32+g) + u] ? 3 : 4)) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   // sender
   function automatic logic [7:0] unacked();
@@ -403,7 +423,17 @@ module d2d_far_die
       entry.data = flit[512*k +: 512];
       entry.slot = slot_id;
       entry.error_bit = (k == error_slice) ? error_bit : -1;
-      tx_queue[k].push_back(entry);
+      if (k == marker_late_slice && !marker_holding && (kind == KIND_MARKER || kind == KIND_LOCKED)) begin
+        marker_held = entry;
+        marker_holding = 1'b1;
+      end else begin
+        tx_queue[k].push_back(entry);
+        if (k == marker_late_slice && marker_holding) begin
+          tx_queue[k].push_back(marker_held);
+          marker_holding = 1'b0;
+          marker_late_slice = -1;
+        end
+      end
     end
     slot_id++;
   endfunction

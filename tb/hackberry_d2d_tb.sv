@@ -1327,6 +1327,7 @@ module hackberry_d2d_tb;
   endtask
 
   `include "tb/hackberry_d2d_offsets.svh"
+  `include "tb/d2d_directed.svh"
 
   // watchdog, in simulated time: about twice the longest passing run of each test
   initial begin
@@ -1364,6 +1365,7 @@ module hackberry_d2d_tb;
       "protocol": test_protocol();
       "lanes": test_lanes();
       "offsets", "offsets_wrap": test_offsets();
+      "directed": test_directed();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
     $display("delivered near to far %0d, far to near %0d, lost %0d and %0d", delivered[TOWARD_FAR],
