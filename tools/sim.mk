@@ -6,7 +6,7 @@ VERILATOR ?= verilator
 BENCH_TOP := hackberry_d2d_tb
 BENCH_BUILD := build/tb_top
 BENCH_TESTS := workload retrain errors drift resets reset_sweep registers stall far_restart protocol lanes \
-	offsets offsets_wrap
+	offsets offsets_wrap directed
 BENCH_FILES = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' tb/top_tb.f)
 BENCH_RTL = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*-f/d' -e '/^[[:space:]]*$$/d' rtl/slice.f rtl/top.f)
 BENCH_SEED ?= 1
@@ -18,7 +18,7 @@ BENCH_POPPY_START ?=
 
 .PHONY: bench bench-poppy bench-four-state
 
-$(BENCH_BUILD)/verilator/tb: $(BENCH_RTL) $(BENCH_FILES) tb/top_tb.f
+$(BENCH_BUILD)/verilator/tb: $(BENCH_RTL) $(BENCH_FILES) $(wildcard tb/*.svh) tb/top_tb.f
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j 3 --top $(BENCH_TOP) \
 		-f rtl/top.f -f tb/top_tb.f -Mdir $(@D) -o tb > $(@D)/build.log 2>&1 \
