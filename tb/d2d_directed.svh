@@ -130,18 +130,25 @@ task automatic counters_after_reset();
   for (int a = 'h10; a <= 'h24; a += 4) read_expect(12'(a), 32'h0, "counter after a core reset");
 endtask
 
-// even lanes at deskew 2, odd lanes at deskew 3; a drift late must lose no
-// flit, a drift early may break the flit ahead of the marker
+// even lanes at deskew 2 and odd lanes at deskew 3, then the other way round;
+// a drift late must lose no flit, a drift early may break the flit ahead of
+// the marker
 task automatic deskew_traffic();
-  int errors;
-  for (int k = 0; k < 4; k++)
-    for (int n = 0; n < LINE_LANES; n++) u_channel.delay_ui[k][n] = (n == PARITY_LANE) ? 47 : (n % 2 == 0) ? 20 : 14;
-  require_link(4000.0, "lanes at deskew 2 and 3");
-  traffic(1'b1);
-  #200;
-  clear_counters();
-  #300;
-  expect_counter(REG_CNT_PARITY, 0, 0, "lanes at deskew 2 and 3");
+  for (int turn = 0; turn < 2; turn++) begin
+    for (int k = 0; k < 4; k++)
+      for (int n = 0; n < LINE_LANES; n++)
+        u_channel.delay_ui[k][n] = (n == PARITY_LANE) ? 47 : ((n + turn) % 2 == 0) ? 20 : 14;
+    if (turn == 1) begin
+      traffic(1'b0);
+      start_retrain("deskew 2 and 3 swapped");
+    end
+    require_link(4000.0, "lanes at deskew 2 and 3");
+    traffic(1'b1);
+    #200;
+    clear_counters();
+    #300;
+    expect_counter(REG_CNT_PARITY, 0, 0, $sformatf("lanes at deskew 2 and 3, turn %0d", turn));
+  end
   move_all(1, 600.0, "every lane one UI late in traffic");
   #100;
   expect_counter(REG_CNT_PARITY, 0, 0, "every lane one UI late in traffic");
