@@ -27,6 +27,8 @@ file                              contents
 ``tb/hackberry_d2d_tb.sv``        clocks, resets, fabric source and sink,
                                   register driver, scoreboard and the runs
 ``tb/hackberry_d2d_offsets.svh``  the slice offset runs, included by the bench
+``tb/d2d_directed.svh``           the ``directed`` run and the DBI rule check,
+                                  included by the bench
 ``tb/top_tb.f``                   testbench file list, read after
                                   ``rtl/top.f``
 ================================  ===============================================
@@ -73,6 +75,12 @@ an active far die retrain, as the specification requires of both sides.
 A far core reset clears its sequence state, sends training words without
 markers for the length of the reset and then trains with ``restart`` set.
 
+Every DATA word that decodes with good parity is also checked against the DBI
+rule. In each UI a byte group with its DBI bit set may carry at most three
+ones on its eight lanes, and any other at most four. The far die can also send
+the next marker of one slice one word late, after the word that follows it
+on the other slices.
+
 Channel
 ~~~~~~~
 
@@ -84,7 +92,8 @@ changes 50 ps to 400 ps after the falling edge of its rx_clk (a random value
 per slice, drawn again at every phase change). Single-bit errors are
 injected by the far die's encoder on a chosen slice, lane and UI of the next
 DATA flit, marker or INIT, and by its decoder on the next DATA flit from the
-near die.
+near die. Any bits of a lane can be inverted in every marker that passes the
+channel, which gives a lane a wrong pattern or the other marker pattern.
 
 Scoreboard
 ~~~~~~~~~~
@@ -213,6 +222,24 @@ plusargs                what it does
                         ``+late_words=W`` runs one case, ``+late_slice=K``
                         (3 by default) picks the late slice.
 ``+test=offsets_wrap``  The same at 13 words.
+``+test=directed``      With the port disabled, so that both dies keep sending
+                        a training marker every 16 words: every lane of slices 0
+                        and 1 trained at slip 0 and of slices 2 and 3 at slip 15,
+                        at deskew 0 to 2, all moved one UI early, back, late and
+                        back with no loss of alignment (slips -1 and 16 reached).
+                        LOCKED markers with MARKER on lanes 0 to 19, then 12 to
+                        31, must clear the far-locked bits of ``STATUS``. One
+                        marker bit wrong on each lane in turn must be a loss of
+                        alignment in every slice, which must lock again once the
+                        pattern is right. 440 ns without a marker must leave
+                        ``EVENTS`` clear and 600 ns must set all four loss bits.
+                        After a core reset every counter reads 0. Then, with the
+                        link active and traffic both ways, even lanes at deskew 2
+                        and odd lanes at deskew 3, then the other way round: no
+                        parity error in 300 ns, none when every lane drifts one
+                        UI late, at most one flit when they drift back. Last, one slice's marker a word
+                        late must make the link retrain once (``CNT_RETRAIN``
+                        1) and lose no payload.
 ======================  ==========================================================
 
 Review findings
@@ -242,10 +269,10 @@ files of ``rtl/top.f`` and the bench files of ``tb/top_tb.f``, Verilator
 builds it with ``--binary --timing`` (``--timescale 1ns/1ps`` only silences
 a warning, because the bench sets its own time unit), and each run takes
 ``+test=NAME`` and ``+period_ns=0.709``. ``make bench`` and
-``make bench-poppy`` (tools/sim.mk) build and run all thirteen. In Verilator
-the thirteen runs take about 34 s together on one thread, at about 3 us of
+``make bench-poppy`` (tools/sim.mk) build and run all fourteen. In Verilator
+the fourteen runs take about 37 s together on one thread, at about 3 us of
 simulated time per second, and every run has a watchdog in simulated time
-(40 us for ``retrain``, 30 us for ``offsets`` and ``offsets_wrap``, 20 us for
+(``directed`` takes 9 us and 3 s; 40 us for ``retrain``, 30 us for ``offsets`` and ``offsets_wrap``, 20 us for
 ``reset_sweep``, 12 us for the others).
 
 Verilator starts every register at 0, which hides a register that reaches the
@@ -278,6 +305,7 @@ run                result   figures
 ``lanes``          pass     seeds 1 to 6
 ``offsets``        pass     30 trainings in 4 us at 4.7 and at 5 words
 ``offsets_wrap``   fail     link active at 13 words, 13 trainings in 4 us
+``directed``       pass     seeds 1 to 8
 =================  ===========================================================
 
 Four-state run
@@ -356,11 +384,30 @@ specification gives no bound on the skew between far slices and no way to
 tell such a lag from an early slice, so whether a lag of 12 words or more
 must be covered is left open.
 
-Mutants. Of 30 mutants drawn over all modules, 14 were caught (the bar is
-26), and 14 of 20 in the control draw, on the bench before the ``lanes`` run
-was added. The survivors lie mostly in the single-lane receive logic
-(``d2d_rx_lane``: drift constant, slip range, pattern constant, lane loss
-terms) and in synchronizer stages, which a zero-delay run does not exercise.
+Mutants. The mutant check (``signoff run signoff/hackberry_d2d.toml --only
+mutants``) caught 17 of the 30 mutants drawn over all modules on the eleven
+runs before ``directed`` (output folder ``build/mut1``), and 24 of 30 with
+the first version of ``directed`` (``build/mut2``), against a bar of 26. The
+control draw stayed at 14 of 20 (bar 14) in both. The second turn of the
+deskew case was added after ``build/mut2`` and catches one more survivor
+(``d2d_rx_lane`` deskew read select at delay 3) in the mutated bench that
+the check builds, which would make 25 of 30, but the check has not been run
+again on it. The other five are hard to reach from the pins:
+
+- ``d2d_link_ctrl`` marker gap increment with bit 3 inverted. It only
+  permutes the count within each aligned block of 16, and the comparisons
+  with 255 and 511 fall on block ends, so no marker spacing tells it apart.
+- ``d2d_reg_port`` counter reset lost on the saturating branch. It differs
+  only when a counter is at 0xFFFFFFFF and counts during a core reset.
+- ``d2d_reset_sync`` first stage stuck at 1 in the core reset to rx_clk of
+  slice 2, which releases that domain one rx_clk cycle early.
+- ``d2d_sync`` first stage of a status request synchronizer with no reset.
+  Its input is cleared at once by the same reset, so any reset of legal
+  length loads it with 0.
+- ``d2d_rx_lane`` lock search with the slip of one search position off by
+  one. The lane takes a wrong candidate, restarts at the next marker and
+  locks one marker interval late, and the specification gives the lock time
+  only as about 50 words.
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~
@@ -385,3 +432,26 @@ The check that every bench check can fail was made once on bad input:
 payloads corrupted, dropped or duplicated in a copy of the far die's
 delivery path, rate and latency limits set past the measured values, and the
 failing runs above.
+
+The checks of ``directed`` and the DBI rule check were each seen to fail on a
+copy of the RTL with one survivor of ``build/mut1`` applied by hand and
+selected by a plusarg, with the first failed check as follows.
+
+==========================================  ==============================================
+mutant                                      first failed check
+==========================================  ==============================================
+drift step of slice 1 lane 21 is 0 early    every lane moved 1 UI, step 2: ``EVENTS`` 0x2
+marker count of slice 3, lanes 16 to 31     mixed marker: slices far locked 1000
+DBI count of slice 2, group 0, UI 0         DATA words break the DBI rule
+marker-follow mismatch ignored              ``CNT_RETRAIN`` 0 after a marker a word late
+no-match loss of slice 2 lane 25 ignored    lane 25 wrong marker: ``EVENTS`` 0xb
+late drift of slice 1 lane 11 uncorrected   one UI late in traffic: ``CNT_PARITY`` 6
+silent count of slice 3 stopped             600 ns without a marker: ``EVENTS`` 0x7
+==========================================  ==============================================
+
+The counter check after a core reset failed (``CNT_RETRAIN`` 1) on counters
+that keep their value across the reset. That is broader than the drawn
+counter mutant, which only touches the saturating branch, and the check does
+not catch the drawn one. The second deskew turn failed on the drawn mutant
+at delay 3 in the check's own mutated bench (link not active after 4 us).
+
