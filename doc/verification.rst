@@ -271,8 +271,9 @@ a warning, because the bench sets its own time unit), and each run takes
 ``+test=NAME`` and ``+period_ns=0.709``. ``make bench`` and
 ``make bench-poppy`` (tools/sim.mk) build and run all fourteen. In Verilator
 the fourteen runs take about 37 s together on one thread, at about 3 us of
-simulated time per second, and every run has a watchdog in simulated time
-(``directed`` takes 9 us and 3 s; 40 us for ``retrain``, 30 us for ``offsets`` and ``offsets_wrap``, 20 us for
+simulated time per second (``directed`` takes 8 us and 3 s), and every run
+has a watchdog in simulated time (40 us for ``retrain``, 30 us for
+``offsets`` and ``offsets_wrap``, 20 us for
 ``reset_sweep``, 12 us for the others).
 
 Verilator starts every register at 0, which hides a register that reaches the
