@@ -135,9 +135,13 @@ if {$misses || $slew_misses} {
         repair_design -slew_margin 10
     }
     repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    # Hold buffers are chosen for their delay. One of them, legalized 90 um
+    # from its flip-flop, drove a 0.223 ns edge by this extraction and a
+    # 0.335 ns edge at sign-off, so their nets keep a third of the limit in hand.
+    repair_design -slew_margin 35
     place_and_route $kept
     extract
-    utl::info FLW 991 "after the repair: setup [worst max], hold [worst min]"
+    utl::info FLW 991 "after the repair: setup [worst max], hold [worst min], [sta::max_slew_violation_count] pins over their slew limit"
 } else {
     utl::info FLW 992 "nothing to repair"
 }
