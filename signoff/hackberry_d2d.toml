@@ -129,7 +129,8 @@ reason = "Scan inputs carry data only in scan shift mode (hackberry-d2d specific
 
 # Bumps on a 43.2 um grid for each rail, VSS offset by half a pitch both
 # ways, each about 16 um wide: a bump feeds the two M9 straps of its rail
-# under it at four points.
+# under it at four points. Every bump whose four points lie inside the
+# outline is listed.
 [power]
 sources.VDD = [
     ["M9", 8.2, 15.6], ["M9", 8.2, 19.6], ["M9", 8.2, 23.6], ["M9", 8.2, 27.6],
@@ -142,6 +143,8 @@ sources.VDD = [
     ["M9", 19, 145.2], ["M9", 19, 149.2], ["M9", 19, 153.2], ["M9", 19, 157.2],
     ["M9", 8.2, 188.4], ["M9", 8.2, 192.4], ["M9", 8.2, 196.4], ["M9", 8.2, 200.4],
     ["M9", 19, 188.4], ["M9", 19, 192.4], ["M9", 19, 196.4], ["M9", 19, 200.4],
+    ["M9", 8.2, 231.6], ["M9", 8.2, 235.6], ["M9", 8.2, 239.6], ["M9", 8.2, 243.6],
+    ["M9", 19, 231.6], ["M9", 19, 235.6], ["M9", 19, 239.6], ["M9", 19, 243.6],
     ["M9", 51.4, 15.6], ["M9", 51.4, 19.6], ["M9", 51.4, 23.6], ["M9", 51.4, 27.6],
     ["M9", 62.2, 15.6], ["M9", 62.2, 19.6], ["M9", 62.2, 23.6], ["M9", 62.2, 27.6],
     ["M9", 51.4, 58.8], ["M9", 51.4, 62.8], ["M9", 51.4, 66.8], ["M9", 51.4, 70.8],
@@ -152,6 +155,8 @@ sources.VDD = [
     ["M9", 62.2, 145.2], ["M9", 62.2, 149.2], ["M9", 62.2, 153.2], ["M9", 62.2, 157.2],
     ["M9", 51.4, 188.4], ["M9", 51.4, 192.4], ["M9", 51.4, 196.4], ["M9", 51.4, 200.4],
     ["M9", 62.2, 188.4], ["M9", 62.2, 192.4], ["M9", 62.2, 196.4], ["M9", 62.2, 200.4],
+    ["M9", 51.4, 231.6], ["M9", 51.4, 235.6], ["M9", 51.4, 239.6], ["M9", 51.4, 243.6],
+    ["M9", 62.2, 231.6], ["M9", 62.2, 235.6], ["M9", 62.2, 239.6], ["M9", 62.2, 243.6],
     ["M9", 94.6, 15.6], ["M9", 94.6, 19.6], ["M9", 94.6, 23.6], ["M9", 94.6, 27.6],
     ["M9", 105.4, 15.6], ["M9", 105.4, 19.6], ["M9", 105.4, 23.6], ["M9", 105.4, 27.6],
     ["M9", 94.6, 58.8], ["M9", 94.6, 62.8], ["M9", 94.6, 66.8], ["M9", 94.6, 70.8],
@@ -162,6 +167,8 @@ sources.VDD = [
     ["M9", 105.4, 145.2], ["M9", 105.4, 149.2], ["M9", 105.4, 153.2], ["M9", 105.4, 157.2],
     ["M9", 94.6, 188.4], ["M9", 94.6, 192.4], ["M9", 94.6, 196.4], ["M9", 94.6, 200.4],
     ["M9", 105.4, 188.4], ["M9", 105.4, 192.4], ["M9", 105.4, 196.4], ["M9", 105.4, 200.4],
+    ["M9", 94.6, 231.6], ["M9", 94.6, 235.6], ["M9", 94.6, 239.6], ["M9", 94.6, 243.6],
+    ["M9", 105.4, 231.6], ["M9", 105.4, 235.6], ["M9", 105.4, 239.6], ["M9", 105.4, 243.6],
     ["M9", 137.8, 15.6], ["M9", 137.8, 19.6], ["M9", 137.8, 23.6], ["M9", 137.8, 27.6],
     ["M9", 148.6, 15.6], ["M9", 148.6, 19.6], ["M9", 148.6, 23.6], ["M9", 148.6, 27.6],
     ["M9", 137.8, 58.8], ["M9", 137.8, 62.8], ["M9", 137.8, 66.8], ["M9", 137.8, 70.8],
@@ -172,6 +179,8 @@ sources.VDD = [
     ["M9", 148.6, 145.2], ["M9", 148.6, 149.2], ["M9", 148.6, 153.2], ["M9", 148.6, 157.2],
     ["M9", 137.8, 188.4], ["M9", 137.8, 192.4], ["M9", 137.8, 196.4], ["M9", 137.8, 200.4],
     ["M9", 148.6, 188.4], ["M9", 148.6, 192.4], ["M9", 148.6, 196.4], ["M9", 148.6, 200.4],
+    ["M9", 137.8, 231.6], ["M9", 137.8, 235.6], ["M9", 137.8, 239.6], ["M9", 137.8, 243.6],
+    ["M9", 148.6, 231.6], ["M9", 148.6, 235.6], ["M9", 148.6, 239.6], ["M9", 148.6, 243.6],
     ["M9", 181, 15.6], ["M9", 181, 19.6], ["M9", 181, 23.6], ["M9", 181, 27.6],
     ["M9", 191.8, 15.6], ["M9", 191.8, 19.6], ["M9", 191.8, 23.6], ["M9", 191.8, 27.6],
     ["M9", 181, 58.8], ["M9", 181, 62.8], ["M9", 181, 66.8], ["M9", 181, 70.8],
@@ -182,6 +191,8 @@ sources.VDD = [
     ["M9", 191.8, 145.2], ["M9", 191.8, 149.2], ["M9", 191.8, 153.2], ["M9", 191.8, 157.2],
     ["M9", 181, 188.4], ["M9", 181, 192.4], ["M9", 181, 196.4], ["M9", 181, 200.4],
     ["M9", 191.8, 188.4], ["M9", 191.8, 192.4], ["M9", 191.8, 196.4], ["M9", 191.8, 200.4],
+    ["M9", 181, 231.6], ["M9", 181, 235.6], ["M9", 181, 239.6], ["M9", 181, 243.6],
+    ["M9", 191.8, 231.6], ["M9", 191.8, 235.6], ["M9", 191.8, 239.6], ["M9", 191.8, 243.6],
     ["M9", 224.2, 15.6], ["M9", 224.2, 19.6], ["M9", 224.2, 23.6], ["M9", 224.2, 27.6],
     ["M9", 235, 15.6], ["M9", 235, 19.6], ["M9", 235, 23.6], ["M9", 235, 27.6],
     ["M9", 224.2, 58.8], ["M9", 224.2, 62.8], ["M9", 224.2, 66.8], ["M9", 224.2, 70.8],
@@ -192,6 +203,8 @@ sources.VDD = [
     ["M9", 235, 145.2], ["M9", 235, 149.2], ["M9", 235, 153.2], ["M9", 235, 157.2],
     ["M9", 224.2, 188.4], ["M9", 224.2, 192.4], ["M9", 224.2, 196.4], ["M9", 224.2, 200.4],
     ["M9", 235, 188.4], ["M9", 235, 192.4], ["M9", 235, 196.4], ["M9", 235, 200.4],
+    ["M9", 224.2, 231.6], ["M9", 224.2, 235.6], ["M9", 224.2, 239.6], ["M9", 224.2, 243.6],
+    ["M9", 235, 231.6], ["M9", 235, 235.6], ["M9", 235, 239.6], ["M9", 235, 243.6],
     ["M9", 267.4, 15.6], ["M9", 267.4, 19.6], ["M9", 267.4, 23.6], ["M9", 267.4, 27.6],
     ["M9", 278.2, 15.6], ["M9", 278.2, 19.6], ["M9", 278.2, 23.6], ["M9", 278.2, 27.6],
     ["M9", 267.4, 58.8], ["M9", 267.4, 62.8], ["M9", 267.4, 66.8], ["M9", 267.4, 70.8],
@@ -202,6 +215,8 @@ sources.VDD = [
     ["M9", 278.2, 145.2], ["M9", 278.2, 149.2], ["M9", 278.2, 153.2], ["M9", 278.2, 157.2],
     ["M9", 267.4, 188.4], ["M9", 267.4, 192.4], ["M9", 267.4, 196.4], ["M9", 267.4, 200.4],
     ["M9", 278.2, 188.4], ["M9", 278.2, 192.4], ["M9", 278.2, 196.4], ["M9", 278.2, 200.4],
+    ["M9", 267.4, 231.6], ["M9", 267.4, 235.6], ["M9", 267.4, 239.6], ["M9", 267.4, 243.6],
+    ["M9", 278.2, 231.6], ["M9", 278.2, 235.6], ["M9", 278.2, 239.6], ["M9", 278.2, 243.6],
     ["M9", 310.6, 15.6], ["M9", 310.6, 19.6], ["M9", 310.6, 23.6], ["M9", 310.6, 27.6],
     ["M9", 321.4, 15.6], ["M9", 321.4, 19.6], ["M9", 321.4, 23.6], ["M9", 321.4, 27.6],
     ["M9", 310.6, 58.8], ["M9", 310.6, 62.8], ["M9", 310.6, 66.8], ["M9", 310.6, 70.8],
@@ -212,6 +227,8 @@ sources.VDD = [
     ["M9", 321.4, 145.2], ["M9", 321.4, 149.2], ["M9", 321.4, 153.2], ["M9", 321.4, 157.2],
     ["M9", 310.6, 188.4], ["M9", 310.6, 192.4], ["M9", 310.6, 196.4], ["M9", 310.6, 200.4],
     ["M9", 321.4, 188.4], ["M9", 321.4, 192.4], ["M9", 321.4, 196.4], ["M9", 321.4, 200.4],
+    ["M9", 310.6, 231.6], ["M9", 310.6, 235.6], ["M9", 310.6, 239.6], ["M9", 310.6, 243.6],
+    ["M9", 321.4, 231.6], ["M9", 321.4, 235.6], ["M9", 321.4, 239.6], ["M9", 321.4, 243.6],
     ["M9", 353.8, 15.6], ["M9", 353.8, 19.6], ["M9", 353.8, 23.6], ["M9", 353.8, 27.6],
     ["M9", 364.6, 15.6], ["M9", 364.6, 19.6], ["M9", 364.6, 23.6], ["M9", 364.6, 27.6],
     ["M9", 353.8, 58.8], ["M9", 353.8, 62.8], ["M9", 353.8, 66.8], ["M9", 353.8, 70.8],
@@ -222,6 +239,8 @@ sources.VDD = [
     ["M9", 364.6, 145.2], ["M9", 364.6, 149.2], ["M9", 364.6, 153.2], ["M9", 364.6, 157.2],
     ["M9", 353.8, 188.4], ["M9", 353.8, 192.4], ["M9", 353.8, 196.4], ["M9", 353.8, 200.4],
     ["M9", 364.6, 188.4], ["M9", 364.6, 192.4], ["M9", 364.6, 196.4], ["M9", 364.6, 200.4],
+    ["M9", 353.8, 231.6], ["M9", 353.8, 235.6], ["M9", 353.8, 239.6], ["M9", 353.8, 243.6],
+    ["M9", 364.6, 231.6], ["M9", 364.6, 235.6], ["M9", 364.6, 239.6], ["M9", 364.6, 243.6],
     ["M9", 397, 15.6], ["M9", 397, 19.6], ["M9", 397, 23.6], ["M9", 397, 27.6],
     ["M9", 407.8, 15.6], ["M9", 407.8, 19.6], ["M9", 407.8, 23.6], ["M9", 407.8, 27.6],
     ["M9", 397, 58.8], ["M9", 397, 62.8], ["M9", 397, 66.8], ["M9", 397, 70.8],
@@ -232,6 +251,8 @@ sources.VDD = [
     ["M9", 407.8, 145.2], ["M9", 407.8, 149.2], ["M9", 407.8, 153.2], ["M9", 407.8, 157.2],
     ["M9", 397, 188.4], ["M9", 397, 192.4], ["M9", 397, 196.4], ["M9", 397, 200.4],
     ["M9", 407.8, 188.4], ["M9", 407.8, 192.4], ["M9", 407.8, 196.4], ["M9", 407.8, 200.4],
+    ["M9", 397, 231.6], ["M9", 397, 235.6], ["M9", 397, 239.6], ["M9", 397, 243.6],
+    ["M9", 407.8, 231.6], ["M9", 407.8, 235.6], ["M9", 407.8, 239.6], ["M9", 407.8, 243.6]
 ]
 sources.VSS = [
     ["M9", 26.6, 37.2], ["M9", 26.6, 41.2], ["M9", 26.6, 45.2], ["M9", 26.6, 49.2],
@@ -324,4 +345,14 @@ sources.VSS = [
     ["M9", 383, 166.8], ["M9", 383, 170.8], ["M9", 383, 174.8], ["M9", 383, 178.8],
     ["M9", 372.2, 210], ["M9", 372.2, 214], ["M9", 372.2, 218], ["M9", 372.2, 222],
     ["M9", 383, 210], ["M9", 383, 214], ["M9", 383, 218], ["M9", 383, 222],
+    ["M9", 415.4, 37.2], ["M9", 415.4, 41.2], ["M9", 415.4, 45.2], ["M9", 415.4, 49.2],
+    ["M9", 426.2, 37.2], ["M9", 426.2, 41.2], ["M9", 426.2, 45.2], ["M9", 426.2, 49.2],
+    ["M9", 415.4, 80.4], ["M9", 415.4, 84.4], ["M9", 415.4, 88.4], ["M9", 415.4, 92.4],
+    ["M9", 426.2, 80.4], ["M9", 426.2, 84.4], ["M9", 426.2, 88.4], ["M9", 426.2, 92.4],
+    ["M9", 415.4, 123.6], ["M9", 415.4, 127.6], ["M9", 415.4, 131.6], ["M9", 415.4, 135.6],
+    ["M9", 426.2, 123.6], ["M9", 426.2, 127.6], ["M9", 426.2, 131.6], ["M9", 426.2, 135.6],
+    ["M9", 415.4, 166.8], ["M9", 415.4, 170.8], ["M9", 415.4, 174.8], ["M9", 415.4, 178.8],
+    ["M9", 426.2, 166.8], ["M9", 426.2, 170.8], ["M9", 426.2, 174.8], ["M9", 426.2, 178.8],
+    ["M9", 415.4, 210], ["M9", 415.4, 214], ["M9", 415.4, 218], ["M9", 415.4, 222],
+    ["M9", 426.2, 210], ["M9", 426.2, 214], ["M9", 426.2, 218], ["M9", 426.2, 222]
 ]
