@@ -391,9 +391,10 @@ runs before ``directed`` (output folder ``build/mut1``), and 24 of 30 with
 the first version of ``directed`` (``build/mut2``), against a bar of 26. The
 control draw stayed at 14 of 20 (bar 14) in both. The second turn of the
 deskew case was added after ``build/mut2`` and catches one more survivor
-(``d2d_rx_lane`` deskew read select at delay 3) in the mutated bench that
-the check builds, which would make 25 of 30, but the check has not been run
-again on it. The other five are hard to reach from the pins:
+(``d2d_rx_lane`` deskew read select at delay 3). The top's whole sign-off
+run of the final layout (runs/2026-12-25-top-signoff.rst) measured 25 of 30,
+one short of the bar, and 14 of 20 in the control draw. The other five are
+hard to reach from the pins:
 
 - ``d2d_link_ctrl`` marker gap increment with bit 3 inverted. It only
   permutes the count within each aligned block of 16, and the comparisons
