@@ -707,25 +707,26 @@ under about 395,000 cells, while at 16 the port would come to about 190,000,
 well below the requirements' figure.
 
 The final layouts of the RTL freeze (runs/2026-12-25-slice-outline.rst and
-runs/2026-12-25-top-outline.rst) hold the counts below, as logic cells
+runs/2026-12-25-top-signoff.rst) hold the counts below, as logic cells
 without taps and fill.
 
 =========================  ===========  ===============  =========  ============
 level                      flip-flops   cells as placed  instances  total cells
 =========================  ===========  ===============  =========  ============
 ``d2d_slice``              18,566       73,698           4          294,792
-``hackberry_d2d``, own     24,881       83,289           1          83,289
-port                                                                378,081
+``hackberry_d2d``, own     24,881       85,946           1          85,946
+port                                                                380,738
 =========================  ===========  ===============  =========  ============
 
-The port is 22% above the requirements' 310,000. The top's own cells come to
+The port is 23% above the requirements' 310,000. The top's own cells come to
 about twice the estimate of 40,000 (46,000 with the four-entry receive
-buffer). Synthesis gives 46,405, and the layout adds the rest: 21,239 hold buffers, almost all in front of the
-flit registers of the transmit and receive columns (11,613 on data inputs,
-from the fabric ports, the SRAM outputs and the slices' ``rxf_*`` outputs,
-and 6,573 on scan inputs, for the shift mode), 8,964 port buffers (one for
-every PHY and fabric port, the 4,744 of the strip included), 6,370 cells of
-timing repair and 758 clock buffers. In a slice, synthesis gives 62,567
+buffer). Synthesis gives 46,405, and the layout adds the rest: 23,860 hold
+buffers, almost all in front of the flit registers of the transmit and
+receive columns (of the 21,239 before the final ECO, 11,613 stood on data
+inputs, from the fabric ports, the SRAM outputs and the slices' ``rxf_*``
+outputs, and 6,573 on scan inputs, for the shift mode), 8,964 port buffers (one for
+every PHY and fabric port, the 4,744 of the strip included), 6,406 cells of
+timing repair and 766 clock buffers. In a slice, synthesis gives 62,567
 cells, and repair (8,568), hold buffers (2,716), port buffers (2,226) and the
 clock trees (1,087) make up the rest.
 
