@@ -287,7 +287,8 @@ measure:
 	done; exit $$status
 
 # sign-off of both levels from RTL: both layouts to GDS, the sign-off command on
-# each, then every check of the project's own; any failure fails the target
+# each, then every check of the project's own; any failure fails the target, and
+# a level counts only with the verdict SIGNOFF PASS (OPEN exits 0, yet signs nothing off)
 SIGNOFF_RUN ?= signoff
 SIGNOFF_ARGS ?= -j 4
 .PHONY: signoff
@@ -297,6 +298,8 @@ signoff:
 	@status=0; \
 	for level in $(SLICE) $(TOP); do \
 		$(SIGNOFF_RUN) run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(MEASURE_REPORTS)/$$level || status=1; \
+		python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+			$(MEASURE_REPORTS)/$$level/report.json || { echo "$$level: not SIGNOFF PASS"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory clocks || status=1; \
 	$(MAKE) --no-print-directory bench | tee $(BENCH_BUILD)/bench.txt; \
