@@ -239,8 +239,9 @@ measure-parasitics:
 MEASURE_FLAT = FLAT_TOP_NETLIST=$(TOP_MEASURE_NETLIST) FLAT_TOP_SPEF=$(TOP_MEASURE_SPEF) FLAT_SDC=$(TOP_SDC) \
 	FLAT_SLICE_NETLIST=$(SLICE_MEASURE_NETLIST) FLAT_SLICE_SPEF=$(SLICE_MEASURE_SPEF) FLAT_SLICE_SDC=$(SLICE_SDC)
 
-# the top's own view (slices by their Liberty) first, then the flat port, at each corner;
-# the boundary table of both corners is gathered into boundary.tsv
+# the top's own view (slices by their Liberty) first, then the flat port, at each corner,
+# and the flat port once more in shift mode; the functional boundary table of both corners
+# is gathered into boundary.tsv
 flat-timing: measure-parasitics
 	@mkdir -p $(MEASURE_BUILD); rm -f $(MEASURE_BUILD)/boundary*.tsv $(MEASURE_BUILD)/top_view_*.tsv; \
 	status=0; for corner in $(MEASURE_CORNERS); do \
@@ -256,6 +257,12 @@ flat-timing: measure-parasitics
 			$(MEASURE_TIMER) scripts/flat_timing.tcl > $(MEASURE_BUILD)/flat_timing_$$name.log 2>&1 \
 			|| { grep -q '^FLAT TIMING' $(MEASURE_BUILD)/flat_timing_$$name.log || tail -5 $(MEASURE_BUILD)/flat_timing_$$name.log; status=1; }; \
 		sed -n '/^corner/,$$p' $(MEASURE_BUILD)/flat_timing_$$name.log | grep -v '^Current instance'; \
+		$(MEASURE_FLAT) FLAT_LIBS="$$libs" FLAT_CORNER=$$name FLAT_MODE=shift \
+			FLAT_BOUNDARY=$(MEASURE_BUILD)/boundary_shift_$$name.tsv FLAT_REPORT=$(MEASURE_BUILD)/flat_timing_shift_$$name.rpt \
+			BOUNDARY_LIMIT_PS=10 CORE_MAX_SKEW_PS=120 CORE_MAX_INSERTION_PS=650 SLICE_MAX_SKEW_PS=60 SLICE_MAX_INSERTION_PS=380 \
+			$(MEASURE_TIMER) scripts/flat_timing.tcl > $(MEASURE_BUILD)/flat_timing_shift_$$name.log 2>&1 \
+			|| { grep -q '^FLAT TIMING' $(MEASURE_BUILD)/flat_timing_shift_$$name.log || tail -5 $(MEASURE_BUILD)/flat_timing_shift_$$name.log; status=1; }; \
+		sed -n '/^corner/,$$p' $(MEASURE_BUILD)/flat_timing_shift_$$name.log | grep -v '^Current instance'; \
 	done; \
 	awk 'FNR > 1 || NR == 1' $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_BUILD)/boundary_$(firstword $(subst :, ,$(corner))).tsv) \
 		> $(MEASURE_BUILD)/boundary.tsv || status=1; \

@@ -1,6 +1,7 @@
 # the top with its four slices, linked flat from each level's netlist and parasitics
 # env: FLAT_LIBS, FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_SDC, and FLAT_SLICE_NETLIST,
-# FLAT_SLICE_SPEF and FLAT_SLICE_SDC; FLAT_SLICE_LIB in place of the slice's three for the top's own view
+# FLAT_SLICE_SPEF and FLAT_SLICE_SDC; FLAT_SLICE_LIB in place of the slice's three for the top's own view;
+# FLAT_MODE func (default) or shift
 
 foreach name {FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SDC} {
     if {![info exists ::env($name)]} { error "$name is not set" }
@@ -44,8 +45,9 @@ if {$flat_view eq "flat"} {
     }
 }
 
-# top constraints, func mode
-set ::env(SIGNOFF_MODE) func
+# top constraints, in the functional mode unless FLAT_MODE names shift
+set ::env(SIGNOFF_MODE) [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
+if {$::env(SIGNOFF_MODE) ni {func shift}} { error "unknown mode $::env(SIGNOFF_MODE)" }
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 

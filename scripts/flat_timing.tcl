@@ -77,9 +77,13 @@ if {$flat_view eq "top"} {
     exit 0
 }
 
-# flat slack beside the top's own view
+# flat slack beside the top's own view; the slice views are functional only, so the
+# shift mode is timed flat alone
+set mode $::env(SIGNOFF_MODE)
 set top_view {}
-if {![file readable $::env(FLAT_TOP_VIEW)]} {
+if {$mode eq "shift"} {
+    lappend lines "shift mode: flat only, no top view to compare"
+} elseif {![file readable $::env(FLAT_TOP_VIEW)]} {
     fail "no slack table of the top's own view: $::env(FLAT_TOP_VIEW)"
 } else {
     set file [open $::env(FLAT_TOP_VIEW)]
@@ -90,7 +94,7 @@ if {![file readable $::env(FLAT_TOP_VIEW)]} {
     close $file
 }
 
-lappend lines [format "%-8s %-9s %12s %12s %12s %12s  %s" corner clock setup_ps top_setup_ps hold_ps top_hold_ps verdict]
+lappend lines [format "%-8s %-6s %-9s %12s %12s %12s %12s  %s" corner mode clock setup_ps top_setup_ps hold_ps top_hold_ps verdict]
 dict for {clock slacks} $slack_table {
     lassign $slacks setup hold
     lassign [expr {[dict exists $top_view $clock] ? [dict get $top_view $clock] : {- -}}] top_setup top_hold
@@ -102,14 +106,18 @@ dict for {clock slacks} $slack_table {
         set verdict "fail: negative slack"
         incr failures
     }
-    lappend lines [format "%-8s %-9s %12s %12s %12s %12s  %s" $corner $clock \
+    lappend lines [format "%-8s %-6s %-9s %12s %12s %12s %12s  %s" $corner $mode $clock \
         [expr {$setup eq "" ? "-" : [format %.1f $setup]}] $top_setup \
         [expr {$hold eq "" ? "-" : [format %.1f $hold]}] $top_hold $verdict]
 }
 
 # slice boundary, flat against the top view, by class
 set top_boundary {}
-if {![file readable $::env(FLAT_TOP_BOUNDARY)]} {
+if {$mode eq "shift"} {
+    dict for {class paths} $boundary {
+        dict set top_boundary $class {none none}
+    }
+} elseif {![file readable $::env(FLAT_TOP_BOUNDARY)]} {
     fail "no boundary table of the top's own view: $::env(FLAT_TOP_BOUNDARY)"
 } else {
     set file [open $::env(FLAT_TOP_BOUNDARY)]
@@ -125,13 +133,12 @@ if {![file readable $::env(FLAT_TOP_BOUNDARY)]} {
 }
 
 set limit $::env(BOUNDARY_LIMIT_PS)
-set mode $::env(SIGNOFF_MODE)
 set boundary_rows [list [join {corner mode class top_setup_ps flat_setup_ps setup_difference_ps
     top_hold_ps flat_hold_ps hold_difference_ps over_limit note} \t]]
 # The slice's Liberty views are written in the functional mode only, so a shift-mode top
 # view would have no scan arcs to compare against.
 lappend lines ""
-lappend lines "slice boundary in $mode mode only (the slice views are functional, so shift mode is not compared)"
+lappend lines "slice boundary in $mode mode[expr {$mode eq "shift" ? ", flat only" : ""}]"
 lappend lines [format "%-8s %-6s %10s %10s %10s %10s %10s %10s  %-10s %s" corner class top_setup flat_setup \
     difference top_hold flat_hold difference over_${limit}ps note]
 dict for {class paths} $boundary {
@@ -151,6 +158,8 @@ dict for {class paths} $boundary {
         set difference n/a
         if {$top eq "none" && $flat eq ""} {
             lappend notes "no timed $check path"
+        } elseif {$top eq "none" && $mode eq "shift"} {
+            lappend notes "$check flat only"
         } elseif {$top eq "none"} {
             lappend notes "$check timed flat only"
             set over yes
