@@ -121,8 +121,10 @@ if {$mode eq "func"} {
 # resets
 # Resets assert asynchronously in every domain that they reach and must settle
 # within the one period of the slowest clock that the minimum reset length allows.
+# In shift mode the reset synchronizers are bypassed and that clock is the 4 ns
+# test clock, so the bound follows it.
 set resets [get_ports {core_rst_n tx_rst_n rx_rst_n*}]
-# asynchronous reset pins: bounded at one tx_clk or rx_clk period
-set_max_delay -ignore_clock_latency 1000 -from $resets
+# asynchronous reset pins: bounded at one tx_clk or rx_clk period, one test clock period in shift mode
+set_max_delay -ignore_clock_latency [expr {$shift ? 4000 : 1000}] -from $resets
 # asynchronous reset pins: no hold relation to any clock
 set_false_path -hold -from $resets
