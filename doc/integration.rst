@@ -334,9 +334,9 @@ Open items
   23 nm outside the outline, and the GDS of the final top measures
   440.208 x 244.666 um against the 440.208 x 244.620 um outline.
 - Flat timing of the final layouts meets setup and hold on every clock at SS
-  and FF (runs/2026-12-25-boundary-fix.rst). Shift mode is not timed flat,
-  and the slices' timing views are functional only, so the scan paths across
-  a slice's edge are covered by the scan flush of the final netlists alone.
+  and FF in both modes (runs/2026-12-25-flat-shift.rst). The slices' timing
+  views are functional only, so a die flow that times the port in shift mode
+  with those views does not see the scan paths across a slice's edge.
 - A lag of 12 words or more between the far die's slices is read modulo the
   16-word marker interval (specification, section "Alignment of the four
   slices"). The far PHY must keep its slices within 11 words.
