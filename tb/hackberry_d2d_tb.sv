@@ -25,6 +25,7 @@ module hackberry_d2d_tb;
   int unsigned seed = 1;
   real core_period = 0.709;
   bit clocks_started = 1'b0;
+  bit core_held = 1'b0;
 
   // checks
   int failures = 0;
@@ -91,6 +92,7 @@ module hackberry_d2d_tb;
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
+      if (!core_clk) wait (!core_held);
     end
   end
 
@@ -637,14 +639,15 @@ module hackberry_d2d_tb;
 
   // power-up: every reset low for the minimum of nine slowest-clock cycles
   bit equal_phases = 1'b0;
+  bit same_slices = 1'b0;
 
   task automatic power_up();
     core_rst_n = 1'b0;
     tx_rst_n = 1'b0;
     rx_rst_n = 4'h0;
     for (int k = 0; k < 4; k++) begin
-      tx_phase[k] = random_real(0.0, 0.99);
-      rx_phase[k] = equal_phases ? 0.4 : random_real(0.0, 0.99);
+      tx_phase[k] = same_slices ? 0.7 : random_real(0.0, 0.99);
+      rx_phase[k] = (equal_phases || same_slices) ? 0.4 : random_real(0.0, 0.99);
       rx_phase_now[k] = rx_phase[k];
       rx_paused[k] = 0.0;
       tx_stretch[k] = 0.0;
@@ -1328,6 +1331,7 @@ module hackberry_d2d_tb;
 
   `include "tb/hackberry_d2d_offsets.svh"
   `include "tb/d2d_directed.svh"
+  `include "tb/d2d_symmetry.svh"
 
   // watchdog, in simulated time: about twice the longest passing run of each test
   initial begin
@@ -1351,6 +1355,7 @@ module hackberry_d2d_tb;
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
     set_skew(0, 10);
     equal_phases = (test_name == "drift");
+    same_slices = (test_name == "symmetry");
     power_up();
     case (test_name)
       "workload": test_workload();
@@ -1366,6 +1371,7 @@ module hackberry_d2d_tb;
       "lanes": test_lanes();
       "offsets", "offsets_wrap": test_offsets();
       "directed": test_directed();
+      "symmetry": test_symmetry();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
     $display("delivered near to far %0d, far to near %0d, lost %0d and %0d", delivered[TOWARD_FAR],
