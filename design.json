@@ -132,7 +132,8 @@
    "+test=far_restart",
    "+test=protocol",
    "+test=lanes",
-   "+test=directed"
+   "+test=directed",
+   "+test=symmetry"
   ],
   "timescale": "1ns/1ps"
  },
