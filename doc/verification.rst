@@ -29,6 +29,7 @@ file                              contents
 ``tb/hackberry_d2d_offsets.svh``  the slice offset runs, included by the bench
 ``tb/d2d_directed.svh``           the ``directed`` run and the DBI rule check,
                                   included by the bench
+``tb/d2d_symmetry.svh``           the ``symmetry`` run, included by the bench
 ``tb/top_tb.f``                   testbench file list, read after
                                   ``rtl/top.f``
 ================================  ===============================================
@@ -40,8 +41,10 @@ never refers to signals inside it.
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
-core_clk runs at ``+period_ns`` (0.709 ns by default). The four tx_clk and
-four rx_clk run at 1.0 ns with independent random phases. Every run starts
+core_clk runs at ``+period_ns`` (0.709 ns by default) and can be held low by
+a run. The four tx_clk and four rx_clk run at 1.0 ns with independent random
+phases, except in ``symmetry``, where every slice gets the same phases. Every
+run starts
 with all resets low together for 9 ns, the minimum length, and the far die
 disabled.
 
@@ -240,6 +243,20 @@ plusargs                what it does
                         UI late, at most one flit when they drift back. Last, one slice's marker a word
                         late must make the link retrain once (``CNT_RETRAIN``
                         1) and lose no payload.
+``+test=symmetry``      With the port disabled, every lane of every slice at the
+                        same delay and every slice at the same clock phases and
+                        launch time, so that the four slices' bits of
+                        ``STATUS`` and ``EVENTS`` must always agree. A core reset
+                        at each of the 16 slips, released at each of the 16
+                        words of a marker interval, after which ``STATUS`` is
+                        read until all four slices are locked (300 ns at most).
+                        Six more in which every lane moves one UI between its
+                        candidate and its confirming marker. Seventeen pauses of
+                        core_clk of 6 ns, 48 words apart, each of which must set
+                        the overrun bit of every slice. Last, the rx resets are
+                        released with core_clk stopped until the lanes have
+                        locked, and ``STATUS`` is read zero to three cycles
+                        after core_clk starts again.
 ======================  ==========================================================
 
 Review findings
@@ -269,9 +286,10 @@ files of ``rtl/top.f`` and the bench files of ``tb/top_tb.f``, Verilator
 builds it with ``--binary --timing`` (``--timescale 1ns/1ps`` only silences
 a warning, because the bench sets its own time unit), and each run takes
 ``+test=NAME`` and ``+period_ns=0.709``. ``make bench`` and
-``make bench-poppy`` (tools/sim.mk) build and run all fourteen. In Verilator
-the fourteen runs take about 37 s together on one thread, at about 3 us of
-simulated time per second (``directed`` takes 8 us and 3 s), and every run
+``make bench-poppy`` (tools/sim.mk) build and run all fifteen. In Verilator
+the fifteen runs take about 38 s together on one thread, at about 3 us of
+simulated time per second (``directed`` takes 8 us and 3 s, ``symmetry`` 5 us
+and 1 s), and every run
 has a watchdog in simulated time (40 us for ``retrain``, 30 us for
 ``offsets`` and ``offsets_wrap``, 20 us for
 ``reset_sweep``, 12 us for the others).
@@ -307,6 +325,7 @@ run                result   figures
 ``offsets``        pass     30 trainings in 4 us at 4.7 and at 5 words
 ``offsets_wrap``   fail     link active at 13 words, 13 trainings in 4 us
 ``directed``       pass     seeds 1 to 8
+``symmetry``       pass     seeds 1 to 8
 =================  ===========================================================
 
 Four-state run
@@ -393,23 +412,60 @@ control draw stayed at 14 of 20 (bar 14) in both. The second turn of the
 deskew case was added after ``build/mut2`` and catches one more survivor
 (``d2d_rx_lane`` deskew read select at delay 3). The top's whole sign-off
 run of the final layout (runs/2026-12-25-top-signoff.rst) measured 25 of 30,
-one short of the bar, and 14 of 20 in the control draw. The other five are
-hard to reach from the pins:
+one short of the bar, and 14 of 20 in the control draw.
+
+The ``symmetry`` run was added after that run and has not been through the
+mutant check. It was run on the check's mutated netlist of that run, with
+each survivor switched on alone by its plusarg, and it fails on seven of the
+eleven survivors. With no mutant switched on it passes with simulator seeds
+1 to 8.
+
+=======  ===========================================  ==========================================
+draw     mutant                                       first failed check
+=======  ===========================================  ==========================================
+all      ``d2d_reset_sync`` core reset to rx_clk of   slip 0, released 8 words after a marker:
+         slice 2, first stage stuck at 1              ``STATUS`` 0x040
+all      ``d2d_sync`` status request of slice 2,      read 1 cycle after core_clk starts
+         first stage never reset                      again: ``STATUS`` 0x040
+all      ``d2d_rx_lane`` search position 2 of slice   slip 2: ``STATUS`` 0x0e0
+         0 lane 6 taken as 3
+control  ``d2d_rx_lane`` search position 3 of slice   slip 3: ``STATUS`` 0x0b0
+         2 lane 7 never found
+control  ``d2d_elastic_buffer`` slice 0 empty at      pause 8: ``EVENTS`` 0xfe0
+         read position 1
+control  ``d2d_rx_lane`` slice 0 lane 16 back to      slip 1, moved -1 UI after the candidate:
+         SEARCH on a match at the confirming word     ``STATUS`` 0x0e0
+control  ``d2d_rx_lane`` search position 3 of slice   slip 3: ``STATUS`` 0x070
+         3 lane 10 keeps the old slip
+=======  ===========================================  ==========================================
+
+The reset synchronizer mutant shows only when the first marker after the
+release falls on the word in which the lock search changes halves, which is
+why every slip is also released at every word of a marker interval. The
+status synchronizer mutant needs a status transfer that is already open while the
+core side is still held in reset by its synchronizer. A reset of legal
+length sees every clock running, so the run stops core_clk after the rx
+resets instead, until the lanes have locked.
+
+The other four survivors give the same result at the pins in every case
+found:
 
 - ``d2d_link_ctrl`` marker gap increment with bit 3 inverted. It only
   permutes the count within each aligned block of 16, and the comparisons
   with 255 and 511 fall on block ends, so no marker spacing tells it apart.
-- ``d2d_reg_port`` counter reset lost on the saturating branch. It differs
-  only when a counter is at 0xFFFFFFFF and counts during a core reset.
-- ``d2d_reset_sync`` first stage stuck at 1 in the core reset to rx_clk of
-  slice 2, which releases that domain one rx_clk cycle early.
-- ``d2d_sync`` first stage of a status request synchronizer with no reset.
-  Its input is cleared at once by the same reset, so any reset of legal
-  length loads it with 0.
-- ``d2d_rx_lane`` lock search with the slip of one search position off by
-  one. The lane takes a wrong candidate, restarts at the next marker and
-  locks one marker interval late, and the specification gives the lock time
-  only as about 50 words.
+- ``d2d_reg_port`` counter reset lost on the saturating branch. The
+  increment register is cleared in the first cycle of a core reset, and a
+  synchronized reset lasts at least two cycles, so the counter is always
+  cleared in the second.
+- ``d2d_rx_lane`` lock search of slice 0 lane 29 using the word in which the
+  search changes halves. The lane then takes the match bits of the old half
+  as a candidate eight slips off. That candidate fails at the next marker,
+  which falls in the other half and which the lane could not have used
+  anyway, so it locks at the same word. Only a match pattern inside the
+  training words would tell, and they hold none at any slip.
+- ``d2d_rx_lane`` marker count of slice 0 lane 6 copied in every word of the
+  search. The count is read only once every lane is locked, and the last copy
+  is the one taken with the candidate.
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~
@@ -450,6 +506,10 @@ no-match loss of slice 2 lane 25 ignored    lane 25 wrong marker: ``EVENTS`` 0xb
 late drift of slice 1 lane 11 uncorrected   one UI late in traffic: ``CNT_PARITY`` 6
 silent count of slice 3 stopped             600 ns without a marker: ``EVENTS`` 0x7
 ==========================================  ==============================================
+
+The two checks of ``symmetry`` that no survivor reaches, all four slices
+locked within 300 ns and again 20 ns after core_clk starts, were seen to fail
+on a copy of the bench in which the far die stops sending markers.
 
 The counter check after a core reset failed (``CNT_RETRAIN`` 1) on counters
 that keep their value across the reset. That is broader than the drawn
