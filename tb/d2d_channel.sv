@@ -21,6 +21,8 @@ module d2d_channel
   longint drift_start [4][LINE_LANES];
   int launch_ps [4];
   logic [15:0] marker_flip [4][LINE_LANES];
+  logic [15:0] marker_word [4][LINE_LANES];
+  bit marker_replace [4];
 
   logic [79:0] history [4][LINE_LANES];
   longint words [4];
@@ -31,6 +33,7 @@ module d2d_channel
   initial begin
     for (int k = 0; k < 4; k++) begin
       launch_ps[k] = 200;
+      marker_replace[k] = 1'b0;
       words[k] = 0;
       for (int i = 0; i < 8; i++) slot_ring[k][i] = -1;
       for (int i = 0; i < 4096; i++) arrival[k][i] = 0.0;
@@ -40,6 +43,7 @@ module d2d_channel
         drift_to[k][n] = 0;
         drift_start[k][n] = -1;
         marker_flip[k][n] = '0;
+        marker_word[k][n] = '0;
         history[k][n] = '0;
       end
     end
@@ -69,6 +73,7 @@ module d2d_channel
       for (int lane = 0; lane < LINE_LANES; lane++) begin
         history[k][lane] = {line_in[k][16*lane +: 16], history[k][lane][79:16]};
         if (marker_in[k]) history[k][lane][79:64] ^= marker_flip[k][lane];
+        if (marker_in[k] && marker_replace[k]) history[k][lane][79:64] = marker_word[k][lane];
 
         // a drift moves the lane by one UI so that the change falls just ahead of a marker
         if (marker_in[k] && drift_request[k][lane] != 0 && drift_start[k][lane] < 0) begin
@@ -90,6 +95,8 @@ module d2d_channel
           line[16*lane +: 16] = history[k][lane][64 - shift +: 16];
         end
       end
+
+      if (marker_in[k]) marker_replace[k] = 1'b0;
 
       slot_ring[k][n % 8] = slot_in[k];
       latest = (15 + latest_delay(k)) / 16;

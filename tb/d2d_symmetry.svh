@@ -62,6 +62,41 @@ task automatic lock_across_drift(input int slip, input int step);
   wait_locked_together(released, $sformatf("slip %0d, moved %0d UI after the candidate", slip, step));
 endtask
 
+// The marker two intervals after the one that starts the core reset is
+// replaced in every lane by a marker pattern that ends one UI early, at slip 7
+// for lanes trained at slip 8. The bit ahead of it is the last bit of the
+// training word before the marker, which picks the pattern.
+task automatic lock_past_early_pattern(input int words);
+  realtime released;
+  lfsr_t state;
+  logic [15:0] ending;
+  logic [15:0] pattern;
+  same_lanes(8);
+  for (int n = 0; n < LINE_LANES; n++) begin
+    state = lane_seed(n);
+    repeat (14) state = lfsr_step16(state);
+    ending = lfsr_bits(state);
+    if (n == PARITY_LANE) ending = ~ending;
+    pattern = ending[15] ? LOCKED_PATTERN : MARKER_PATTERN;
+    for (int k = 0; k < 4; k++) u_channel.marker_word[k][n] = {1'b0, pattern[15:1]};
+  end
+  wait_marker();
+  core_rst_n = 1'b0;
+  fork
+    begin
+      repeat (10 + words) @(posedge rx_clk[0]);
+      #0.3;
+      core_rst_n = 1'b1;
+      released = $realtime;
+    end
+    begin
+      repeat (20) @(posedge rx_clk[0]);
+      for (int k = 0; k < 4; k++) u_channel.marker_replace[k] = 1'b1;
+    end
+  join
+  wait_locked_together(released, $sformatf("slip 8, released %0d words after a marker, pattern at slip 7", words));
+endtask
+
 // Each pause of core_clk overruns every elastic buffer. The pauses are 48
 // words apart, so the write pointer at a pause moves by 45 entries each time
 // and the read pointer meets every entry position once in 16 pauses.
@@ -123,6 +158,7 @@ task automatic test_symmetry();
   for (int slip = 0; slip < 16; slip++) lock_together(slip, (slip + 8) % 16);
   $display("[%0.0f ns] lock at every slip done", $realtime);
   for (int slip = 1; slip < 7; slip++) lock_across_drift(slip, slip % 2 == 0 ? 1 : -1);
+  for (int words = 0; words < 16; words++) lock_past_early_pattern(words);
   overrun_positions();
   $display("[%0.0f ns] overrun at every read position done", $realtime);
   status_after_stop();
