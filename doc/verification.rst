@@ -96,7 +96,9 @@ per slice, drawn again at every phase change). Single-bit errors are
 injected by the far die's encoder on a chosen slice, lane and UI of the next
 DATA flit, marker or INIT, and by its decoder on the next DATA flit from the
 near die. Any bits of a lane can be inverted in every marker that passes the
-channel, which gives a lane a wrong pattern or the other marker pattern.
+channel, which gives a lane a wrong pattern or the other marker pattern, and
+the next marker word of every lane of a slice can be replaced by a given
+value.
 
 Scoreboard
 ~~~~~~~~~~
@@ -251,7 +253,11 @@ plusargs                what it does
                         words of a marker interval, after which ``STATUS`` is
                         read until all four slices are locked (300 ns at most).
                         Six more in which every lane moves one UI between its
-                        candidate and its confirming marker. Seventeen pauses of
+                        candidate and its confirming marker, and sixteen at slip
+                        8 in which one marker word carries a marker pattern one
+                        UI early (at slip 7), with the release time swept so
+                        that one of them reaches the lanes in the word in which
+                        the search changes halves. Seventeen pauses of
                         core_clk of 6 ns, 48 words apart, each of which must set
                         the overrun bit of every slice. Last, the rx resets are
                         released with core_clk stopped until the lanes have
@@ -288,8 +294,8 @@ a warning, because the bench sets its own time unit), and each run takes
 ``+test=NAME`` and ``+period_ns=0.709``. ``make bench`` and
 ``make bench-poppy`` (tools/sim.mk) build and run all fifteen. In Verilator
 the fifteen runs take about 38 s together on one thread, at about 3 us of
-simulated time per second (``directed`` takes 8 us and 3 s, ``symmetry`` 5 us
-and 1 s), and every run
+simulated time per second (``directed`` takes 8 us and 3 s, ``symmetry`` 6 us
+and 1.3 s), and every run
 has a watchdog in simulated time (40 us for ``retrain``, 30 us for
 ``offsets`` and ``offsets_wrap``, 20 us for
 ``reset_sweep``, 12 us for the others).
@@ -416,7 +422,7 @@ one short of the bar, and 14 of 20 in the control draw.
 
 The ``symmetry`` run was added after that run and has not been through the
 mutant check. It was run on the check's mutated netlist of that run, with
-each survivor switched on alone by its plusarg, and it fails on seven of the
+each survivor switched on alone by its plusarg, and it fails on eight of the
 eleven survivors. With no mutant switched on it passes with simulator seeds
 1 to 8.
 
@@ -437,17 +443,26 @@ control  ``d2d_rx_lane`` slice 0 lane 16 back to      slip 1, moved -1 UI after 
          SEARCH on a match at the confirming word     ``STATUS`` 0x0e0
 control  ``d2d_rx_lane`` search position 3 of slice   slip 3: ``STATUS`` 0x070
          3 lane 10 keeps the old slip
+control  ``d2d_rx_lane`` slice 0 lane 29 searches in  slip 8, released 7 words after a marker,
+         the change-over word                         pattern at slip 7: ``STATUS`` 0x0e0
 =======  ===========================================  ==========================================
 
 The reset synchronizer mutant shows only when the first marker after the
 release falls on the word in which the lock search changes halves, which is
-why every slip is also released at every word of a marker interval. The
-status synchronizer mutant needs a status transfer that is already open while the
-core side is still held in reset by its synchronizer. A reset of legal
-length sees every clock running, so the run stops core_clk after the rx
-resets instead, until the lanes have locked.
+why every slip is also released at every word of a marker interval.
 
-The other four survivors give the same result at the pins in every case
+The status synchronizer mutant needs a status transfer that is already open
+while the core side is still held in reset by its synchronizer. A reset of
+legal length sees every clock running, so the run stops core_clk after the
+rx resets instead, until the lanes have locked.
+
+A lane that searches in the change-over word takes the match bits of the old
+half as a candidate eight slips off. With markers alone that candidate fails
+at the next marker, which the lane could not have used anyway, so the run
+adds a marker pattern one UI early at the change-over word. The lane then
+misses the true marker of the next interval.
+
+The other three survivors give the same result at the pins in every case
 found:
 
 - ``d2d_link_ctrl`` marker gap increment with bit 3 inverted. It only
@@ -457,12 +472,6 @@ found:
   increment register is cleared in the first cycle of a core reset, and a
   synchronized reset lasts at least two cycles, so the counter is always
   cleared in the second.
-- ``d2d_rx_lane`` lock search of slice 0 lane 29 using the word in which the
-  search changes halves. The lane then takes the match bits of the old half
-  as a candidate eight slips off. That candidate fails at the next marker,
-  which falls in the other half and which the lane could not have used
-  anyway, so it locks at the same word. Only a match pattern inside the
-  training words would tell, and they hold none at any slip.
 - ``d2d_rx_lane`` marker count of slice 0 lane 6 copied in every word of the
   search. The count is read only once every lane is locked, and the last copy
   is the one taken with the candidate.
