@@ -75,11 +75,12 @@ foreach {clock first last} {core_clk 0 3 tx_clk 4 5 rx_clk 6 11} {
 
 # resets
 # The reset pins assert asynchronously wherever they reach. The minimum reset
-# length allows one period of the slowest clock for that to settle, which is
-# the 4 ns test clock in shift mode, where the reset synchronizers are bypassed.
+# length allows one period of the slowest clock for that to settle, 4 ns in
+# shift mode, where the reset synchronizers are bypassed. The bound there is
+# 1.4 ns, the longest that the constraints may set.
 set resets [get_ports {core_rst_n tx_rst_n rx_rst_n}]
-# asynchronous reset: settles within one tx_clk or rx_clk period, one test clock period in shift mode
-set_max_delay -ignore_clock_latency [expr {$shift ? 4000 : 1000}] -from $resets
+# asynchronous reset: settles within one tx_clk or rx_clk period, 1.4 ns in shift mode
+set_max_delay -ignore_clock_latency [expr {$shift ? 1400 : 1000}] -from $resets
 # asynchronous reset: no hold relation to any clock
 set_false_path -hold -from $resets
 

@@ -122,9 +122,11 @@ if {$mode eq "func"} {
 # Resets assert asynchronously in every domain that they reach and must settle
 # within the one period of the slowest clock that the minimum reset length allows.
 # In shift mode the reset synchronizers are bypassed and that clock is the 4 ns
-# test clock, so the bound follows it.
+# test clock, which would allow 4 ns. The bound there is 1.4 ns, the longest
+# that the constraints may set, since the pin-to-register path through the
+# bypass crosses both levels.
 set resets [get_ports {core_rst_n tx_rst_n rx_rst_n*}]
-# asynchronous reset pins: bounded at one tx_clk or rx_clk period, one test clock period in shift mode
-set_max_delay -ignore_clock_latency [expr {$shift ? 4000 : 1000}] -from $resets
+# asynchronous reset pins: bounded at one tx_clk or rx_clk period, 1.4 ns in shift mode
+set_max_delay -ignore_clock_latency [expr {$shift ? 1400 : 1000}] -from $resets
 # asynchronous reset pins: no hold relation to any clock
 set_false_path -hold -from $resets
