@@ -32,12 +32,20 @@ Cause and fix
 Both levels' constraints bounded the reset pins at 1 ns in every mode. That
 is one period of the slowest functional clock, which the minimum reset
 length allows for the asynchronous assertion to settle (doc/plan.rst,
-Resets). In shift mode every clock is the 4 ns test clock and the minimum
-reset length is 36 ns, so the same rule gives 4 ns. Each level alone met
-1 ns, since each had its share of the path, but the top's reset wiring
-(about 570 ps to slice 3) and the slice's own tree added up to 1.32 ns. The
-bound now follows the mode at both levels. The layout's own mode is
-unchanged.
+Resets). Each level alone met 1 ns, since each had its share of the path,
+but the top's reset wiring (about 570 ps to slice 3) and the slice's own tree
+added up to 1.32 ns. In shift mode every clock is the 4 ns test clock and
+the minimum reset length is 36 ns, so the rule would allow 4 ns there.
+
+A first fix set 4 ns in shift mode. The slice's sign-off run then failed its
+constraint audit, which holds every ``set_max_delay`` to the specification's
+longest bound of 1.4 ns::
+
+    FAIL  sdc          23 of 24 items passed, 2613 s
+            fail limits/shift: set_max_delay: 4 (at most 1.4)
+
+The bound in shift mode is therefore 1.4 ns at both levels. The layout's own
+mode is unchanged.
 
 Result
 ------
@@ -50,9 +58,13 @@ mode            setup SS        hold SS         setup FF        hold FF
 func, core_clk  +17.4           +22.5           +159.4          +9.7
 func, rx_clk    +110.9          +23.8           +160.6          +9.3
 func, tx_clk    +133.1          +41.1           +364.4          +11.4
-shift, first    -318.7          +22.5           +319.0          +9.3
-shift           +285.0          +22.5           +421.1          +9.3
+shift, 1 ns     -318.7          +22.5           +319.0          +9.3
+shift, 1.4 ns   +81.3           +22.5           +421.1          +9.3
 ==============  ==============  ==============  ==============  ==============
+
+In shift mode at 1.4 ns the worst setup is rx_clk3 (+81.3 ps) and tx_clk3
+(+92.5 ps) at SS, both on reset paths into slice 3. Every other clock has at
+least +184.0 ps.
 
 The functional figures are those of the final layouts after the top's last
 slew repair. The earlier table in runs/2026-12-25-boundary-fix.rst
