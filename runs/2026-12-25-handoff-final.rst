@@ -1,12 +1,12 @@
 Hand-off views of the final layouts
 ===================================
 
-``make handoff handoff-check`` was run in a clean checkout of commit bb3b43d
+``make handoff handoff-check`` was run in a clean checkout of commit 0d2dde0
 with an empty build folder, once both levels had been rebuilt there to GDS
 by ``make signoff`` (runs/2026-12-25-make-signoff.rst). The rebuilt netlists
 equal those of the final layouts bit for bit (top sha256 5e77381e77cd, slice
 26349bcc84b2). The views were written into ``build/handoff/`` and every one
-read back, in 8 minutes::
+read back, in 4 minutes::
 
     handoff-check: all 21 passed
 
@@ -27,7 +27,7 @@ level             mode    setup SS (ps)      setup FF (ps)      hold FF (ps)
 ================  ======  =================  =================  ==============
 
 The shift-mode figures rose from +210.9 and +278.2 ps at SS, because the
-reset pins are now bounded at one test clock period in that mode
+reset pins are now bounded at 1.4 ns in that mode, not 1 ns
 (runs/2026-12-25-flat-shift.rst).
 
 The stand-alone constraints give the outputs a plain delay from the clock
