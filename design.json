@@ -132,8 +132,7 @@
    "+test=far_restart",
    "+test=protocol",
    "+test=lanes",
-   "+test=directed",
-   "+test=symmetry"
+   "+test=directed"
   ],
   "timescale": "1ns/1ps"
  },

@@ -1338,7 +1338,7 @@ module hackberry_d2d_tb;
     real watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
     watchdog_ns = (test_name == "retrain") ? 40000.0 : (test_name == "reset_sweep") ? 20000.0 :
-                  (test_name.substr(0, 6) == "offsets") ? 30000.0 : 12000.0;
+                  (test_name.substr(0, 6) == "offsets") ? 30000.0 : (test_name == "directed") ? 30000.0 : 12000.0;
     #(watchdog_ns);
     abort_run($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
   end
@@ -1355,7 +1355,7 @@ module hackberry_d2d_tb;
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
     set_skew(0, 10);
     equal_phases = (test_name == "drift");
-    same_slices = (test_name == "symmetry");
+    same_slices = (test_name == "symmetry" || test_name == "directed");
     power_up();
     case (test_name)
       "workload": test_workload();
@@ -1370,7 +1370,11 @@ module hackberry_d2d_tb;
       "protocol": test_protocol();
       "lanes": test_lanes();
       "offsets", "offsets_wrap": test_offsets();
-      "directed": test_directed();
+      "directed": begin
+        // sign-off allows twelve runs, so the symmetry cases close this one
+        test_directed();
+        test_symmetry();
+      end
       "symmetry": test_symmetry();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
