@@ -29,7 +29,7 @@ file                              contents
 ``tb/hackberry_d2d_offsets.svh``  the slice offset runs, included by the bench
 ``tb/d2d_directed.svh``           the ``directed`` run and the DBI rule check,
                                   included by the bench
-``tb/d2d_symmetry.svh``           the ``symmetry`` run, included by the bench
+``tb/d2d_symmetry.svh``           the symmetry cases, included by the bench
 ``tb/top_tb.f``                   testbench file list, read after
                                   ``rtl/top.f``
 ================================  ===============================================
@@ -43,7 +43,8 @@ Clocks and resets
 
 core_clk runs at ``+period_ns`` (0.709 ns by default) and can be held low by
 a run. The four tx_clk and four rx_clk run at 1.0 ns with independent random
-phases, except in ``symmetry``, where every slice gets the same phases. Every
+phases, except in ``directed`` and ``symmetry``, where every slice gets the
+same phases. Every
 run starts
 with all resets low together for 9 ns, the minimum length, and the far die
 disabled.
@@ -244,8 +245,10 @@ plusargs                what it does
                         parity error in 300 ns, none when every lane drifts one
                         UI late, at most one flit when they drift back. Last, one slice's marker a word
                         late must make the link retrain once (``CNT_RETRAIN``
-                        1) and lose no payload.
-``+test=symmetry``      With the port disabled, every lane of every slice at the
+                        1) and lose no payload. The run ends with the symmetry
+                        cases below.
+``+test=symmetry``      The symmetry cases alone. With the port disabled, every
+                        lane of every slice at the
                         same delay and every slice at the same clock phases and
                         launch time, so that the four slices' bits of
                         ``STATUS`` and ``EVENTS`` must always agree. A core reset
@@ -292,12 +295,14 @@ files of ``rtl/top.f`` and the bench files of ``tb/top_tb.f``, Verilator
 builds it with ``--binary --timing`` (``--timescale 1ns/1ps`` only silences
 a warning, because the bench sets its own time unit), and each run takes
 ``+test=NAME`` and ``+period_ns=0.709``. ``make bench`` and
-``make bench-poppy`` (tools/sim.mk) build and run all fifteen. In Verilator
-the fifteen runs take about 38 s together on one thread, at about 3 us of
-simulated time per second (``directed`` takes 8 us and 3 s, ``symmetry`` 6 us
-and 1.3 s), and every run
+``make bench-poppy`` (tools/sim.mk) build and run all of them but
+``symmetry``, whose cases end ``directed``, fourteen in all. The sign-off
+command allows twelve runs and runs every one but ``offsets`` and
+``offsets_wrap``. In Verilator the fourteen runs take about 40 s together on
+one thread, at about 3 us of simulated time per second (``directed`` takes
+14 us and 3.5 s), and every run
 has a watchdog in simulated time (40 us for ``retrain``, 30 us for
-``offsets`` and ``offsets_wrap``, 20 us for
+``offsets``, ``offsets_wrap`` and ``directed``, 20 us for
 ``reset_sweep``, 12 us for the others).
 
 Verilator starts every register at 0, which hides a register that reaches the
@@ -420,11 +425,11 @@ deskew case was added after ``build/mut2`` and catches one more survivor
 run of the final layout (runs/2026-12-25-top-signoff.rst) measured 25 of 30,
 one short of the bar, and 14 of 20 in the control draw.
 
-The ``symmetry`` run was added after that run and has not been through the
-mutant check. It was run on the check's mutated netlist of that run, with
-each survivor switched on alone by its plusarg, and it fails on eight of the
-eleven survivors. With no mutant switched on it passes with simulator seeds
-1 to 8.
+The symmetry cases were added after that run. On the check's mutated
+netlist of that run, with each survivor switched on alone by its plusarg,
+``directed`` with the symmetry cases at its end fails on eight of the eleven
+survivors, and still on the seven mutants that it caught before. With no
+mutant switched on it passes with bench seeds 1 to 8.
 
 =======  ===========================================  ==========================================
 draw     mutant                                       first failed check
@@ -516,7 +521,7 @@ late drift of slice 1 lane 11 uncorrected   one UI late in traffic: ``CNT_PARITY
 silent count of slice 3 stopped             600 ns without a marker: ``EVENTS`` 0x7
 ==========================================  ==============================================
 
-The two checks of ``symmetry`` that no survivor reaches, all four slices
+The two symmetry checks that no survivor reaches, all four slices
 locked within 300 ns and again 20 ns after core_clk starts, were seen to fail
 on a copy of the bench in which the far die stops sending markers.
 
