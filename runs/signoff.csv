@@ -5,7 +5,7 @@ d2d_slice,die_area_um2,17797.2
 d2d_slice,excepted_endpoints,11920
 d2d_slice,exceptions,12
 d2d_slice,hold_slack_ns,0.008887
-d2d_slice,max_delays_ns,2.909
+d2d_slice,max_delays_ns,4.309
 d2d_slice,period_ns,0.709
 d2d_slice,power_mw,32.6478
 d2d_slice,setup_slack_ns,0.037306
