@@ -429,7 +429,9 @@ The symmetry cases were added after that run. On the check's mutated
 netlist of that run, with each survivor switched on alone by its plusarg,
 ``directed`` with the symmetry cases at its end fails on eight of the eleven
 survivors, and still on the seven mutants that it caught before. With no
-mutant switched on it passes with bench seeds 1 to 8.
+mutant switched on it passes with bench seeds 1 to 8. The mutant check then
+caught 28 of 30 (bar 26) and 19 of 20 in the control draw (bar 14), in a run
+of the function checks on commit 7d83e14 (runs/2026-12-25-top-function.rst).
 
 =======  ===========================================  ==========================================
 draw     mutant                                       first failed check
