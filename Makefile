@@ -309,7 +309,7 @@ signoff:
 			$(MEASURE_REPORTS)/$$level/report.json || { echo "$$level: not SIGNOFF PASS"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory clocks || status=1; \
-	$(MAKE) --no-print-directory bench | tee $(BENCH_BUILD)/bench.txt; \
+	mkdir -p $(BENCH_BUILD); $(MAKE) --no-print-directory bench | tee $(BENCH_BUILD)/bench.txt; \
 	grep -E '^[a-z_]+: ' $(BENCH_BUILD)/bench.txt > $(BENCH_BUILD)/verdicts.txt; \
 	[ $$(grep -c 'BENCH PASS$$' $(BENCH_BUILD)/verdicts.txt) = $(words $(BENCH_TESTS)) ] \
 		&& ! grep -v 'BENCH PASS$$' $(BENCH_BUILD)/verdicts.txt || status=1; \
