@@ -340,7 +340,8 @@ Open items
 - A lag of 12 words or more between the far die's slices is read modulo the
   16-word marker interval (specification, section "Alignment of the four
   slices"). The far PHY must keep its slices within 11 words.
-- The top is not signed off. Its whole run of the final layout fails on its
-  mutant score (25 of 30 against 26), and its supply drop was judged on the
-  final bump list by a run of that check alone
-  (runs/2026-12-25-top-signoff.rst, runs/2026-12-25-top-ir.rst).
+- The top is not signed off. Its whole run of the final layout in a clean
+  checkout failed only its design check, on the bench's run count, which
+  touches no view (runs/2026-12-25-make-signoff.rst). The views above were
+  built in that checkout. The whole run was not repeated after the bench was
+  mended, and the top's release run was not made.

@@ -54,9 +54,13 @@ retrain_latency_earlier_netlist    simulation   \-                  \-         \
 2026-12-25-boundary-fix            flat timing  core +21.0 flat     \-         +7.6   \-        \-     \-
 2026-12-25-slice-signoff           sign-off     +37.3               0          +8.9   \-        0      12,572
 2026-12-25-handoff-final           hand-off     slice +2.0,         \-         +9.3   \-        \-     \-
-                                                top +8.8
+                                                top +8.0
 2026-12-25-top-signoff             sign-off     core +31.8          0          +8.9   \-        0      14,385
 2026-12-25-top-ir                  sign-off     \-                  \-         \-     \-        \-     \-
 2026-12-25-release                 sign-off     +37.3 (slice)       0          +8.9   \-        0      12,572
 retrain_latency_netlist            simulation   \-                  \-         \-     \-        \-     \-
+2026-12-25-flat-shift              flat timing  shift +81.3 flat    \-         +9.3   \-        \-     \-
+2026-12-25-make-signoff            sign-off     slice +37.3,        0          +8.9   \-        0      14,385
+                                                top +31.8
+2026-12-25-top-function            sign-off     \-                  \-         \-     \-        \-     \-
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
