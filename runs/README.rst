@@ -63,4 +63,8 @@ retrain_latency_netlist            simulation   \-                  \-         \
 2026-12-25-make-signoff            sign-off     slice +37.3,        0          +8.9   \-        0      14,385
                                                 top +31.8
 2026-12-25-top-function            sign-off     \-                  \-         \-     \-        \-     \-
+2026-12-25-release-signoff         sign-off     slice +37.3,        0          +8.9   \-        0      14,385
+                                                top +31.8
+2026-12-25-handoff-release         hand-off     slice +2.0,         \-         +9.3   \-        \-     \-
+                                                top +8.0
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
