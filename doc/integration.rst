@@ -328,8 +328,8 @@ Open items
 - The SRAMs are the kit's ``fakeram7_64x256``, with no layout and a typical
   timing view only (see SRAMs).
 - The views of the final layouts were built and read back by
-  ``make handoff handoff-check`` (runs/2026-12-25-handoff-final.rst). No tool
-  of the die's own flow has read them yet.
+  ``make handoff handoff-check`` (runs/2026-12-25-handoff-release.rst). No
+  tool of the die's own flow has read them yet.
 - The M1 and M2 rails and the V1 vias at the south and north edges reach
   23 nm outside the outline, and the GDS of the final top measures
   440.208 x 244.666 um against the 440.208 x 244.620 um outline.
@@ -340,8 +340,9 @@ Open items
 - A lag of 12 words or more between the far die's slices is read modulo the
   16-word marker interval (specification, section "Alignment of the four
   slices"). The far PHY must keep its slices within 11 words.
-- The top is not signed off. Its whole run of the final layout in a clean
-  checkout failed only its design check, on the bench's run count, which
-  touches no view (runs/2026-12-25-make-signoff.rst). The views above were
-  built in that checkout. The whole run was not repeated after the bench was
-  mended, and the top's release run was not made.
+- Both levels are signed off: in one ``make signoff`` from a clean checkout
+  of commit 1e29667, each level's whole sign-off run at the release bars said
+  SIGNOFF PASS (runs/2026-12-25-release-signoff.rst), and the views above
+  were built in that checkout. That ``make signoff`` failed at its bench
+  step, on the 13-word lag of the item above (``offsets_wrap``, a listed
+  miss).

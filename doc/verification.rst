@@ -295,7 +295,7 @@ files of ``rtl/top.f`` and the bench files of ``tb/top_tb.f``, Verilator
 builds it with ``--binary --timing`` (``--timescale 1ns/1ps`` only silences
 a warning, because the bench sets its own time unit), and each run takes
 ``+test=NAME`` and ``+period_ns=0.709``. ``make bench`` and
-``make bench-poppy`` (tools/sim.mk) build and run all of them but
+its twin for the project's simulator (tools/sim.mk) build and run all of them but
 ``symmetry``, whose cases end ``directed``, fourteen in all. The sign-off
 command allows twelve runs and runs every one but ``offsets`` and
 ``offsets_wrap``. In Verilator the fourteen runs take about 40 s together on
@@ -431,7 +431,10 @@ netlist of that run, with each survivor switched on alone by its plusarg,
 survivors, and still on the seven mutants that it caught before. With no
 mutant switched on it passes with bench seeds 1 to 8. The mutant check then
 caught 28 of 30 (bar 26) and 19 of 20 in the control draw (bar 14), in a run
-of the function checks on commit 7d83e14 (runs/2026-12-25-top-function.rst).
+of the function checks on commit 7d83e14 (runs/2026-12-25-top-function.rst),
+and again in the release sign-off run of the top on commit 1e29667, whose
+whole run passed (93.3% and 95% against release bars of 85% and 70%,
+runs/2026-12-25-release-signoff.rst).
 
 =======  ===========================================  ==========================================
 draw     mutant                                       first failed check
