@@ -41,17 +41,17 @@ Result
 ``make flat-timing`` on the new layouts, functional mode. Top view and flat
 agree within 1 ps on every clock at both corners.
 
-==========================  ===============  ===============
+==========================  ================  ===============
 figure (ps)                 before (SS / FF)  after (SS / FF)
-==========================  ===============  ===============
-core_clk setup, flat        -90.7 / +167.0   +21.0 / +159.2
-core_clk setup, top view    +6.1 / +154.1    +21.1 / +158.0
-core_clk hold, flat         +27.7 / +7.4     +17.7 / +7.6
-rx_clk setup / hold, flat   +85.9 / +9.8     +110.9 / +9.3
-tx_clk setup / hold, flat   +77.4 / +12.6    +133.5 / +11.4
-core_clk skew, all          68.4 / 40.9      49.5 / 24.1
+==========================  ================  ===============
+core_clk setup, flat        -90.7 / +167.0    +21.0 / +159.2
+core_clk setup, top view    +6.1 / +154.1     +21.1 / +158.0
+core_clk hold, flat         +27.7 / +7.4      +17.7 / +7.6
+rx_clk setup / hold, flat   +85.9 / +9.8      +110.9 / +9.3
+tx_clk setup / hold, flat   +77.4 / +12.6     +133.5 / +11.4
+core_clk skew, all          68.4 / 40.9       49.5 / 24.1
 registers
-==========================  ===============  ===============
+==========================  ================  ===============
 
 Boundary classes, flat setup and hold with the difference from the top view
 (flat minus top view):

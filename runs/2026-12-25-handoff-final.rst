@@ -17,14 +17,14 @@ final netlist.
 
 The stand-alone constraints, each read with its netlist and parasitics:
 
-================  ======  =================  =================  ==============
-level             mode    setup SS (ps)      setup FF (ps)      hold FF (ps)
-================  ======  =================  =================  ==============
-``d2d_slice``     func    +2.0               +55.9              +9.3
-``d2d_slice``     shift   +285.0             +421.1             +9.3
-``hackberry_d2d`` func    +8.0               +152.1             +10.0
-``hackberry_d2d`` shift   +648.9             +679.7             +10.0
-================  ======  =================  =================  ==============
+=================  ======  =================  =================  ==============
+level              mode    setup SS (ps)      setup FF (ps)      hold FF (ps)
+=================  ======  =================  =================  ==============
+``d2d_slice``      func    +2.0               +55.9              +9.3
+``d2d_slice``      shift   +285.0             +421.1             +9.3
+``hackberry_d2d``  func    +8.0               +152.1             +10.0
+``hackberry_d2d``  shift   +648.9             +679.7             +10.0
+=================  ======  =================  =================  ==============
 
 The shift-mode figures rose from +210.9 and +278.2 ps at SS, because the
 reset pins are now bounded at 1.4 ns in that mode, not 1 ns

@@ -26,15 +26,15 @@ with the slice edge, and the wires into the slices' M5 pins below them met
 the straps' line ends (``Lef58EolKeepOut`` with VDD) and each other on M4.
 Four layouts were tried on four threads each, judged at detailed routing:
 
-=====================================================  ==========
-layout                                                 violations
-=====================================================  ==========
-slices 36 nm above the strip (as before), straps flush 192
-slices 66 nm above the strip                           149
-slices 48 nm above the strip                           201
-straps stopped at the first row above the slices       18
-slices 48 nm above, straps at the first row            13
-=====================================================  ==========
+=======================================================  ==========
+layout                                                   violations
+=======================================================  ==========
+slices 36 nm above the strip (as before), straps flush   192
+slices 66 nm above the strip                             149
+slices 48 nm above the strip                             201
+straps stopped at the first row above the slices         18
+slices 48 nm above, straps at the first row              13
+=======================================================  ==========
 
 The last two left the same ten sites, each an M5 pin of a slice under one
 of the band's VSS straps (x = 0.6 um modulo the 5.4 um strap pitch), where
@@ -53,18 +53,18 @@ The layout routed with no violations and needed no repair::
     [INFO FLW-0995] port buffers at their pins: setup WC 20.0 BC 156.3, hold WC 17.7 BC 7.6
     [INFO FLW-0992] nothing to repair
 
-===========================  ==========  ==========
-figure                       value       limit
-===========================  ==========  ==========
-outline                      107,684 um2 108,000 um2
-setup, SS (ECO)              +20.0 ps    0
-hold, SS / FF (ECO)          +17.7 /     0
+===========================  ===========  ===========
+figure                       value        limit
+===========================  ===========  ===========
+outline                      107,684 um2  108,000 um2
+setup, SS (ECO)              +20.0 ps     0
+hold, SS / FF (ECO)          +17.7 /      0
                              +7.6 ps
-DRC after detailed routing   0           0
-channels                     8.06 um     10 um
-top logic cells              83,289      \-
-SLVT share, top              3.0%        32%
-===========================  ==========  ==========
+DRC after detailed routing   0            0
+channels                     8.06 um      10 um
+top logic cells              83,289       \-
+SLVT share, top              3.0%         32%
+===========================  ===========  ===========
 
 Its flat timing is runs/2026-12-25-boundary-fix.rst and its whole sign-off
 run runs/2026-12-25-top-signoff.rst.
