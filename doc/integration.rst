@@ -340,9 +340,9 @@ Open items
 - A lag of 12 words or more between the far die's slices is read modulo the
   16-word marker interval (specification, section "Alignment of the four
   slices"). The far PHY must keep its slices within 11 words.
-- Both levels are signed off: in one ``make signoff`` from a clean checkout
-  of commit 1e29667, each level's whole sign-off run at the release bars said
-  SIGNOFF PASS (runs/2026-12-25-release-signoff.rst), and the views above
-  were built in that checkout. That ``make signoff`` failed at its bench
-  step, on the 13-word lag of the item above (``offsets_wrap``, a listed
-  miss).
+- In one ``make signoff`` from a clean checkout of commit 1e29667, each
+  level's whole sign-off run at the release bars said SIGNOFF PASS
+  (runs/2026-12-25-release-signoff.rst), and the views above were built in
+  that checkout. That ``make signoff`` failed at its bench step, on the
+  13-word lag of the item above (``offsets_wrap``, a listed miss), so the
+  design as a whole is not signed off.
