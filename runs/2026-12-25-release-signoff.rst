@@ -125,3 +125,9 @@ What was not run
 ``--record`` was not given, since a release run cannot record; no figure
 moved past its bound. ``make handoff handoff-check`` ran afterwards in the
 same checkout (runs/2026-12-25-handoff-release.rst).
+
+The test command of the README, ``.ci/run`` (``make ci``), was run after this
+run in another fresh clone of commit 1e29667 with an empty build folder and an
+empty HOME, and passed in 80 minutes: function checks and mutants of both
+levels, the four-state bench, both layouts, early sign-off, floorplan and
+layout checks, equivalence and the scan flush.
