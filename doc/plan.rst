@@ -55,7 +55,7 @@ bits [2047:32].
 =========  =================  ==============================================
 bits       field              meaning
 =========  =================  ==============================================
-[1:0]      type               0 IDLE, 1 DATA, 2 INIT, 3 reserved
+[1:0]      type               0 IDLE, 1 DATA, 2 INIT, 3 tag word
 [2]        nak                the acknowledgment field asks for a replay
 [3]        restart            INIT only: the sender's core was reset since
                               its last INIT
@@ -68,7 +68,8 @@ bits       field              meaning
 =========  =================  ==============================================
 
 A received flit whose check byte is not 8'hA5, or whose type is 3, is
-treated like a flit with a parity error.
+treated like a flit with a parity error. Type 3 is sent only in the tag
+words of the training (see Alignment of the four slices).
 
 Lane encoding
 -------------
@@ -273,12 +274,20 @@ software retrain.
    synchronizers, and an offset that is too large delays every flit, while
    one that is too small is taken up by the hold in step 4. An offset above
    3 restarts the training. The port therefore accepts far slices that lag
-   the latest by up to 3 words, and a lag of 4 to 11 words restarts the
-   training. The marker-follow words of one slice come every 16 words, so
-   a lag of 12 words or more is read modulo 16 and can look like a small
-   lead. The far die's PHY and the channel must keep its slices within
-   11 words of each other. The offsets are sent by ``ctl_rx_offset``; each
-   slice applies its offset at once and locks again.
+   the latest by up to 3 words, and a larger lag restarts the training. The
+   offsets are sent by ``ctl_rx_offset``; each slice applies its offset at
+   once and locks again.
+
+   The marker-follow words of one slice come every 16 words, so the lag
+   alone would be read modulo 16 words, and a slice 13 words late would look
+   3 words early. Each marker-follow word of the training therefore carries
+   one tag bit (see below), and the flit layer notes every slice's tag in
+   each of the four intervals. Where the four slices' tags differ in any
+   interval, their marker-follow words belong to different marker intervals,
+   and the training restarts. The tags repeat every 16 intervals (256 words),
+   so the far die's PHY and the channel must keep its slices within 252
+   words of each other.
+
 4. Align. The flit layer drains each slice until its head is a
    marker-follow word and then holds it, until all four heads are. From
    then on it reads all four together (the common read), and the receiver
@@ -291,6 +300,20 @@ software retrain.
    the training interval, then an INIT flit, and the link is active.
    Neither side leaves training on its own lock alone, so a side never
    stops sending training markers while the other still needs them.
+
+Tag bits. In the TRAIN, OFFSET, ALIGN and EXCHANGE states, the word that
+follows a MARKER or LOCKED word carries the tag of its marker interval. A
+tag of 1 is sent as a DATA word with a zero payload and a header of type 3,
+which every receiver treats like a flit with a parity error, as it does a
+TRAIN word (see Flit format), and a tag of 0 as a TRAIN word. The receiver
+reads the tag as the inverse of the word's parity-error flag, since every UI
+of a TRAIN word fails the parity check. The tag of interval n (the transmit
+slot count divided by 16, modulo 16) is bit n of the de Bruijn sequence 0000
+1001 1010 1111, taken from the left. Any four consecutive tags of it differ
+from any other four, so four intervals that are one to fifteen intervals
+apart always differ in at least one tag. A disabled or active port sends no
+tags, and a far die that sends none is read as tag 0 in every slice, which
+leaves the measurement as it was without tags.
 
 The flit layer reads every slice through its registered ``rxf_read`` in each
 of these steps. Draining and the common read follow the rule of the holding
