@@ -15,6 +15,7 @@ module d2d_link_ctrl (
 
   input  logic [3:0] rxf_valid,
   input  logic [3:0] head_marker,
+  input  logic [3:0] head_parity,
   input  logic       common_read,
   input  logic       common_marker,
   input  logic       marker_mismatch,
@@ -48,7 +49,11 @@ module d2d_link_ctrl (
   localparam logic [2:0] CLASS_TRAIN  = 3'd0;
   localparam logic [2:0] CLASS_MARKER = 3'd1;
   localparam logic [2:0] CLASS_LOCKED = 3'd2;
+  localparam logic [2:0] CLASS_TAG    = 3'd3;
   localparam logic [2:0] CLASS_FLIT   = 3'd4;
+
+  // tag of marker interval n in bit n: the de Bruijn sequence 0000 1001 1010 1111
+  localparam logic [15:0] TAG_SEQUENCE = 16'hF590;
 
   // phases inside OFFSET and ALIGN
   localparam logic [1:0] MEASURE_WAIT = 2'd0;
@@ -66,6 +71,8 @@ module d2d_link_ctrl (
   localparam logic [8:0] SETTLE_LIMIT    = 9'd511;
   localparam logic [8:0] GAP_WAIT        = 9'd8;
   localparam logic [8:0] HOLD_LIMIT      = 9'd64;
+  localparam logic [4:0] INTERVAL_SHORT  = 5'd20;
+  localparam logic [4:0] INTERVAL_LONG   = 5'd25;
 
   logic [2:0] state;
   logic [1:0] phase;
@@ -85,6 +92,13 @@ module d2d_link_ctrl (
   logic       measured;
   logic [7:0] offset;
   logic       offset_fault;
+  logic [3:0] tag;
+  logic       tag_mismatch;
+  logic       tag_fault;
+  logic       measure_fault;
+  logic [4:0] interval_timer;
+  logic       opening;
+  logic       interval_fault;
 
   logic       domains_active;
   logic       all_locked;
@@ -95,6 +109,7 @@ module d2d_link_ctrl (
   logic       start_training;
   logic [2:0] next_state;
   logic       marker_slot;
+  logic       tag_slot;
 
   assign domains_active = (&rx_active) & (&tx_active);
   assign all_locked     = &locked;
@@ -141,6 +156,18 @@ module d2d_link_ctrl (
     end
   end
 
+  // Slices whose marker-follow words carry different tags are whole marker
+  // intervals apart, which the lag in cycles can't show.
+  assign tag_mismatch  = (|tag) & !(&tag);
+
+  // A measuring window opens one marker interval (22.6 cycles) after the last.
+  // A far core reset in between restarts the far tag sequence, so any other
+  // spacing is a fault.
+  assign opening        = (phase == MEASURE_WAIT) && (|head_marked);
+  assign interval_fault = opening && (groups != 2'd0)
+                       && (interval_timer < INTERVAL_SHORT || interval_timer > INTERVAL_LONG);
+  assign measure_fault = offset_fault | tag_fault | tag_mismatch;
+
   assign measured = (phase == MEASURE) && (&seen) && (groups == 2'd3);
 
   // state transitions
@@ -158,7 +185,7 @@ module d2d_link_ctrl (
           end
         end
         OFFSET: begin
-          if (measured && offset_fault) begin
+          if (measured && measure_fault) begin
             next_state = TRAIN;
           end else if (phase == SETTLE && timer >= SETTLE_WAIT && all_locked) begin
             next_state = ALIGN;
@@ -278,14 +305,24 @@ module d2d_link_ctrl (
       end else if (state == TRAIN && timer == TRAIN_PULSE) begin
         ctl_rx_train <= 1'b0;
       end
-      if (state == OFFSET && measured && !offset_fault) begin
+      if (state == OFFSET && measured && !measure_fault) begin
         ctl_rx_offset <= offset;
       end
     end
   end
 
-  // arrival cycle of the first marker-follow word of each slice
+  // arrival cycle and tag of the first marker-follow word of each slice
   always_ff @(posedge clk) begin
+    if (state != OFFSET) begin
+      tag_fault <= 1'b0;
+    end else if ((phase == MEASURE && (&seen) && tag_mismatch) || interval_fault) begin
+      tag_fault <= 1'b1;
+    end
+    if (state == OFFSET && opening) begin
+      interval_timer <= 5'd1;
+    end else if (interval_timer != 5'd31) begin
+      interval_timer <= interval_timer + 5'd1;
+    end
     for (int k = 0; k < 4; k++) begin
       if (state != OFFSET) begin
         lag_sum[k] <= 6'd0;
@@ -296,6 +333,9 @@ module d2d_link_ctrl (
         arrival[k] <= 4'd0;
       end else if (state == OFFSET && phase == MEASURE && head_marked[k] && !seen[k]) begin
         arrival[k] <= timer[3:0];
+      end
+      if (state == OFFSET && head_marked[k] && (phase == MEASURE_WAIT || (phase == MEASURE && !seen[k]))) begin
+        tag[k] <= !head_parity[k];
       end
     end
   end
@@ -320,14 +360,17 @@ module d2d_link_ctrl (
 
   // word schedule
   assign marker_slot = (state == ACTIVE) ? (slot == 8'd0) : (slot[3:0] == 4'd15);
+  assign tag_slot    = (state != DISABLED) && (slot[3:0] == 4'd0) && TAG_SEQUENCE[slot[7:4]];
 
   always_comb begin
     if (marker_slot) begin
       word_class = (aligned && state != ACTIVE) ? CLASS_LOCKED : CLASS_MARKER;
-    end else if (state != ACTIVE) begin
-      word_class = CLASS_TRAIN;
-    end else begin
+    end else if (state == ACTIVE) begin
       word_class = CLASS_FLIT;
+    end else if (tag_slot) begin
+      word_class = CLASS_TAG;
+    end else begin
+      word_class = CLASS_TRAIN;
     end
   end
 

@@ -43,10 +43,12 @@ module d2d_retry_ctrl (
   localparam logic [1:0] TYPE_IDLE = 2'd0;
   localparam logic [1:0] TYPE_DATA = 2'd1;
   localparam logic [1:0] TYPE_INIT = 2'd2;
+  localparam logic [1:0] TYPE_TAG  = 2'd3;
 
   localparam logic [2:0] CLASS_TRAIN  = 3'd0;
   localparam logic [2:0] CLASS_MARKER = 3'd1;
   localparam logic [2:0] CLASS_LOCKED = 3'd2;
+  localparam logic [2:0] CLASS_TAG    = 3'd3;
   localparam logic [2:0] CLASS_FLIT   = 3'd4;
 
   localparam logic [7:0] CHECK  = 8'hA5;
@@ -315,7 +317,9 @@ module d2d_retry_ctrl (
     end
   end
 
-  assign header_next = {CHECK, expected, send_seq, 4'd0, restart_flag & !got_init, nak_request, send_type};
+  // a tag word of the training goes as type 3, which every receiver discards
+  assign header_next = {CHECK, expected, send_seq, 4'd0, restart_flag & !got_init, nak_request,
+                        (word_class == CLASS_TAG) ? TYPE_TAG : send_type};
 
   always_comb begin
     case (word_class)

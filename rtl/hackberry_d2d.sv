@@ -68,6 +68,7 @@ module hackberry_d2d (
   logic [3:0]    sts_rx_active;
   logic [3:0]    sts_tx_active;
   logic [3:0]    head_marker;
+  logic [3:0]    head_parity;
   logic [3:0]    head_waiting;
 
   logic          link_enable;
@@ -173,6 +174,7 @@ module hackberry_d2d (
     );
 
     assign head_marker[k] = rxf_flags[2*k+1];
+    assign head_parity[k] = rxf_flags[2*k];
   end
 
   // top chains are stitched after placement
@@ -193,6 +195,7 @@ module hackberry_d2d (
     .underrun          (sts_tx_underrun),
     .rxf_valid         (head_waiting),
     .head_marker       (head_marker),
+    .head_parity       (head_parity),
     .common_read       (flit_valid),
     .common_marker     (flit_marker),
     .marker_mismatch   (flit_valid & flit_marker_mismatch),
