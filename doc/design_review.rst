@@ -6,8 +6,10 @@ plan, working concrete cases through them step by step and recomputing the
 pin, area and timing budgets. Rows 1 to 13 come from that review and rows 14
 to 17 from a second reading of the corrected plan. Rows 18 to 26 come from a
 review of the outline at 72% utilization and of the slice's core-side
-budgets, made from the requirements and the changed plan alone. Every fault was shown by a
-worked case, none by a simulation, and every fix is part of the
+budgets, made from the requirements and the changed plan alone. Rows 27 to
+31 come from a review of the tag bits that the training adds to the offset
+measurement, also made from the requirements and the changed plan alone.
+Every fault was shown by a worked case, none by a simulation, and every fix is part of the
 specification.
 
 .. list-table::
@@ -301,3 +303,54 @@ specification.
      - minor
      - Corrected to 175 nm, 71.9% and 71.244 um.
      - CI floorplan check.
+   * - 27
+     - The tags repeat every 256 words, and a lag of 252 words reads as a
+       4-word lead. Four readings that each round a cycle down can sum to
+       22 cycles, an offset of 3, so the slices would be paired 256 slots
+       apart, which the active markers every 256 slots never show. The
+       stated bound of 252 words was one word too loose.
+     - serious
+     - The far die's PHY and channel must keep its slices within 251 words.
+     - Plan, Alignment of the four slices. Bench run ``offsets_wrap`` at 13
+       and 16 words.
+   * - 28
+     - A far core reset between two measuring windows restarts the far tag
+       sequence. With a slice 18 words late, the early slice's first words
+       after the reset pair with the late slice's last word before it, both
+       read 0000, and the slice is given an offset of 2 while it is 16
+       words out.
+     - serious
+     - Each measuring window must open 20 to 25 core cycles after the one
+       before, else the training restarts. A far reset leaves a gap of more
+       than one interval, since the first marker after it comes 16 words
+       after its release.
+     - Reasoned only. No bench run resets the far die within the four
+       measured windows of a slice that is more than 11 words late.
+   * - 29
+     - A lag of 4.0 words is accepted with an offset of 3 when the four
+       readings sum to 22 cycles, so the rule that a lag above 3 words
+       restarts the training did not hold.
+     - minor
+     - The plan states the rule as measured: up to 3 words accepted, 4.8
+       words or more restarted, either outcome in between.
+     - Bench run ``offsets`` at 2.5, 3.2, 3.5, 4.7 and 5 words.
+   * - 30
+     - The plan did not say which slices' tags are compared. Compared over
+       fixed 16-word windows of the receiver, a true lag of 2 words would
+       mix two intervals in one window and restart the training for
+       nothing.
+     - minor
+     - The tags compared are those of the words seen in one measuring
+       window, which opens at the first marker-follow word and lasts at
+       most 12 core cycles.
+     - Bench runs ``offsets`` and ``workload``.
+   * - 31
+     - The plan did not say what bound holds with a far die that sends no
+       tags, which state names the tag rule uses, which word follows the
+       fourth LOCKED word of the exchange, and whether tag words count in
+       ``CNT_PARITY``.
+     - minor
+     - With no tags the bound is 11 words. The states are the link states
+       1 to 4 of ``STATUS``, the fourth LOCKED word is followed by the INIT
+       flit, and a tag word counts only where a TRAIN word would.
+     - Bench runs ``registers`` and ``retrain``.

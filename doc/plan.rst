@@ -267,26 +267,34 @@ software retrain.
 2. Lock. Each slice locks its lanes (``ctl_rx_train`` is pulsed to restart).
 3. Offsets. With all four slices locked, the flit layer drains each slice on
    its own and notes the core cycle at which each slice shows a
-   marker-follow word at its head. The lag of the latest slice behind slice
-   k is summed over four marker intervals, and the offset of slice k is that
-   sum rounded down to whole words (floor(cycles x 0.709 / 4)). A lag from
-   one interval alone can be a core cycle off either way through the pointer
-   synchronizers, and an offset that is too large delays every flit, while
-   one that is too small is taken up by the hold in step 4. An offset above
-   3 restarts the training. The port therefore accepts far slices that lag
-   the latest by up to 3 words, and a larger lag restarts the training. The
-   offsets are sent by ``ctl_rx_offset``; each slice applies its offset at
-   once and locks again.
+   marker-follow word at its head. A measuring window opens at the first
+   such word and closes when all four slices have shown one, or after 12
+   core cycles. The lag of the latest slice behind slice k is summed over
+   four windows, and the offset of slice k is that sum rounded down to whole
+   words (floor(cycles x 0.709 / 4)). A lag from one window alone can be a
+   core cycle off either way through the pointer synchronizers, and an
+   offset that is too large delays every flit, while one that is too small
+   is taken up by the hold in step 4. An offset above 3 (a sum of 23 cycles
+   or more) restarts the training. The port therefore accepts far slices
+   that lag the latest by up to 3 words, and restarts the training for a lag
+   of 4.8 words or more. A lag in between may go either way, depending on
+   how the four readings round. The offsets are sent by ``ctl_rx_offset``;
+   each slice applies its offset at once and locks again.
 
    The marker-follow words of one slice come every 16 words, so the lag
    alone would be read modulo 16 words, and a slice 13 words late would look
    3 words early. Each marker-follow word of the training therefore carries
-   one tag bit (see below), and the flit layer notes every slice's tag in
-   each of the four intervals. Where the four slices' tags differ in any
-   interval, their marker-follow words belong to different marker intervals,
-   and the training restarts. The tags repeat every 16 intervals (256 words),
-   so the far die's PHY and the channel must keep its slices within 252
-   words of each other.
+   a tag bit (see below), and the flit layer notes every slice's tag in each
+   window. Where the four tags of a window differ, the slices' words belong
+   to different marker intervals, and the training restarts. Each window
+   must also open 20 to 25 core cycles after the one before (one interval is
+   22.6 cycles), since a far core reset between two windows restarts the far
+   die's tag sequence, and the tags would then no longer show the lag. The
+   tags repeat every 16 intervals (256 words), and a lag of 251.2 to 256
+   words reads as a lead of up to 4.8 words, which may be accepted, so the
+   far die's PHY and the channel must keep its slices within 251 words of
+   each other. A far die that sends no tags is read as tag 0 in every slice,
+   and for it the bound is 11 words, as without tags.
 
 4. Align. The flit layer drains each slice until its head is a
    marker-follow word and then holds it, until all four heads are. From
@@ -301,19 +309,22 @@ software retrain.
    Neither side leaves training on its own lock alone, so a side never
    stops sending training markers while the other still needs them.
 
-Tag bits. In the TRAIN, OFFSET, ALIGN and EXCHANGE states, the word that
-follows a MARKER or LOCKED word carries the tag of its marker interval. A
-tag of 1 is sent as a DATA word with a zero payload and a header of type 3,
-which every receiver treats like a flit with a parity error, as it does a
-TRAIN word (see Flit format), and a tag of 0 as a TRAIN word. The receiver
-reads the tag as the inverse of the word's parity-error flag, since every UI
-of a TRAIN word fails the parity check. The tag of interval n (the transmit
-slot count divided by 16, modulo 16) is bit n of the de Bruijn sequence 0000
-1001 1010 1111, taken from the left. Any four consecutive tags of it differ
-from any other four, so four intervals that are one to fifteen intervals
-apart always differ in at least one tag. A disabled or active port sends no
-tags, and a far die that sends none is read as tag 0 in every slice, which
-leaves the measurement as it was without tags.
+Tag bits. In the TRAIN, OFFSET, ALIGN and EXCHANGE states (link states 1 to
+4 of ``STATUS``), the word that follows a MARKER or LOCKED word carries the
+tag of its marker interval. A tag of 1 is sent as a DATA word with a zero
+payload and a header of type 3, and a tag of 0 as a TRAIN word. Every
+receiver treats a type-3 word like a flit with a parity error, as it does a
+TRAIN word (see Flit format), so a tag word is never taken as a flit and
+counts in ``CNT_PARITY`` only where a TRAIN word would. The receiver reads
+the tag as the inverse of the word's parity-error flag, since every UI of a
+TRAIN word fails the parity check. The tag of interval n (the transmit slot
+count divided by 16, modulo 16) is bit n of the de Bruijn sequence 0000 1001
+1010 1111, taken from the left. Any four consecutive tags of it differ from
+any other four, so four consecutive intervals that are one to fifteen
+intervals apart always differ in at least one tag. The slot count runs on
+through every training and is set only by a core reset and on entering the
+active state. The word after the fourth LOCKED word of the exchange is the
+INIT flit, and a disabled or active port sends no tags.
 
 The flit layer reads every slice through its registered ``rxf_read`` in each
 of these steps. Draining and the common read follow the rule of the holding
