@@ -40,6 +40,8 @@ module d2d_far_die
   int locked_sent = 0;
   int active_slot = 0;
   int slot_id = 0;
+  int training_markers = 0;
+  bit tag = 1'b0;
 
   // sender
   logic [7:0] next_seq = '0;
@@ -320,7 +322,7 @@ module d2d_far_die
     flit_restart = flit[3];
     seq = flit[15:8];
     ack = flit[23:16];
-    if (error || flit[31:24] != CHECK_BYTE || kind == 2'd3) begin
+    if (error || flit[31:24] != CHECK_BYTE || kind == FLIT_TAG) begin
       if (got_init) begin
         bad_flits++;
         ask_nak();
@@ -509,6 +511,18 @@ module d2d_far_die
     inject_init = 1'b0;
   endfunction
 
+  // a tag of 1 goes as a zero DATA word of flit type 3, a tag of 0 as TRAIN
+  function automatic void send_tag();
+    logic [2047:0] flit;
+    if (tag) begin
+      flit = '0;
+      flit[31:0] = flit_header(FLIT_TAG, 1'b0, 1'b0, 8'h0, 8'h0);
+      push_slot(KIND_DATA, flit, -1, -1);
+    end else begin
+      push_slot(KIND_TRAIN, '0, -1, -1);
+    end
+  endfunction
+
   function automatic void send_slot();
     logic [2047:0] flit;
     bit locked_all;
@@ -516,6 +530,8 @@ module d2d_far_die
       if (train_phase == 0) begin
         locked_all = aligned && far_locked[0] && far_locked[1] && far_locked[2] && far_locked[3];
         push_marker(aligned ? KIND_LOCKED : KIND_MARKER);
+        tag = TAG_SEQUENCE[4'(training_markers)];
+        training_markers++;
         if (locked_all) locked_sent++;
         else locked_sent = 0;
       end else if (train_phase == 1 && locked_sent >= 4) begin
@@ -525,6 +541,8 @@ module d2d_far_die
         for (int k = 0; k < 4; k++) train_seen[k] = 1'b0;
         send_init();
         return;
+      end else if (train_phase == 1) begin
+        send_tag();
       end else begin
         push_slot(KIND_TRAIN, '0, -1, -1);
       end
@@ -582,6 +600,7 @@ module d2d_far_die
     nak_out = 1'b0;
     replay_timer = 0;
     restart = 1'b1;
+    training_markers = 0;
     for (int k = 0; k < 4; k++) begin
       tx_queue[k].delete();
       tx_started[k] = 1'b0;

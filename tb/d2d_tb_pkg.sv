@@ -17,6 +17,10 @@ package d2d_tb_pkg;
   localparam logic [1:0] FLIT_IDLE = 2'd0;
   localparam logic [1:0] FLIT_DATA = 2'd1;
   localparam logic [1:0] FLIT_INIT = 2'd2;
+  localparam logic [1:0] FLIT_TAG = 2'd3;
+
+  // bit n is the training tag of marker interval n, so the sequence 0000 1001 1010 1111 reads from the right
+  localparam logic [15:0] TAG_SEQUENCE = 16'b1111_0101_1001_0000;
 
   typedef logic [LINE_BITS-1:0] line_t;
   typedef logic [22:0] lfsr_t;

@@ -124,7 +124,7 @@
     int late;
     late = 3;
     void'($value$plusargs("late_slice=%d", late));
-    if (test_name == "offsets_wrap") sweep = {13.0};
+    if (test_name == "offsets_wrap") sweep = {13.0, 16.0};
     if ($value$plusargs("late_words=%f", late_words)) sweep = {late_words};
 
     bring_up("offsets");
