@@ -780,6 +780,10 @@ module hackberry_d2d_tb;
     check(spread <= spread_limit_ps, $sformatf("retrain: latency spread %0.0f ps above %0.0f", spread, spread_limit_ps));
     read_counter(REG_CNT_RETRAIN, retrains);
     check(retrains == 20, $sformatf("retrain: CNT_RETRAIN reads %0d after 20 retrainings", retrains));
+
+    // Sign-off runs neither offsets run, so one far slice a marker interval late is tried here
+    // as well. The training must restart, and only the tags tell 13 words late from 3 early.
+    offset_case(3, 13.0);
     drain("retrain");
   endtask
 
