@@ -288,13 +288,14 @@ software retrain.
    window. Where the four tags of a window differ, the slices' words belong
    to different marker intervals, and the training restarts. Each window
    must also open 20 to 25 core cycles after the one before (one interval is
-   22.6 cycles), since a far core reset between two windows restarts the far
-   die's tag sequence, and the tags would then no longer show the lag. The
-   tags repeat every 16 intervals (256 words), and a lag of 251.2 to 256
-   words reads as a lead of up to 4.8 words, which may be accepted, so the
-   far die's PHY and the channel must keep its slices within 251 words of
-   each other. A far die that sends no tags is read as tag 0 in every slice,
-   and for it the bound is 11 words, as without tags.
+   22.6 cycles), or the training restarts, since a far core reset between
+   two windows restarts the far die's tag sequence, and the tags would then
+   no longer show the lag. The tags repeat every 16 intervals (256 words),
+   and a lag of 251.2 to 256 words reads as a lead of up to 4.8 words, which
+   may be accepted, so the far die's PHY and the channel must keep its
+   slices within 251 words of each other. A far die that sends no tags is
+   read as tag 0 in every slice, and for it the bound is 11 words, as
+   without tags.
 
 4. Align. The flit layer drains each slice until its head is a
    marker-follow word and then holds it, until all four heads are. From
@@ -310,21 +311,25 @@ software retrain.
    stops sending training markers while the other still needs them.
 
 Tag bits. In the TRAIN, OFFSET, ALIGN and EXCHANGE states (link states 1 to
-4 of ``STATUS``), the word that follows a MARKER or LOCKED word carries the
-tag of its marker interval. A tag of 1 is sent as a DATA word with a zero
-payload and a header of type 3, and a tag of 0 as a TRAIN word. Every
-receiver treats a type-3 word like a flit with a parity error, as it does a
-TRAIN word (see Flit format), so a tag word is never taken as a flit and
-counts in ``CNT_PARITY`` only where a TRAIN word would. The receiver reads
-the tag as the inverse of the word's parity-error flag, since every UI of a
-TRAIN word fails the parity check. The tag of interval n (the transmit slot
-count divided by 16, modulo 16) is bit n of the de Bruijn sequence 0000 1001
-1010 1111, taken from the left. Any four consecutive tags of it differ from
-any other four, so four consecutive intervals that are one to fifteen
-intervals apart always differ in at least one tag. The slot count runs on
-through every training and is set only by a core reset and on entering the
-active state. The word after the fourth LOCKED word of the exchange is the
-INIT flit, and a disabled or active port sends no tags.
+4 of ``STATUS``), the word in the slot after each marker slot (a slot count
+of 0 modulo 16) carries the tag of its marker interval. That is the word
+after a MARKER or LOCKED word, except in the first interval after the active
+state, where the slot count runs on from the active state and the tag word
+may follow a flit. A tag of 1 is sent as a DATA word with a zero payload and
+a header of type 3, and a tag of 0 as a TRAIN word. Its other header fields
+are those of any header. Every receiver treats a type-3 word like a flit
+with a parity error, as it does a TRAIN word (see Flit format), so a tag
+word is never taken as a flit and counts in ``CNT_PARITY`` only where a
+TRAIN word would. The receiver reads the tag as the inverse of the word's
+parity-error flag, since every UI of a TRAIN word fails the parity check.
+The tag of interval n (the transmit slot count divided by 16, modulo 16) is
+bit n of the de Bruijn sequence 0000 1001 1010 1111, taken from the left.
+Any four consecutive tags of it differ from any other four, so four
+consecutive intervals that are one to fifteen intervals apart always differ
+in at least one tag. The slot count runs on through every training and is
+set only by a core reset and on entering the active state. The word after
+the fourth LOCKED word of the exchange is the INIT flit, and a disabled or
+active port sends no tags.
 
 The flit layer reads every slice through its registered ``rxf_read`` in each
 of these steps. Draining and the common read follow the rule of the holding
