@@ -16,6 +16,7 @@ module hackberry_d2d_tb;
   localparam logic [11:0] REG_CNT_DROP_FULL = 12'h024;
   localparam logic [11:0] REG_EVENTS = 12'h028;
 
+  localparam int STATE_OFFSET = 2;
   localparam int STATE_ACTIVE = 5;
   localparam int TOWARD_FAR = 0;
   localparam int TOWARD_NEAR = 1;
@@ -1194,11 +1195,19 @@ module hackberry_d2d_tb;
     drain("stall");
   endtask
 
+  task automatic check_lost_count(input int lost_far, input int recent, input string what);
+    int dropped;
+    int skipped;
+    skipped = lost[TOWARD_FAR] - lost_far;
+    read_counter(REG_CNT_LOST, dropped);
+    $display("%s: CNT_LOST %0d, %0d payloads lost toward the far die", what, dropped, skipped);
+    check(dropped >= skipped && dropped <= skipped + recent,
+          $sformatf("%s: CNT_LOST reads %0d for %0d payloads lost and %0d in flight", what, dropped, skipped, recent));
+  endtask
+
   task automatic far_reset(input real length, input string what);
     int lost_far;
     int recent;
-    int dropped;
-    int skipped;
     clear_counters();
     recent = far_deliveries_since($realtime - 100.0);
     lost_far = lost[TOWARD_FAR];
@@ -1207,11 +1216,75 @@ module hackberry_d2d_tb;
     u_far.core_reset(length);
     require_link(5000.0, what);
     #300;
-    skipped = lost[TOWARD_FAR] - lost_far;
-    read_counter(REG_CNT_LOST, dropped);
-    $display("%s: CNT_LOST %0d, %0d payloads lost toward the far die", what, dropped, skipped);
-    check(dropped >= skipped && dropped <= skipped + recent,
-          $sformatf("%s: CNT_LOST reads %0d for %0d payloads lost and %0d in flight", what, dropped, skipped, recent));
+    check_lost_count(lost_far, recent, what);
+  endtask
+
+  // The link state and measuring windows are peeked at only to place the reset, because a STATUS
+  // read takes longer than a window. The far tag sequence starts again at the reset, and with the
+  // slices equal the tags still agree, so only the late window can restart the training.
+  task automatic far_reset_in_offset(input real length, input string what);
+    int lost_far;
+    int recent;
+    int retrains;
+    int state;
+    int read_state;
+    int near_before;
+    int far_before;
+    int windows;
+    string states;
+    realtime start;
+    realtime limit;
+    bit caught;
+
+    clear_counters();
+    start = $realtime;
+    lost_far = lost[TOWARD_FAR];
+    start_retrain(what);
+
+    // wait for a window to close in OFFSET
+    limit = $realtime + 2000.0;
+    caught = 1'b0;
+    while (!caught && $realtime < limit) begin
+      @(posedge core_clk);
+      caught = dut.u_link_ctrl.state == 3'(STATE_OFFSET) && dut.u_link_ctrl.groups != 2'd0
+               && dut.u_link_ctrl.phase == 2'd0;
+    end
+    if (!caught) abort_run($sformatf("%s: no measuring window completed in OFFSET", what));
+    windows = int'(dut.u_link_ctrl.groups);
+    $display("[%0.3f ns] %s: far core reset of %0.0f ns in link state %0d after %0d measuring windows",
+             $realtime, what, length, int'(dut.u_link_ctrl.state), windows);
+
+    recent = far_deliveries_since(start - 100.0);
+    mark_lossable(TOWARD_FAR);
+    mark_lossable(TOWARD_NEAR);
+    u_far.core_reset(length);
+
+    // link states through STATUS until active
+    states = "";
+    state = -1;
+    limit = $realtime + 5000.0;
+    while (state != STATE_ACTIVE && $realtime < limit) begin
+      link_state(read_state);
+      if (read_state != state) states = {states, $sformatf(" %0d", read_state)};
+      state = read_state;
+    end
+    require_link(5000.0, what);
+    $display("%s: link states read after the reset:%s", what, states);
+
+    // traffic both ways once active
+    near_before = delivered[TOWARD_NEAR];
+    far_before = delivered[TOWARD_FAR];
+    #300;
+    check(delivered[TOWARD_NEAR] > near_before + 50 && delivered[TOWARD_FAR] > far_before + 50,
+          $sformatf("%s: %0d payloads toward the far die and %0d toward the near die in 300 ns once active", what,
+                    delivered[TOWARD_FAR] - far_before, delivered[TOWARD_NEAR] - near_before));
+    check_lost_count(lost_far, recent, what);
+
+    // the retrain write counts one
+    read_counter(REG_CNT_RETRAIN, retrains);
+    $display("%s: CNT_RETRAIN %0d", what, retrains);
+    check(retrains >= 2, $sformatf("%s: CNT_RETRAIN reads %0d, the training did not restart after the reset",
+                                   what, retrains));
   endtask
 
   task automatic test_far_restart();
@@ -1221,6 +1294,8 @@ module hackberry_d2d_tb;
     far_reset(700.0, "far core reset beyond the marker timeout");
     #300;
     far_reset(40.0, "short far core reset");
+    #300;
+    far_reset_in_offset(40.0, "far core reset between measuring windows");
     drain("far restart");
   endtask
 
