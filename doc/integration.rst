@@ -322,6 +322,12 @@ functional constraints: the clocks, their uncertainties, the windows above as
 ``set_input_delay`` and ``set_output_delay``, and the drivers and loads of the
 lane pins. It reads alone with the top's netlist.
 
+The far die's PHY and the channel must keep the far die's four slices within
+251 words of each other, or within 11 words where the far die sends no
+training tags (specification, section "Alignment of the four slices"). A
+larger lag can be read as a small one, since the tags repeat every 256
+words.
+
 Open items
 ----------
 
@@ -337,9 +343,6 @@ Open items
   and FF in both modes (runs/2026-12-25-flat-shift.rst). The slices' timing
   views are functional only, so a die flow that times the port in shift mode
   with those views does not see the scan paths across a slice's edge.
-- A lag of 12 words or more between the far die's slices is read modulo the
-  16-word marker interval (specification, section "Alignment of the four
-  slices"). The far PHY must keep its slices within 11 words.
 - In one ``make signoff`` from a clean checkout of commit 1e29667, each
   level's whole sign-off run at the release bars said SIGNOFF PASS
   (runs/2026-12-25-release-signoff.rst), and the views above were built in

@@ -166,7 +166,9 @@ plusargs                what it does
                         ``rx_latency_spread_ps`` (at most 709, or
                         ``+spread_limit_ps=N``) is printed. ``CNT_RETRAIN``
                         must read 20, and the four slices of every measured
-                        flit must arrive less than 3.0 ns apart.
+                        flit must arrive less than 3.0 ns apart. The run ends
+                        with the ``offsets_wrap`` case at 13 words, so that
+                        the sign-off command's runs reach the tag check.
 ``+test=errors``        Single-bit errors on data, DBI and parity lanes of every
                         slice, each counted once by ``CNT_PARITY``, NAKed once and
                         replayed once. Two and six back-to-back errors take one
@@ -202,7 +204,15 @@ plusargs                what it does
                         link must retrain and lose no payload.
 ``+test=far_restart``   Far core resets of 700 ns (the near die loses markers
                         for more than 512 words) and of 40 ns, each checked
-                        against ``CNT_LOST``.
+                        against ``CNT_LOST``. Then a training with the slices
+                        equal, in which a 40 ns far core reset falls after
+                        the first measuring window of the OFFSET state. The
+                        next window opens late, so the training must restart
+                        (``CNT_RETRAIN`` at least 2 with the retrain write)
+                        and the link must come up and lose nothing that
+                        ``CNT_LOST`` does not count. The reset is timed by
+                        the link control's state, phase and window count,
+                        read inside the design.
 ``+test=protocol``      Cases from the protocol model: a NAK outside the window,
                         a far replay of flits already taken, acknowledgments held
                         back until the replay timer fires, the far die retraining
@@ -227,7 +237,9 @@ plusargs                what it does
                         are made equal again and the link must come back.
                         ``+late_words=W`` runs one case, ``+late_slice=K``
                         (3 by default) picks the late slice.
-``+test=offsets_wrap``  The same at 13 words.
+``+test=offsets_wrap``  The same at 13 and 16 words, where the training must
+                        restart. Only the tags of the marker-follow words tell
+                        these lags from a lead of 3 words and from none.
 ``+test=directed``      With the port disabled, so that both dies keep sending
                         a training marker every 16 words: every lane of slices 0
                         and 1 trained at slip 0 and of slices 2 and 3 at slip 15,
@@ -298,6 +310,7 @@ a warning, because the bench sets its own time unit), and each run takes
 its twin for the project's simulator (tools/sim.mk) build and run all of them but
 ``symmetry``, whose cases end ``directed``, fourteen in all. The sign-off
 command allows twelve runs and runs every one but ``offsets`` and
+``offsets_wrap``, so ``retrain`` ends with a 13-word case of
 ``offsets_wrap``. In Verilator the fourteen runs take about 40 s together on
 one thread, at about 3 us of simulated time per second (``directed`` takes
 14 us and 3.5 s), and every run
@@ -314,10 +327,10 @@ Results
 -------
 
 The table gives the results with seed 1 and a 0.709 ns core clock, in
-Verilator, on the current RTL. Seeds 1 to 8 of every run but
-``offsets_wrap`` passed, and seeds 1 to 12 of ``far_restart`` and
-``reset_sweep``. Over seeds 1 to 8,
-``rx_latency_spread_ps`` lies between 294 and 487.
+Verilator, on the current RTL (commit dd29e73). Seeds 1 to 8 of every run
+passed on it. Over seeds 1 to 8, ``rx_latency_spread_ps`` lies between 294
+and 487. On the RTL before the training tags, seeds 1 to 12 of
+``far_restart`` and ``reset_sweep`` passed as well.
 
 =================  ===========================================================
 run                result   figures
@@ -330,11 +343,12 @@ run                result   figures
 ``reset_sweep``    pass
 ``registers``      pass
 ``stall``          pass
-``far_restart``    pass     ``CNT_LOST`` 64 for 60 and for 61 payloads lost
+``far_restart``    pass     ``CNT_LOST`` 64 for 60 and for 61 payloads lost;
+                            ``CNT_RETRAIN`` 2 after a reset between windows
 ``protocol``       pass     ``rate_after_held_acks_per_kslot`` 996
 ``lanes``          pass     seeds 1 to 6
 ``offsets``        pass     30 trainings in 4 us at 4.7 and at 5 words
-``offsets_wrap``   fail     link active at 13 words, 13 trainings in 4 us
+``offsets_wrap``   pass     35 trainings in 4 us at 13 and at 16 words
 ``directed``       pass     seeds 1 to 8
 ``symmetry``       pass     seeds 1 to 8
 =================  ===========================================================
@@ -400,20 +414,21 @@ was not changed.
 Misses
 ~~~~~~
 
-Slice offsets past half a marker interval. The ``offsets_wrap`` run fails
-on seeds 1 to 8. The offsets are taken from the core cycles at which each
-slice shows a marker-follow word, and markers come every 16 words, so a slice
-13 words late looks 3 words early. The flit layer then gives the late slice
-an offset of 3 and no fault (a sum of 17 cycles for slice 3, and
-``ctl_rx_offset`` 0xc0), and the link goes through ALIGN and EXCHANGE to ACTIVE with that slice
-16 words behind. About 40 ns later the link falls back to training, and this
-repeats 12 or 13 times in 4 us. No payload was corrupted or lost in these
-runs. In the debug build, lags of 8 and 10 words were also seen from the
-wrong side (as about 8 and 6 words early), but still above 3, so training
-restarted as specified. The
-specification gives no bound on the skew between far slices and no way to
-tell such a lag from an early slice, so whether a lag of 12 words or more
-must be covered is left open.
+Slice offsets past half a marker interval. Up to commit 1e29667 the
+``offsets_wrap`` run failed on seeds 1 to 8. The offsets were taken from the
+core cycles at which each slice shows a marker-follow word, and markers come
+every 16 words, so a slice 13 words late looked 3 words early and was given
+an offset of 3, and the link came up with that slice 16 words behind. It
+fell back to training about 40 ns later, 12 or 13 times in 4 us, and no
+payload was corrupted or lost. The training tags of the specification
+(Alignment of the four slices) fixed it, and the run passes since
+(runs/2026-12-25-marker-tags.rst).
+
+Far reset between measuring windows. No run resets the far die within the
+measuring windows while a slice is more than 11 words late, the case for
+which the window spacing check exists. ``far_restart`` checks the spacing
+check with the slices equal. The far die model also sends its first marker
+as soon as its reset ends, where the RTL sends it 16 words later.
 
 Mutants. The mutant check (``signoff run signoff/hackberry_d2d.toml --only
 mutants``) caught 17 of the 30 mutants drawn over all modules on the eleven
