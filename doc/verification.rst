@@ -210,9 +210,10 @@ plusargs                what it does
                         next window opens late, so the training must restart
                         (``CNT_RETRAIN`` at least 2 with the retrain write)
                         and the link must come up and lose nothing that
-                        ``CNT_LOST`` does not count. The reset is timed by
-                        the link control's state, phase and window count,
-                        read inside the design.
+                        ``CNT_LOST`` does not count. The reset follows by
+                        20 ns the first ``STATUS`` read of OFFSET, which
+                        places it between the first and the fourth window
+                        (5 to 35 ns served on seed 1).
 ``+test=protocol``      Cases from the protocol model: a NAK outside the window,
                         a far replay of flits already taken, acknowledgments held
                         back until the replay timer fires, the far die retraining

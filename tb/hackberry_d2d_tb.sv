@@ -1230,29 +1230,25 @@ module hackberry_d2d_tb;
     int read_state;
     int near_before;
     int far_before;
-    int windows;
     string states;
     realtime start;
     realtime limit;
-    bit caught;
 
     clear_counters();
     start = $realtime;
     lost_far = lost[TOWARD_FAR];
     start_retrain(what);
 
-    // wait for a window to close in OFFSET
+    // The far reset must fall between two measuring windows of the OFFSET state. They start
+    // within one marker interval of entering it and take about four, so the reset follows the
+    // first STATUS read of OFFSET by a fixed delay.
     limit = $realtime + 2000.0;
-    caught = 1'b0;
-    while (!caught && $realtime < limit) begin
-      @(posedge core_clk);
-      caught = dut.u_link_ctrl.state == 3'(STATE_OFFSET) && dut.u_link_ctrl.groups != 2'd0
-               && dut.u_link_ctrl.phase == 2'd0;
-    end
-    if (!caught) abort_run($sformatf("%s: no measuring window completed in OFFSET", what));
-    windows = int'(dut.u_link_ctrl.groups);
-    $display("[%0.3f ns] %s: far core reset of %0.0f ns in link state %0d after %0d measuring windows",
-             $realtime, what, length, int'(dut.u_link_ctrl.state), windows);
+    read_state = -1;
+    while (read_state != STATE_OFFSET && $realtime < limit) link_state(read_state);
+    if (read_state != STATE_OFFSET) abort_run($sformatf("%s: STATUS never read OFFSET", what));
+    #20;
+    $display("[%0.3f ns] %s: far core reset of %0.0f ns, 20 ns after STATUS read OFFSET",
+             $realtime, what, length);
 
     recent = far_deliveries_since(start - 100.0);
     mark_lossable(TOWARD_FAR);
