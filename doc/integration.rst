@@ -334,18 +334,19 @@ Open items
 - The SRAMs are the kit's ``fakeram7_64x256``, with no layout and a typical
   timing view only (see SRAMs).
 - The views of the final layouts were built and read back by
-  ``make handoff handoff-check`` (runs/2026-12-25-handoff-release.rst). No
+  ``make handoff handoff-check`` (runs/2026-12-25-handoff-1.1.rst). No
   tool of the die's own flow has read them yet.
 - The M1 and M2 rails and the V1 vias at the south and north edges reach
   23 nm outside the outline, and the GDS of the final top measures
   440.208 x 244.666 um against the 440.208 x 244.620 um outline.
 - Flat timing of the final layouts meets setup and hold on every clock at SS
-  and FF in both modes (runs/2026-12-25-flat-shift.rst). The slices' timing
-  views are functional only, so a die flow that times the port in shift mode
-  with those views does not see the scan paths across a slice's edge.
-- In one ``make signoff`` from a clean checkout of commit 1e29667, each
-  level's whole sign-off run at the release bars said SIGNOFF PASS
-  (runs/2026-12-25-release-signoff.rst), and the views above were built in
-  that checkout. That ``make signoff`` failed at its bench step, on the
-  13-word lag of the item above (``offsets_wrap``, a listed miss), so the
-  design as a whole is not signed off.
+  and FF in both modes (runs/2026-12-25-release-1.1-signoff.rst). The
+  slices' timing views are functional only, so a die flow that times the
+  port in shift mode with those views does not see the scan paths across a
+  slice's edge.
+- In one ``make signoff`` from a clean checkout of commit 5d474c2
+  (runs/2026-12-25-release-1.1-signoff.rst), the slice's whole sign-off run
+  at the release bars said SIGNOFF PASS and the top's passed every check
+  but ``record``, whose figures were still those of release 1.0. The
+  project's own checks all passed, and the views above were built in that
+  checkout. The design is not signed off by that run.

@@ -745,21 +745,21 @@ estimate was 8% above. ``LANES`` stays at 32, because the count at 32 stays
 under about 395,000 cells, while at 16 the port would come to about 190,000,
 well below the requirements' figure.
 
-The final layouts of the RTL freeze (runs/2026-12-25-slice-outline.rst and
-runs/2026-12-25-top-signoff.rst) hold the counts below, as logic cells
-without taps and fill.
+The final layouts of release 1.1 (runs/2026-12-25-release-1.1-signoff.rst)
+hold the counts below, as logic cells without taps and fill.
 
 =========================  ===========  ===============  =========  ============
 level                      flip-flops   cells as placed  instances  total cells
 =========================  ===========  ===============  =========  ============
 ``d2d_slice``              18,566       73,698           4          294,792
-``hackberry_d2d``, own     24,881       85,946           1          85,946
-port                                                                380,738
+``hackberry_d2d``, own     24,891       81,582           1          81,582
+port                                                                376,374
 =========================  ===========  ===============  =========  ============
 
-The port is 23% above the requirements' 310,000. The top's own cells come to
+The port is 21% above the requirements' 310,000. The top's own cells come to
 about twice the estimate of 40,000 (46,000 with the four-entry receive
-buffer). Synthesis gives 46,405, and the layout adds the rest: 23,860 hold
+buffer). Synthesis gives 46,537, and the layout adds the rest. On the layout
+of release 1.0 (85,946 cells from 46,405) these were 23,860 hold
 buffers, almost all in front of the flit registers of the transmit and
 receive columns (of the 21,239 before the final ECO, 11,613 stood on data
 inputs, from the fabric ports, the SRAM outputs and the slices' ``rxf_*``
