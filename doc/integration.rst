@@ -89,14 +89,14 @@ Drop in the package, the bumps and whatever joins the bumps to the port's M9
 is not in this budget and must be allowed for by the die.
 
 ====================================  ==========  ===============================
-part                                  budget      measured on the earlier layouts
+part                                  budget      measured on the final layouts
 ====================================  ==========  ===============================
-bump points to the slices' M6 pins    2.5%        2.01% VDD, 1.86% VSS
-slice M6 pins to any cell             0.5%        0.28% VDD, 0.31% VSS
+bump points to the slices' M6 pins    2.5%        1.40% VDD, 1.55% VSS
+slice M6 pins to any cell             0.5%        0.311% VDD, 0.319% VSS
 ====================================  ==========  ===============================
 
-The figures are from the run records "Top taps in the channels and SRAM clock
-leaves" (run 2) and "Slice supply drop". By the estimate of the specification
+The figures are from the sign-off runs of release 1.1
+(runs/2026-12-25-release-1.1-signoff.rst, and runs/measurements.rst). By the estimate of the specification
 the port draws about 2.3 W/mm2, some 0.24 W over the outline.
 
 Clocks
@@ -336,6 +336,10 @@ Open items
 - The views of the final layouts were built and read back by
   ``make handoff handoff-check`` (runs/2026-12-25-handoff-1.1.rst). No
   tool of the die's own flow has read them yet.
+- The top's stand-alone functional constraints read -1.2 ps of setup at SS
+  with the top's netlist and parasitics (+25.8 ps at sign-off), since they
+  give the outputs a plain delay from the clock port and lose the credit of
+  the shared clock path.
 - The M1 and M2 rails and the V1 vias at the south and north edges reach
   23 nm outside the outline, and the GDS of the final top measures
   440.208 x 244.666 um against the 440.208 x 244.620 um outline.

@@ -1,0 +1,37 @@
+Hand-off views of release 1.1
+=============================
+
+``make handoff handoff-check THREADS=4`` was run in the clean checkout of
+commit 5d474c2 right after its ``make signoff`` run
+(runs/2026-12-25-release-1.1-signoff.rst), on the layouts that run had built
+(top sha256 c6aef5185d63, slice 26349bcc84b2). The views were written into
+``build/handoff/`` and every one read back, in 3 minutes 20 s::
+
+    scan chains: d2d_slice: 12 chains, 12 traced, 18475 flip-flops, lengths 1418 to 1609
+    scan chains: hackberry_d2d: 64 chains, 64 traced, 98787 flip-flops, lengths 1418 to 1609
+    phy view: 4744 pins, 24 timing rows, receive window 550 to 900 ps, transmit 350 ps before and 30 ps after the edge
+    phy_pins: 4744 rows for 4744 PHY pins of the LEF
+    handoff-check: all 21 passed
+
+The stand-alone constraints, each read with its netlist and parasitics:
+
+=================  ======  =================  =================  ==============
+level              mode    setup SS (ps)      setup FF (ps)      hold FF (ps)
+=================  ======  =================  =================  ==============
+``d2d_slice``      func    +2.0               +55.9              +9.3
+``d2d_slice``      shift   +285.0             +421.1             +9.3
+``hackberry_d2d``  func    -1.2               +151.7             +9.8
+``hackberry_d2d``  shift   +640.6             +675.5             +9.8
+=================  ======  =================  =================  ==============
+
+The slice's views equal those of release 1.0, the slice being the same
+files. The stand-alone constraints give the outputs a plain delay from the
+clock port in place of the mean register arrival and lose the credit for the
+shared clock path, so they read more pessimistically than sign-off. For the
+top's functional mode at SS this now reads -1.2 ps, against +25.8 ps at
+sign-off and +8.0 ps in the views of release 1.0. A die flow that times the
+port with these constraints alone will see that miss. The check that reads
+the views back does not judge slack, so it passed.
+
+PHY view: ``phy_interface.sdc`` reads with the top's netlist (worst setup
++132.7 ps, hold +312.1 ps at the PHY pins).
