@@ -96,7 +96,7 @@ slice M6 pins to any cell             0.5%        0.311% VDD, 0.319% VSS
 ====================================  ==========  ===============================
 
 The figures are from the sign-off runs of release 1.1
-(runs/2026-12-25-release-1.1-signoff.rst, and runs/measurements.rst). By the estimate of the specification
+(runs/2026-12-26-release-1.1-signoff.rst, and runs/measurements.rst). By the estimate of the specification
 the port draws about 2.3 W/mm2, some 0.24 W over the outline.
 
 Clocks
@@ -344,13 +344,12 @@ Open items
   23 nm outside the outline, and the GDS of the final top measures
   440.208 x 244.666 um against the 440.208 x 244.620 um outline.
 - Flat timing of the final layouts meets setup and hold on every clock at SS
-  and FF in both modes (runs/2026-12-25-release-1.1-signoff.rst). The
+  and FF in both modes (runs/2026-12-26-release-1.1-signoff.rst). The
   slices' timing views are functional only, so a die flow that times the
   port in shift mode with those views does not see the scan paths across a
   slice's edge.
-- In one ``make signoff`` from a clean checkout of commit 5d474c2
-  (runs/2026-12-25-release-1.1-signoff.rst), the slice's whole sign-off run
-  at the release bars said SIGNOFF PASS and the top's passed every check
-  but ``record``, whose figures were still those of release 1.0. The
-  project's own checks all passed, and the views above were built in that
-  checkout. The design is not signed off by that run.
+- In one ``make signoff`` from a clean checkout of commit d664e58, whose
+  design files are those of 5d474c2 (runs/2026-12-26-release-1.1-signoff.rst),
+  the sign-off command said SIGNOFF PASS at its release bars on both levels
+  and the project's own checks all passed. The views above were built in
+  that checkout (runs/2026-12-26-handoff-1.1.rst).

@@ -745,7 +745,7 @@ estimate was 8% above. ``LANES`` stays at 32, because the count at 32 stays
 under about 395,000 cells, while at 16 the port would come to about 190,000,
 well below the requirements' figure.
 
-The final layouts of release 1.1 (runs/2026-12-25-release-1.1-signoff.rst)
+The final layouts of release 1.1 (runs/2026-12-26-release-1.1-signoff.rst)
 hold the counts below, as logic cells without taps and fill.
 
 =========================  ===========  ===============  =========  ============

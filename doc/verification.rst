@@ -452,7 +452,8 @@ and again in the release sign-off run of the top on commit 1e29667, whose
 whole run passed (93.3% and 95% against release bars of 85% and 70%,
 runs/2026-12-25-release-signoff.rst). On the RTL with the training tags
 (commit 5d474c2) the release run of runs/2026-12-25-release-1.1-signoff.rst
-caught the same 28 of 30 and 19 of 20, with the same three survivors. One
+caught the same 28 of 30 and 19 of 20, with the same three survivors, and
+so did the signed-off release run of runs/2026-12-26-release-1.1-signoff.rst. One
 control mutant of that draw fell into the new window spacing check (its
 lower bound inverted), and ``lanes`` caught it. Coverage there was 99.1% of
 lines and 98.4% of branches.

@@ -72,4 +72,8 @@ retrain_latency_netlist            simulation   \-                  \-         \
                                                 top +25.8
 2026-12-25-handoff-1.1             hand-off     slice +2.0,         \-         +9.3   \-        \-     \-
                                                 top -1.2
+2026-12-26-release-1.1-signoff     sign-off     slice +37.3,        0          +8.9   \-        0      14,002
+                                                top +25.8
+2026-12-26-handoff-1.1             hand-off     slice +2.0,         \-         +9.3   \-        \-     \-
+                                                top -1.2
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
