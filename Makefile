@@ -83,6 +83,29 @@ $(SLICE_LEF): $(SLICE_RESULTS)/6_final.odb $(SLICE_SDC) $(SLICE_FLOW)/views.tcl
 
 $(SLICE_LIBS): $(SLICE_LEF) ;
 
+# parasitics of each routed level for flat timing and the hand-off
+# The router's own extraction left the top's core_clk setup at SS 5 ps short of
+# sign-off's (runs/2026-12-26-handoff-1.2.rst), so these come from OpenROAD's extractor,
+# on the final DEF with the kit's cut resistance, as sign-off extracts them.
+EXTRACTOR ?= openroad
+SLICE_SPEF := $(SLICE_BUILD)/$(SLICE).spef
+EXTRACT_TECH_LEFS = $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+define extract_parasitics
+	EXTRACT_LEFS="$(1)" EXTRACT_DEF=$(2) EXTRACT_RC=$(ASAP7_PLATFORM)/setRC.tcl \
+	EXTRACT_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules EXTRACT_SPEF=$@.new \
+	$(EXTRACTOR) -exit -no_splash -threads $(THREADS) scripts/extract_parasitics.tcl > $(basename $@)_extract.log 2>&1 \
+		|| { tail -20 $(basename $@)_extract.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+endef
+
+$(SLICE_BUILD)/inputs/spef: $(SLICE_FINAL_DEF) scripts/extract_parasitics.tcl FORCE
+	$(call input_list,$(EXTRACTOR) $(EXTRACT_TECH_LEFS))
+
+$(SLICE_SPEF): $(SLICE_BUILD)/inputs/spef
+	$(call extract_parasitics,$(EXTRACT_TECH_LEFS),$(SLICE_FINAL_DEF))
+
 # clock trees of the routed slice at each corner, from the slice pins
 CLOCK_MAX_SKEW_PS ?= 60
 CLOCK_MAX_INSERTION_PS ?= 380
@@ -193,24 +216,36 @@ $(TOP_GDS): $(TOP_RESULTS)/5_route.odb $(TOP_VIEWS)/d2d_slice.lef
 
 $(TOP_FINAL_DEF) $(TOP_RESULTS)/6_final.odb: $(TOP_GDS) ;
 
+TOP_SPEF := $(TOP_BUILD)/$(TOP).spef
+TOP_EXTRACT_LEFS = $(EXTRACT_TECH_LEFS) $(ASAP7_PLATFORM)/lef/fakeram7_64x256.lef $(TOP_VIEWS)/d2d_slice.lef
+
+$(TOP_BUILD)/inputs/spef: $(TOP_FINAL_DEF) $(TOP_VIEWS)/d2d_slice.lef scripts/extract_parasitics.tcl FORCE
+	$(call input_list,$(EXTRACTOR) $(TOP_EXTRACT_LEFS))
+
+$(TOP_SPEF): $(TOP_BUILD)/inputs/spef
+	$(call extract_parasitics,$(TOP_EXTRACT_LEFS),$(TOP_FINAL_DEF))
+
+.PHONY: spef
+spef: $(SLICE_SPEF) $(TOP_SPEF)
+
 # measure: flat timing, Gray buses and the targets that sign-off leaves out
 include tools/measure.mk
 
 MEASURE_BUILD := build/measure
 MEASURE_CORNERS := slow:SS fast:FF
+# shift mode is timed flat at every corner of the hand-off, against which handoff-check compares
+FLAT_SHIFT_CORNERS := slow:SS typical:TT fast:FF
 MEASURE_BENCH ?= build/tb_top
 MEASURE_REPORTS ?= build/signoff
-# the sign-off run that the measured layouts belong to, named in the tables
-MEASURE_RUN ?=
 
 # each level's final netlist, SPEF and DEF, or its placed DEF with placement parasitics until it is routed
 routed = $(and $(wildcard $(1)/6_final.v),$(wildcard $(1)/6_final.spef))
 SLICE_MEASURE_DEF = $(firstword $(wildcard $(SLICE_FINAL_DEF) $(SLICE_RESULTS)/6_final.def) $(SLICE_PLACED))
 TOP_MEASURE_DEF = $(firstword $(wildcard $(TOP_FINAL_DEF) $(TOP_RESULTS)/6_final.def) $(TOP_PLACED))
 SLICE_MEASURE_NETLIST = $(if $(call routed,$(SLICE_RESULTS)),$(SLICE_RESULTS)/6_final.v,$(MEASURE_BUILD)/$(SLICE).v)
-SLICE_MEASURE_SPEF = $(if $(call routed,$(SLICE_RESULTS)),$(SLICE_RESULTS)/6_final.spef,$(MEASURE_BUILD)/$(SLICE).spef)
+SLICE_MEASURE_SPEF = $(if $(call routed,$(SLICE_RESULTS)),$(SLICE_SPEF),$(MEASURE_BUILD)/$(SLICE).spef)
 TOP_MEASURE_NETLIST = $(if $(call routed,$(TOP_RESULTS)),$(TOP_RESULTS)/6_final.v,$(MEASURE_BUILD)/$(TOP).v)
-TOP_MEASURE_SPEF = $(if $(call routed,$(TOP_RESULTS)),$(TOP_RESULTS)/6_final.spef,$(MEASURE_BUILD)/$(TOP).spef)
+TOP_MEASURE_SPEF = $(if $(call routed,$(TOP_RESULTS)),$(TOP_SPEF),$(MEASURE_BUILD)/$(TOP).spef)
 MEASURE_LAYOUTS = slice $(SLICE_MEASURE_SPEF)$(if $(call routed,$(SLICE_RESULTS)),, estimated from $(SLICE_MEASURE_DEF)), \
 	top $(TOP_MEASURE_SPEF)$(if $(call routed,$(TOP_RESULTS)),, estimated from $(TOP_MEASURE_DEF))
 
@@ -231,7 +266,7 @@ define estimate_parasitics
 endef
 
 .PHONY: measure measure-parasitics flat-timing gray-buses measurements
-measure-parasitics:
+measure-parasitics: $(if $(call routed,$(SLICE_RESULTS)),$(SLICE_SPEF)) $(if $(call routed,$(TOP_RESULTS)),$(TOP_SPEF))
 	$(if $(call routed,$(SLICE_RESULTS)),,$(call estimate_parasitics,$(SLICE),$(SLICE_MEASURE_DEF),$(MEASURE_TECH_LEFS),,$(SLICE_SDC)))
 	$(if $(call routed,$(TOP_RESULTS)),,$(call estimate_parasitics,$(TOP),$(TOP_MEASURE_DEF),$(MEASURE_TECH_LEFS) \
 		$(MEASURE_MACRO_LEFS),$(TOP_VIEWS)/d2d_slice_slow.lib $(MEASURE_SRAM_LIB),$(TOP_SDC)))
@@ -240,8 +275,8 @@ MEASURE_FLAT = FLAT_TOP_NETLIST=$(TOP_MEASURE_NETLIST) FLAT_TOP_SPEF=$(TOP_MEASU
 	FLAT_SLICE_NETLIST=$(SLICE_MEASURE_NETLIST) FLAT_SLICE_SPEF=$(SLICE_MEASURE_SPEF) FLAT_SLICE_SDC=$(SLICE_SDC)
 
 # the top's own view (slices by their Liberty) first, then the flat port, at each corner,
-# and the flat port once more in shift mode; the functional boundary table of both corners
-# is gathered into boundary.tsv
+# and the flat port in shift mode at every corner; the functional boundary table of both
+# corners is gathered into boundary.tsv
 flat-timing: measure-parasitics
 	@mkdir -p $(MEASURE_BUILD); rm -f $(MEASURE_BUILD)/boundary*.tsv $(MEASURE_BUILD)/top_view_*.tsv; \
 	status=0; for corner in $(MEASURE_CORNERS); do \
@@ -257,6 +292,9 @@ flat-timing: measure-parasitics
 			$(MEASURE_TIMER) scripts/flat_timing.tcl > $(MEASURE_BUILD)/flat_timing_$$name.log 2>&1 \
 			|| { grep -q '^FLAT TIMING' $(MEASURE_BUILD)/flat_timing_$$name.log || tail -5 $(MEASURE_BUILD)/flat_timing_$$name.log; status=1; }; \
 		sed -n '/^corner/,$$p' $(MEASURE_BUILD)/flat_timing_$$name.log | grep -v '^Current instance'; \
+	done; \
+	for corner in $(FLAT_SHIFT_CORNERS); do \
+		name=$${corner%%:*}; libs="$(call asap7_libs,$${corner##*:},RVT LVT SLVT) $(MEASURE_SRAM_LIB)"; \
 		$(MEASURE_FLAT) FLAT_LIBS="$$libs" FLAT_CORNER=$$name FLAT_MODE=shift \
 			FLAT_BOUNDARY=$(MEASURE_BUILD)/boundary_shift_$$name.tsv FLAT_REPORT=$(MEASURE_BUILD)/flat_timing_shift_$$name.rpt \
 			BOUNDARY_LIMIT_PS=10 CORE_MAX_SKEW_PS=120 CORE_MAX_INSERTION_PS=650 SLICE_MAX_SKEW_PS=60 SLICE_MAX_INSERTION_PS=380 \
@@ -277,7 +315,7 @@ gray-buses: measure-parasitics scripts/gray_table.py
 			|| { tail -3 $(MEASURE_BUILD)/gray_buses_$$name.log; status=1; }; \
 	done; \
 	python3 scripts/gray_table.py --slow $(MEASURE_BUILD)/gray_buses_slow.tsv --fast $(MEASURE_BUILD)/gray_buses_fast.tsv \
-		--layouts "$(strip $(MEASURE_LAYOUTS))" --run "$(MEASURE_RUN)" --output runs/gray_buses.rst || status=1; exit $$status
+		--layouts "$(strip $(MEASURE_LAYOUTS))" --output $(MEASURE_BUILD)/gray_buses.rst || status=1; exit $$status
 
 # the bench logs come from make -f tools/sim.mk bench, the reports from a whole sign-off run of each level
 measurements: scripts/measurements.py
@@ -286,7 +324,15 @@ measurements: scripts/measurements.py
 		--slice-report $(MEASURE_REPORTS)/$(SLICE)/report.json --top-report $(MEASURE_REPORTS)/$(TOP)/report.json \
 		--slice-limits signoff/$(SLICE).limits.toml --top-limits signoff/$(TOP).limits.toml \
 		--workload-log $(MEASURE_BENCH)/verilator-workload.log --retrain-log $(MEASURE_BENCH)/verilator-retrain.log \
-		--output runs/measurements.rst
+		--output $(MEASURE_BUILD)/measurements.rst
+
+# The tables are written under build/, so that a run leaves the checkout as it was.
+# record-tables copies them into runs/ with the name of the run that made them.
+RECORDED_TABLES := gray_buses.rst measurements.rst
+RECORD_RUN ?=
+.PHONY: record-tables
+record-tables:
+	python3 scripts/record_tables.py --run "$(RECORD_RUN)" --into runs $(addprefix $(MEASURE_BUILD)/,$(RECORDED_TABLES))
 
 measure:
 	@status=0; for target in flat-timing gray-buses measurements; do \

@@ -7,7 +7,6 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--slow", required=True)
 parser.add_argument("--fast", required=True)
 parser.add_argument("--layouts", required=True, help="which netlists and parasitics the tables were timed on")
-parser.add_argument("--run", default="", help="the sign-off run whose layouts these are")
 parser.add_argument("--max-delay-ps", type=float, default=500.0)
 parser.add_argument("--max-skew-ps", type=float, default=80.0)
 parser.add_argument("--output", required=True)
@@ -91,7 +90,9 @@ text = [
     "the spread of the bits' arrival at those pins, launch clock latency included. Each bus must",
     f"arrive within {arguments.max_delay_ps:.0f} ps with at most {arguments.max_skew_ps:.0f} ps of skew at both corners.",
     "",
-    f"Timed on: {arguments.layouts}." + (f" These are the layouts of {arguments.run}." if arguments.run else ""),
+    f"Timed on: {arguments.layouts}.",
+    "",
+    "Run: not recorded.",
     "",
     rule, line(header), rule, *map(line, rows), rule, "",
 ]

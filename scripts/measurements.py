@@ -215,6 +215,8 @@ text = [
     "",
     f"Layouts: slice {arguments.slice_def}, top {arguments.top_def}.",
     "",
+    "Run: not recorded.",
+    "",
     rule, line(header), rule, *map(line, results), rule, "",
 ]
 Path(arguments.output).write_text("\n".join(text))
