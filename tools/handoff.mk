@@ -12,9 +12,9 @@ HANDOFF_CELL_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_CELL_LEFS)
 
 # what each level's hand-off is made from; the layout files are hashed, never prerequisites,
 # so that no hand-off target starts a layout stage
-HANDOFF_SLICE_SOURCES = $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
+HANDOFF_SLICE_SOURCES = $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.v $(SLICE_SPEF) \
 	$(SLICE_GDS) $(SLICE_LEF) $(SLICE_LIBS)
-HANDOFF_TOP_SOURCES = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+HANDOFF_TOP_SOURCES = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_SPEF) \
 	$(TOP_GDS) $(TOP_VIEWS)/d2d_slice.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/d2d_slice_$(corner).lib) \
 	$(SLICE_RESULTS)/6_final.v
 HANDOFF_SETTINGS = $(LAYPNR) $(shell $(LAYPNR) -version 2>/dev/null | head -1) $(HANDOFF_CORNERS) $(HANDOFF_MODES)
@@ -36,24 +36,24 @@ $(HANDOFF)/inputs/phy: $(HANDOFF)/inputs/$(SLICE) $(HANDOFF)/inputs/$(TOP) scrip
 	$(call input_list)
 
 # stand-alone constraints of every mode and corner: level, results folder, constraints,
-# macro LEFs, macro libraries (with $$name for the corner's name)
+# macro LEFs, macro libraries (with $$name for the corner's name), parasitics
 define handoff_sdc
 	@for corner in $(HANDOFF_CORNERS); do name=$${corner%%:*}; for mode in $(HANDOFF_MODES); do \
 		HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $(4)" HANDOFF_LIBS="$(call asap7_libs,$${corner##*:},RVT LVT SLVT) $(5)" \
-		HANDOFF_ODB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef HANDOFF_SDC=$(3) \
+		HANDOFF_ODB=$(2)/6_final.odb HANDOFF_SPEF=$(6) HANDOFF_SDC=$(3) \
 		HANDOFF_MODE=$$mode HANDOFF_CORNER=$$name HANDOFF_OUT=$(@D)/$(1)_$${mode}_$$name.sdc \
 		$(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)/sdc_$${mode}_$$name.log 2>&1 \
 			|| { tail -20 $(HANDOFF)/logs/$(1)/sdc_$${mode}_$$name.log; exit 1; }; \
-		grep '^resolved' $(HANDOFF)/logs/$(1)/sdc_$${mode}_$$name.log | sed "s/^/$(1) $$mode $$name: /"; \
+		grep -E '^(kept|reference) ' $(HANDOFF)/logs/$(1)/sdc_$${mode}_$$name.log | sed "s/^/$(1) $$mode $$name: /"; \
 	done; done
 endef
 
-# GDS, netlist and SPEF as the layout wrote them; one SPEF, because the kit has one
-# extraction corner, and every Liberty corner is timed with it
+# GDS and netlist as the layout wrote them, and the SPEF as sign-off extracts it; one SPEF,
+# because the kit has one extraction corner, and every Liberty corner is timed with it
 define handoff_copies
 	cp $(2) $(@D)/$(1).gds
 	cp $(3)/6_final.v $(@D)/$(1).v
-	cp $(3)/6_final.spef $(@D)/$(1).spef
+	cp $(4) $(@D)/$(1).spef
 endef
 
 # scan chains traced through the netlist, with their lengths and inversions
@@ -73,37 +73,37 @@ handoff: $(HANDOFF)/$(SLICE)/SHA256SUMS $(HANDOFF)/$(TOP)/SHA256SUMS $(HANDOFF)/
 $(HANDOFF)/$(SLICE)/SHA256SUMS: $(HANDOFF)/inputs/$(SLICE)
 	$(call handoff_need,$(HANDOFF_SLICE_SOURCES) $(SLICE_SDC))
 	rm -rf $(@D) $(HANDOFF)/logs/$(SLICE) && mkdir -p $(@D) $(HANDOFF)/logs/$(SLICE)
-	$(call handoff_copies,$(SLICE),$(SLICE_GDS),$(SLICE_RESULTS))
+	$(call handoff_copies,$(SLICE),$(SLICE_GDS),$(SLICE_RESULTS),$(SLICE_SPEF))
 	cp $(SLICE_LEF) $(SLICE_LIBS) $(@D)/
 	$(call handoff_chains,$(SLICE),)
-	$(call handoff_sdc,$(SLICE),$(SLICE_RESULTS),$(SLICE_SDC),,)
+	$(call handoff_sdc,$(SLICE),$(SLICE_RESULTS),$(SLICE_SDC),,,$(SLICE_SPEF))
 	$(handoff_sums)
 
 # the top's LEF and Liberty come from its final layout here, one laypnr session a corner
 $(HANDOFF)/$(TOP)/SHA256SUMS: $(HANDOFF)/inputs/$(TOP)
 	$(call handoff_need,$(HANDOFF_TOP_SOURCES) $(TOP_SDC))
 	rm -rf $(@D) $(HANDOFF)/logs/$(TOP) && mkdir -p $(@D) $(HANDOFF)/logs/$(TOP)
-	$(call handoff_copies,$(TOP),$(TOP_GDS),$(TOP_RESULTS))
+	$(call handoff_copies,$(TOP),$(TOP_GDS),$(TOP_RESULTS),$(TOP_SPEF))
 	$(call handoff_chains,$(TOP),--block $(SLICE)=$(SLICE_RESULTS)/6_final.v)
 	grep -v '^[[:space:]]*set_driving_cell' $(TOP_SDC) > $(HANDOFF)/logs/$(TOP)/views.sdc
 	@for corner in $(HANDOFF_CORNERS); do name=$${corner%%:*}; \
 		VIEW_LEFS="$(HANDOFF_CELL_LEFS) $(TOP_VIEWS)/d2d_slice.lef $(HANDOFF_SRAM_LEF)" \
 		VIEW_LIBS="$(call asap7_libs,$${corner##*:},RVT LVT SLVT) $(TOP_VIEWS)/d2d_slice_$$name.lib $(HANDOFF_SRAM_LIB)" \
-		VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+		VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_SPEF) \
 		VIEW_SDC=$(HANDOFF)/logs/$(TOP)/views.sdc VIEW_NAME=$$name VIEW_DIR=$(@D) \
 		$(HANDOFF_TIMER) $(TOP_FLOW)/views.tcl > $(HANDOFF)/logs/$(TOP)/views_$$name.log 2>&1 \
 			|| { tail -20 $(HANDOFF)/logs/$(TOP)/views_$$name.log; exit 1; }; \
 		echo "$(TOP) views: $$name"; \
 	done
 	$(call handoff_sdc,$(TOP),$(TOP_RESULTS),$(TOP_SDC),$(TOP_VIEWS)/d2d_slice.lef $(HANDOFF_SRAM_LEF), \
-		$(TOP_VIEWS)/d2d_slice_$$name.lib $(HANDOFF_SRAM_LIB))
+		$(TOP_VIEWS)/d2d_slice_$$name.lib $(HANDOFF_SRAM_LIB),$(TOP_SPEF))
 	$(handoff_sums)
 
 # PHY view: pins and lane timing of the top, with the clock arrival at the slice's lane
 # registers behind its clock pins, at every corner
 define phy_session
 	HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $(4)" HANDOFF_LIBS="$(call asap7_libs,$${corner##*:},RVT LVT SLVT) $(5)" \
-	HANDOFF_ODB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef HANDOFF_SDC=$(3) HANDOFF_MODE=func \
+	HANDOFF_ODB=$(2)/6_final.odb HANDOFF_SPEF=$(6) HANDOFF_SDC=$(3) HANDOFF_MODE=func \
 	PHY_CORNER=$$name PHY_TABLE=$(HANDOFF)/logs/phy/$(1)_$$name.tsv PHY_PINS=$(HANDOFF)/logs/phy/pins.tsv \
 	$(HANDOFF_TIMER) scripts/phy_$(1).tcl > $(HANDOFF)/logs/phy/$(1)_$$name.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/phy/$(1)_$$name.log; exit 1; }
@@ -114,9 +114,9 @@ HANDOFF_CORNER_NAMES = $(foreach corner,$(HANDOFF_CORNERS),$(firstword $(subst :
 $(HANDOFF)/phy/SHA256SUMS: $(HANDOFF)/inputs/phy $(HANDOFF)/$(TOP)/SHA256SUMS
 	rm -rf $(@D) $(HANDOFF)/logs/phy && mkdir -p $(@D) $(HANDOFF)/logs/phy
 	@for corner in $(HANDOFF_CORNERS); do name=$${corner%%:*}; \
-		$(call phy_session,slice,$(SLICE_RESULTS),$(SLICE_SDC),,) && \
+		$(call phy_session,slice,$(SLICE_RESULTS),$(SLICE_SDC),,,$(SLICE_SPEF)) && \
 		$(call phy_session,top,$(TOP_RESULTS),$(TOP_SDC),$(TOP_VIEWS)/d2d_slice.lef $(HANDOFF_SRAM_LEF), \
-			$(TOP_VIEWS)/d2d_slice_$$name.lib $(HANDOFF_SRAM_LIB)) || exit 1; \
+			$(TOP_VIEWS)/d2d_slice_$$name.lib $(HANDOFF_SRAM_LIB),$(TOP_SPEF)) || exit 1; \
 		echo "phy timing: $$name"; \
 	done
 	python3 scripts/phy_view.py --pins $(HANDOFF)/logs/phy/pins.tsv --corners $(HANDOFF_CORNER_NAMES) \
@@ -129,8 +129,27 @@ $(HANDOFF)/phy/SHA256SUMS: $(HANDOFF)/inputs/phy $(HANDOFF)/$(TOP)/SHA256SUMS
 # view, and at each corner and mode the netlist linked with the Liberty views, its SPEF
 # and its constraints, with report_checks. The top links with the slice's hand-off.
 # A session that stops, or warns while it reads the timing views, fails the check.
+# Each constraint file must give every path group the slack of the sign-off run of its
+# layout, mode and corner within HANDOFF_TOLERANCE_PS, and shift mode across the slice's
+# edge, timed flat from the hand-off, the slack of the flat run.
 HANDOFF_CHECK_LOGS := $(HANDOFF)/logs/check
 HANDOFF_CHECK = $(HANDOFF_TIMER) scripts/handoff_check.tcl
+# The constraint files are timed in OpenSTA, as sign-off times them. laypnr's timer read the
+# slice's stand-alone functional constraints at 13.6 ps of core_clk setup at SS, where sign-off
+# and OpenSTA read 37.3 ps (runs/2026-12-26-handoff-1.2.rst).
+HANDOFF_STA ?= sta
+HANDOFF_TIMING_CHECK = $(HANDOFF_STA) -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff_check.tcl
+HANDOFF_TOLERANCE_PS ?= 2
+
+# The kit's ICG cells give their clock arc the condition (ENA) + (!ENA * SE), under
+# which OpenSTA passes no rising edge once SE is held at 1, so that in shift mode every
+# gated register would lose its clock. The timing sessions read run-time copies of the
+# sequential Liberty files without that condition.
+HANDOFF_CHECK_LIBERTY = $(HANDOFF_CHECK_LOGS)/liberty
+HANDOFF_ICG_CONDITION = when : "(ENA) + (!ENA \* SE)";
+handoff_check_libs = $(foreach lib,$(call asap7_libs,$(1),RVT LVT SLVT),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_CHECK_LIBERTY)/$(notdir $(lib)),$(lib)))
+HANDOFF_SIGNOFF ?= $(MEASURE_REPORTS)
+HANDOFF_FLAT ?= $(MEASURE_BUILD)
 
 define handoff_check_level
 	check sums_$(1) sh -c "cd $(HANDOFF)/$(1) && sha256sum --check --quiet SHA256SUMS"; \
@@ -139,20 +158,45 @@ define handoff_check_level
 		CHECK_LEF=$(HANDOFF)/$(1)/$(1).lef CHECK_VIEWS="$(foreach view,slow typical fast,$(HANDOFF)/$(1)/$(1)_$(view).lib)" \
 		$(HANDOFF_CHECK); \
 	for corner in $(HANDOFF_CORNERS); do name=$${corner%%:*}; for mode in $(HANDOFF_MODES); do \
-		check $(1)_$${mode}_$$name env CHECK_KIND=timing CHECK_LEVEL=$(1) CHECK_LEFS="$(HANDOFF_CELL_LEFS) $(2)" \
-			CHECK_LIBS="$(call asap7_libs,$${corner##*:},RVT LVT SLVT) $(3)" CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
-			CHECK_SPEF=$(HANDOFF)/$(1)/$(1).spef CHECK_SDC=$(HANDOFF)/$(1)/$(1)_$${mode}_$$name.sdc $(HANDOFF_CHECK); \
+		check $(1)_$${mode}_$$name env CHECK_KIND=timing CHECK_LEVEL=$(1) \
+			CHECK_LIBS="$(call handoff_check_libs,$${corner##*:}) $(3)" CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+			CHECK_SPEF=$(HANDOFF)/$(1)/$(1).spef CHECK_SDC=$(HANDOFF)/$(1)/$(1)_$${mode}_$$name.sdc \
+			CHECK_SETUP_REPORT=$(HANDOFF_SIGNOFF)/$(1)/timing/$$mode/$${corner##*:}/setup.rpt \
+			CHECK_HOLD_REPORT=$(HANDOFF_SIGNOFF)/$(1)/timing/$$mode/$${corner##*:}/hold.rpt \
+			CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) $(HANDOFF_TIMING_CHECK); \
 	done; done
+endef
+
+# shift mode across the slice's edge: both levels flat, at each corner, in the timer of the
+# flat run that it is compared with
+define handoff_check_flat
+	for corner in $(HANDOFF_CORNERS); do name=$${corner%%:*}; \
+		check flat_$$name env CHECK_KIND=flat CHECK_LEVEL=$(TOP) CHECK_SLICE=$(SLICE) \
+			CHECK_LIBS="$(call asap7_libs,$${corner##*:},RVT LVT SLVT) $(HANDOFF_SRAM_LIB)" \
+			CHECK_NETLIST=$(HANDOFF)/$(TOP)/$(TOP).v CHECK_SPEF=$(HANDOFF)/$(TOP)/$(TOP).spef \
+			CHECK_SDC=$(HANDOFF)/$(TOP)/$(TOP)_shift_$$name.sdc \
+			CHECK_SLICE_NETLIST=$(HANDOFF)/$(SLICE)/$(SLICE).v CHECK_SLICE_SPEF=$(HANDOFF)/$(SLICE)/$(SLICE).spef \
+			CHECK_SLICE_SDC=$(HANDOFF)/$(SLICE)/$(SLICE)_shift_$$name.sdc \
+			CHECK_FLAT_REPORT=$(HANDOFF_FLAT)/flat_timing_shift_$$name.rpt \
+			CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) $(MEASURE_TIMER) scripts/handoff_check.tcl; \
+	done
 endef
 
 HANDOFF_TOP_MACRO_LEFS = $(HANDOFF)/$(SLICE)/$(SLICE).lef $(HANDOFF_SRAM_LEF)
 HANDOFF_PHY_PIN_NAMES = ^ *PIN \(tx_lane_\|rx_lane_\|tx_clk[0-3]$$\|rx_clk[0-3]$$\)
 
 handoff-check:
-	@rm -rf $(HANDOFF_CHECK_LOGS) && mkdir -p $(HANDOFF_CHECK_LOGS); passed=0; failed=""; \
+	@rm -rf $(HANDOFF_CHECK_LOGS) && mkdir -p $(HANDOFF_CHECK_LIBERTY)
+	@for lib in $(filter %.lib,$(foreach corner,SS TT FF,$(call asap7_libs,$(corner),RVT LVT SLVT))); do \
+		case $$lib in *_SEQ_*) ;; *) continue;; esac; \
+		copy=$(HANDOFF_CHECK_LIBERTY)/$$(basename $$lib); grep -v '$(HANDOFF_ICG_CONDITION)' $$lib > $$copy; \
+		dropped=$$(( $$(wc -l < $$lib) - $$(wc -l < $$copy) )); \
+		[ $$dropped -gt 0 ] || { echo "handoff-check: no ICG clock condition in $$lib"; exit 1; }; \
+	done
+	@passed=0; failed=""; \
 	check() { \
 		item=$$1; shift; log=$(HANDOFF_CHECK_LOGS)/$$item.log; \
-		if "$$@" > $$log 2>&1 && { case $$item in *_func_*|*_shift_*|phy_sdc) ! grep -q WARNING $$log;; esac; }; then \
+		if "$$@" > $$log 2>&1 && { case $$item in *_func_*|*_shift_*|phy_sdc) ! grep -qi warning $$log;; esac; }; then \
 			passed=$$((passed + 1)); grep -E '^[a-z0-9_]+: ' $$log | grep -v '^read ' || true; \
 		else \
 			failed="$$failed $$item"; echo "FAIL $$item:"; grep -E 'WARNING|ERROR|Error|missing|FAIL|not ' $$log | tail -4; \
@@ -161,14 +205,16 @@ handoff-check:
 	$(call handoff_check_level,$(SLICE),,,); \
 	$(call handoff_check_level,$(TOP),$(HANDOFF_TOP_MACRO_LEFS),$(HANDOFF)/$(SLICE)/$(SLICE)_$$name.lib $(HANDOFF_SRAM_LIB), \
 		--inside $(SLICE) --stubs fakeram7_64x256); \
+	$(handoff_check_flat); \
 	check sums_phy sh -c "cd $(HANDOFF)/phy && sha256sum --check --quiet SHA256SUMS"; \
 	check phy_pins sh -c "lanes=\$$(grep -c '$(HANDOFF_PHY_PIN_NAMES)' $(HANDOFF)/$(TOP)/$(TOP).lef); \
 		rows=\$$(tail -n +2 $(HANDOFF)/phy/phy_pins.csv | wc -l); echo \"phy_pins: \$$rows rows for \$$lanes PHY pins of the LEF\"; \
 		[ \$$lanes -gt 0 ] && [ \$$rows -eq \$$lanes ]"; \
 	corner=$(firstword $(HANDOFF_CORNERS)); name=$${corner%%:*}; \
-	check phy_sdc env CHECK_KIND=timing CHECK_LEVEL=$(TOP) CHECK_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF_TOP_MACRO_LEFS)" \
-		CHECK_LIBS="$(call asap7_libs,$${corner##*:},RVT LVT SLVT) $(HANDOFF)/$(SLICE)/$(SLICE)_$$name.lib $(HANDOFF_SRAM_LIB)" \
+	check phy_sdc env CHECK_KIND=timing CHECK_LEVEL=$(TOP) \
+		CHECK_LIBS="$(call handoff_check_libs,$${corner##*:}) $(HANDOFF)/$(SLICE)/$(SLICE)_$$name.lib $(HANDOFF_SRAM_LIB)" \
 		CHECK_NETLIST=$(HANDOFF)/$(TOP)/$(TOP).v CHECK_SPEF=$(HANDOFF)/$(TOP)/$(TOP).spef \
-		CHECK_SDC=$(HANDOFF)/phy/phy_interface.sdc $(HANDOFF_CHECK); \
+		CHECK_SDC=$(HANDOFF)/phy/phy_interface.sdc $(HANDOFF_TIMING_CHECK); \
+	grep -h ' ps, reference ' $(HANDOFF_CHECK_LOGS)/*.log > $(HANDOFF_CHECK_LOGS)/slack_table.txt || true; \
 	if [ -n "$$failed" ]; then echo "handoff-check: $$passed passed, failed:$$failed"; exit 1; fi; \
 	echo "handoff-check: all $$passed passed"
