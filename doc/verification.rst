@@ -78,6 +78,13 @@ an active far die retrain, as the specification requires of both sides.
 
 A far core reset clears its sequence state, sends training words without
 markers for the length of the reset and then trains with ``restart`` set.
+Its word schedule then starts as the port's slot count does after a core
+reset (Alignment of the four slices, tag bits), so the first word is the tag
+word of interval 0 and the first marker is the 16th word after the release.
+The far die starts the same way when it is first enabled. Words that a late
+slice holds beyond the other slices stand for its lag in the PHY and the
+channel and are still sent after the reset, so a slice keeps its lag across
+a far reset of any length.
 
 Every DATA word that decodes with good parity is also checked against the DBI
 rule. In each UI a byte group with its DBI bit set may carry at most three

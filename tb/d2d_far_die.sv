@@ -36,12 +36,16 @@ module d2d_far_die
   bit active = 1'b0;
   bit aligned = 1'b0;
   bit got_init = 1'b0;
-  int train_phase = 0;
   int locked_sent = 0;
   int active_slot = 0;
   int slot_id = 0;
-  int training_markers = 0;
   bit tag = 1'b0;
+
+  // Out of reset the word schedule starts as the port's slot count does. Slot 0 is the tag
+  // word of interval 0 and the first marker goes in slot 15, so train_phase counts one ahead
+  // of the slot and the first marker carries tag number 1.
+  int train_phase = 1;
+  int training_markers = 1;
 
   // sender
   logic [7:0] next_seq = '0;
@@ -568,7 +572,12 @@ module d2d_far_die
 
   // link layer clock
   always @(posedge far_clk) begin
-    if (enabled && !quiet) begin
+    if (quiet) begin
+      for (int k = 0; k < 4; k++) rx_queue[k].delete();
+
+      // training words keep a late slice's backlog moving behind its lag
+      for (int pass = 0; pass < 2; pass++) if (tx_depth() < 3) push_slot(KIND_TRAIN, '0, -1, -1);
+    end else if (enabled) begin
       if (train_seen[0] || train_seen[1] || train_seen[2] || train_seen[3]) begin
         if (active) retrain();
         else if (aligned) got_init = 1'b0;
@@ -590,8 +599,10 @@ module d2d_far_die
     end
   end
 
-  // far core reset: the line carries training words without markers until it ends
+  // Far core reset: the line carries training words without markers until it ends, and the
+  // first marker after it is the 16th word, as at power-up.
   task automatic core_reset(input realtime length);
+    int common;
     quiet = 1'b1;
     retrain();
     next_seq = '0;
@@ -600,9 +611,15 @@ module d2d_far_die
     nak_out = 1'b0;
     replay_timer = 0;
     restart = 1'b1;
-    training_markers = 0;
+    train_phase = 1;
+    training_markers = 1;
+    tag = TAG_SEQUENCE[0];
+
+    // Only the slots still queued in every slice are the port's own. The words that a late slice
+    // holds beyond them stand for its lag in the PHY and the channel, which the reset leaves alone.
+    common = tx_depth();
     for (int k = 0; k < 4; k++) begin
-      tx_queue[k].delete();
+      repeat (common) void'(tx_queue[k].pop_back());
       tx_started[k] = 1'b0;
     end
     #(length);
