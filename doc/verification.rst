@@ -157,136 +157,164 @@ Runs
 
 Every run takes ``+test=NAME`` and an optional ``+seed=N``.
 
-======================  ==========================================================
-plusargs                what it does
-======================  ==========================================================
-``+test=workload``      Sustained traffic both ways at full rate with random
-                        ``fab_rx_ready`` stalls of one to four cycles (5% chance
-                        after at least 12 ready cycles). Prints
-                        ``flits_per_kslot`` (at least 990) and ``rx_latency_ps``
-                        (at most 11,000) over 3,000 ns, then checks that no
-                        counter and no ``EVENTS`` bit moved.
-``+test=retrain``       20 software retrainings under traffic, each with new
-                        rx_clk phases and launch times and no drift. The worst
-                        latency after each is printed with the rx_clk phases
-                        and launch times drawn for it, and
-                        ``rx_latency_spread_ps`` (at most 709, or
-                        ``+spread_limit_ps=N``) is printed. ``CNT_RETRAIN``
-                        must read 20, and the four slices of every measured
-                        flit must arrive less than 3.0 ns apart. The run ends
-                        with the ``offsets_wrap`` case at 13 words, so that
-                        the sign-off command's runs reach the tag check.
-``+test=errors``        Single-bit errors on data, DBI and parity lanes of every
-                        slice, each counted once by ``CNT_PARITY``, NAKed once and
-                        replayed once. Two and six back-to-back errors take one
-                        NAK each, and the rate after recovery is printed as
-                        ``recovered_flits_per_kslot``. Errors toward the far die
-                        each cause one replay (``CNT_REPLAY``). A NAK lost to an
-                        error is covered by the replay timer.
-``+test=drift``         Two trainings with lanes at slip 15 and deskew 3, slip 0
-                        and deskew 0, slip 15 and deskew 0 and slip 0 and deskew
-                        1, each drifting one UI both ways, with no retraining and
-                        at most one parity error per drift. A lane moved two UI
-                        from its trained slip must retrain and set its ``EVENTS``
-                        bit.
-``+test=resets``        Each reset alone (``core_rst_n``, ``tx_rst_n``,
-                        ``rx_rst_n0..3``) at a random time in traffic, 9 ns to
-                        15 ns long, with a register write waiting at the port and
-                        ``fab_tx_valid`` held high across it.
-``+test=reset_sweep``   Each reset alone and all together at the minimum length
-                        of 9 ns, started at successive cycles after a
-                        ``fab_tx`` transfer (core and tx resets) or an rx_clk
-                        edge (rx resets).
-``+test=registers``     Reset values, unused addresses, the width of
-                        ``REPLAY_TIMEOUT``, retrain while training in each
-                        training state that a read can catch, counter reads while
-                        the counter counts (the reads must add up to the 50
-                        injected errors), ``EVENTS`` write-1-to-clear, and
-                        clearing link enable in traffic.
-``+test=stall``         A 300-cycle ``fab_rx_ready`` stall (flits dropped with the
-                        receive buffer full, NAKed, replayed, none lost), a far
-                        die whose buffer stays full for 200 ns, and core_clk
-                        slowed to 1.3 ns for 400 ns, after which every slice must
-                        show an underrun and an overrun in ``EVENTS`` and the
-                        link must retrain and lose no payload.
-``+test=far_restart``   Far core resets of 700 ns (the near die loses markers
-                        for more than 512 words) and of 40 ns, each checked
-                        against ``CNT_LOST``. Then a training with the slices
-                        equal, in which a 40 ns far core reset falls after
-                        the first measuring window of the OFFSET state. The
-                        next window opens late, so the training must restart
-                        (``CNT_RETRAIN`` at least 2 with the retrain write)
-                        and the link must come up and lose nothing that
-                        ``CNT_LOST`` does not count. The reset follows by
-                        20 ns the first ``STATUS`` read of OFFSET, which
-                        places it between the first and the fourth window
-                        (5 to 35 ns served on seed 1).
-``+test=protocol``      Cases from the protocol model: a NAK outside the window,
-                        a far replay of flits already taken, acknowledgments held
-                        back until the replay timer fires, the far die retraining
-                        on its own, and a lost INIT.
-``+test=lanes``         Two trainings with every lane of every slice at a random
-                        delay of 1 to 45 UI, each followed by a drift of every
-                        lane by one UI at the same marker and back, with no
-                        retraining and no ``EVENTS`` bit. Then one lane in each
-                        slice moves two UI from its trained slip, and every slice
-                        must report its loss of alignment.
-``+test=offsets``       One far slice made late by 2.5, 3.2 and 3.5 words, where
-                        the link must come up and stay up without another
-                        training, and by 4.7 and 5 words, where it must keep
-                        restarting its training (at least three trainings in
-                        4 us, ``STATUS`` never past OFFSET, far die never
-                        active). The lag is measured where each slot finishes
-                        at the lane pins, with all launch times at 200 ps, and
-                        the rx_clk pauses are set from it. A lag within half a
-                        word of 4 fails as having no verdict, because the
-                        offsets are summed over four marker intervals that can
-                        each be a core cycle off. After each case the slices
-                        are made equal again and the link must come back.
-                        ``+late_words=W`` runs one case, ``+late_slice=K``
-                        (3 by default) picks the late slice.
-``+test=offsets_wrap``  The same at 13 and 16 words, where the training must
-                        restart. Only the tags of the marker-follow words tell
-                        these lags from a lead of 3 words and from none.
-``+test=directed``      With the port disabled, so that both dies keep sending
-                        a training marker every 16 words: every lane of slices 0
-                        and 1 trained at slip 0 and of slices 2 and 3 at slip 15,
-                        at deskew 0 to 2, all moved one UI early, back, late and
-                        back with no loss of alignment (slips -1 and 16 reached).
-                        LOCKED markers with MARKER on lanes 0 to 19, then 12 to
-                        31, must clear the far-locked bits of ``STATUS``. One
-                        marker bit wrong on each lane in turn must be a loss of
-                        alignment in every slice, which must lock again once the
-                        pattern is right. 440 ns without a marker must leave
-                        ``EVENTS`` clear and 600 ns must set all four loss bits.
-                        After a core reset every counter reads 0. Then, with the
-                        link active and traffic both ways, even lanes at deskew 2
-                        and odd lanes at deskew 3, then the other way round: no
-                        parity error in 300 ns, none when every lane drifts one
-                        UI late, at most one flit when they drift back. Last, one slice's marker a word
-                        late must make the link retrain once (``CNT_RETRAIN``
-                        1) and lose no payload. The run ends with the symmetry
-                        cases below.
-``+test=symmetry``      The symmetry cases alone. With the port disabled, every
-                        lane of every slice at the
-                        same delay and every slice at the same clock phases and
-                        launch time, so that the four slices' bits of
-                        ``STATUS`` and ``EVENTS`` must always agree. A core reset
-                        at each of the 16 slips, released at each of the 16
-                        words of a marker interval, after which ``STATUS`` is
-                        read until all four slices are locked (300 ns at most).
-                        Six more in which every lane moves one UI between its
-                        candidate and its confirming marker, and sixteen at slip
-                        8 in which one marker word carries a marker pattern one
-                        UI early (at slip 7), with the release time swept so
-                        that one of them reaches the lanes in the word in which
-                        the search changes halves. Seventeen pauses of
-                        core_clk of 6 ns, 48 words apart, each of which must set
-                        the overrun bit of every slice. Last, the rx resets are
-                        released with core_clk stopped until the lanes have
-                        locked, and ``STATUS`` is read zero to three cycles
-                        after core_clk starts again.
-======================  ==========================================================
+========================  ==========================================================
+plusargs                  what it does
+========================  ==========================================================
+``+test=workload``        Sustained traffic both ways at full rate with random
+                          ``fab_rx_ready`` stalls of one to four cycles (5% chance
+                          after at least 12 ready cycles). Prints
+                          ``flits_per_kslot`` (at least 990) and ``rx_latency_ps``
+                          (at most 11,000) over 3,000 ns, then checks that no
+                          counter and no ``EVENTS`` bit moved.
+``+test=retrain``         20 software retrainings under traffic, each with new
+                          rx_clk phases and launch times and no drift. The worst
+                          latency after each is printed with the rx_clk phases
+                          and launch times drawn for it, and
+                          ``rx_latency_spread_ps`` (at most 709, or
+                          ``+spread_limit_ps=N``) is printed. ``CNT_RETRAIN``
+                          must read 20, and the four slices of every measured
+                          flit must arrive less than 3.0 ns apart. The run ends
+                          with the ``offsets_wrap`` case at 13 words, so that
+                          the sign-off command's runs reach the tag check.
+``+test=errors``          Single-bit errors on data, DBI and parity lanes of every
+                          slice, each counted once by ``CNT_PARITY``, NAKed once and
+                          replayed once. Two and six back-to-back errors take one
+                          NAK each, and the rate after recovery is printed as
+                          ``recovered_flits_per_kslot``. Errors toward the far die
+                          each cause one replay (``CNT_REPLAY``). A NAK lost to an
+                          error is covered by the replay timer.
+``+test=drift``           Two trainings with lanes at slip 15 and deskew 3, slip 0
+                          and deskew 0, slip 15 and deskew 0 and slip 0 and deskew
+                          1, each drifting one UI both ways, with no retraining and
+                          at most one parity error per drift. A lane moved two UI
+                          from its trained slip must retrain and set its ``EVENTS``
+                          bit.
+``+test=resets``          Each reset alone (``core_rst_n``, ``tx_rst_n``,
+                          ``rx_rst_n0..3``) at a random time in traffic, 9 ns to
+                          15 ns long, with a register write waiting at the port and
+                          ``fab_tx_valid`` held high across it.
+``+test=reset_sweep``     Each reset alone and all together at the minimum length
+                          of 9 ns, started at successive cycles after a
+                          ``fab_tx`` transfer (core and tx resets) or an rx_clk
+                          edge (rx resets).
+``+test=registers``       Reset values, unused addresses, the width of
+                          ``REPLAY_TIMEOUT``, retrain while training in each
+                          training state that a read can catch, counter reads while
+                          the counter counts (the reads must add up to the 50
+                          injected errors), ``EVENTS`` write-1-to-clear, and
+                          clearing link enable in traffic.
+``+test=stall``           A 300-cycle ``fab_rx_ready`` stall (flits dropped with the
+                          receive buffer full, NAKed, replayed, none lost), a far
+                          die whose buffer stays full for 200 ns, and core_clk
+                          slowed to 1.3 ns for 400 ns, after which every slice must
+                          show an underrun and an overrun in ``EVENTS`` and the
+                          link must retrain and lose no payload.
+``+test=far_restart``     Far core resets of 700 ns (the near die loses markers
+                          for more than 512 words) and of 40 ns, each checked
+                          against ``CNT_LOST``. Then a training with the slices
+                          equal, in which a 40 ns far core reset falls after
+                          the first measuring window of the OFFSET state. The
+                          next window opens late, so the training must restart
+                          (``CNT_RETRAIN`` at least 2 with the retrain write)
+                          and the link must come up and lose nothing that
+                          ``CNT_LOST`` does not count. The reset follows by
+                          20 ns the first ``STATUS`` read of OFFSET, which
+                          places it between the first and the fourth window
+                          (5 to 35 ns served on seed 1).
+``+test=protocol``        Cases from the protocol model: a NAK outside the window,
+                          a far replay of flits already taken, acknowledgments held
+                          back until the replay timer fires, the far die retraining
+                          on its own, and a lost INIT.
+``+test=lanes``           Two trainings with every lane of every slice at a random
+                          delay of 1 to 45 UI, each followed by a drift of every
+                          lane by one UI at the same marker and back, with no
+                          retraining and no ``EVENTS`` bit. Then one lane in each
+                          slice moves two UI from its trained slip, and every slice
+                          must report its loss of alignment.
+``+test=offsets``         One far slice made late by 2.5, 3.2 and 3.5 words, where
+                          the link must come up and stay up without another
+                          training, and by 4.7 and 5 words, where it must keep
+                          restarting its training (at least three trainings in
+                          4 us, ``STATUS`` never past OFFSET, far die never
+                          active). The lag is measured where each slot finishes
+                          at the lane pins, with all launch times at 200 ps, and
+                          the rx_clk pauses are set from it. A lag within half a
+                          word of 4 fails as having no verdict, because the
+                          offsets are summed over four marker intervals that can
+                          each be a core cycle off. After each case the slices
+                          are made equal again and the link must come back.
+                          ``+late_words=W`` runs one case, ``+late_slice=K``
+                          (3 by default) picks the late slice.
+``+test=offsets_wrap``    The same at 13 and 16 words, where the training must
+                          restart. Only the tags of the marker-follow words tell
+                          these lags from a lead of 3 words and from none.
+``+test=far_reset_late``  One far slice made 13 and then 18 words late, placed
+                          at the pins as in ``offsets_wrap``, and two far core
+                          resets of 40 ns in the measuring windows of OFFSET in
+                          each case. A reset follows the first marker-follow
+                          word of the three early slices that reaches the pins
+                          after ``STATUS`` reads OFFSET. That word belongs to
+                          one of the first three windows, so the window that
+                          the reset takes away is at most the fourth. The first
+                          reset is taken in the first OFFSET state and the
+                          second in the first one whose word carries tag number
+                          15. For the second, every window before the reset and
+                          the first two after it carry equal tags in all four
+                          slices, and only the window spacing check can restart
+                          the training. After each reset the training must
+                          restart (``STATUS`` back to TRAIN within 400 ns,
+                          ``CNT_RETRAIN`` at least 1), and neither ``STATUS``
+                          nor the far die may pass OFFSET while the slice is
+                          late. The slices are then made equal, and the link must
+                          come up, carry traffic both ways, lose nothing that
+                          ``CNT_LOST`` does not count, and stay active for
+                          500 ns with ``CNT_RETRAIN`` and ``CNT_PARITY`` at 0.
+                          The run prints the time of each reset and the windows
+                          replayed from the marker-follow words at the pins,
+                          which the near die sees one receive latency later.
+                          ``+late_words=W``, ``+late_slice=K``,
+                          ``+far_reset_ns=N`` (40) and ``+reset_delay_ns=N``
+                          (0, the time from the marker-follow word to the
+                          reset) change the case.
+``+test=directed``        With the port disabled, so that both dies keep sending
+                          a training marker every 16 words: every lane of slices 0
+                          and 1 trained at slip 0 and of slices 2 and 3 at slip 15,
+                          at deskew 0 to 2, all moved one UI early, back, late and
+                          back with no loss of alignment (slips -1 and 16 reached).
+                          LOCKED markers with MARKER on lanes 0 to 19, then 12 to
+                          31, must clear the far-locked bits of ``STATUS``. One
+                          marker bit wrong on each lane in turn must be a loss of
+                          alignment in every slice, which must lock again once the
+                          pattern is right. 440 ns without a marker must leave
+                          ``EVENTS`` clear and 600 ns must set all four loss bits.
+                          After a core reset every counter reads 0. Then, with the
+                          link active and traffic both ways, even lanes at deskew 2
+                          and odd lanes at deskew 3, then the other way round: no
+                          parity error in 300 ns, none when every lane drifts one
+                          UI late, at most one flit when they drift back. Last, one slice's marker a word
+                          late must make the link retrain once (``CNT_RETRAIN``
+                          1) and lose no payload. The run ends with the symmetry
+                          cases below.
+``+test=symmetry``        The symmetry cases alone. With the port disabled, every
+                          lane of every slice at the
+                          same delay and every slice at the same clock phases and
+                          launch time, so that the four slices' bits of
+                          ``STATUS`` and ``EVENTS`` must always agree. A core reset
+                          at each of the 16 slips, released at each of the 16
+                          words of a marker interval, after which ``STATUS`` is
+                          read until all four slices are locked (300 ns at most).
+                          Six more in which every lane moves one UI between its
+                          candidate and its confirming marker, and sixteen at slip
+                          8 in which one marker word carries a marker pattern one
+                          UI early (at slip 7), with the release time swept so
+                          that one of them reaches the lanes in the word in which
+                          the search changes halves. Seventeen pauses of
+                          core_clk of 6 ns, 48 words apart, each of which must set
+                          the overrun bit of every slice. Last, the rx resets are
+                          released with core_clk stopped until the lanes have
+                          locked, and ``STATUS`` is read zero to three cycles
+                          after core_clk starts again.
+========================  ==========================================================
 
 Review findings
 ---------------

@@ -47,6 +47,10 @@ module d2d_far_die
   int train_phase = 1;
   int training_markers = 1;
 
+  // tag number of each marker-follow slot of the training, -1 for other slots
+  int follow_interval [4096];
+  int tag_interval = -1;
+
   // sender
   logic [7:0] next_seq = '0;
   logic [7:0] ack_base = '0;
@@ -146,6 +150,7 @@ module d2d_far_die
     for (int i = 0; i < 4096; i++) begin
       serial_slot[i] = -1;
       serial_sends[i] = 0;
+      follow_interval[i] = -1;
     end
   end
 
@@ -424,6 +429,7 @@ module d2d_far_die
   function automatic void push_slot(input logic [1:0] kind, input logic [2047:0] flit, input int error_slice,
                                     input int error_bit);
     tx_entry_t entry;
+    follow_interval[slot_id % 4096] = -1;
     for (int k = 0; k < 4; k++) begin
       entry.kind = kind;
       entry.data = flit[512*k +: 512];
@@ -518,6 +524,8 @@ module d2d_far_die
   // a tag of 1 goes as a zero DATA word of flit type 3, a tag of 0 as TRAIN
   function automatic void send_tag();
     logic [2047:0] flit;
+    int slot;
+    slot = slot_id;
     if (tag) begin
       flit = '0;
       flit[31:0] = flit_header(FLIT_TAG, 1'b0, 1'b0, 8'h0, 8'h0);
@@ -525,6 +533,7 @@ module d2d_far_die
     end else begin
       push_slot(KIND_TRAIN, '0, -1, -1);
     end
+    follow_interval[slot % 4096] = tag_interval;
   endfunction
 
   function automatic void send_slot();
@@ -535,6 +544,7 @@ module d2d_far_die
         locked_all = aligned && far_locked[0] && far_locked[1] && far_locked[2] && far_locked[3];
         push_marker(aligned ? KIND_LOCKED : KIND_MARKER);
         tag = TAG_SEQUENCE[4'(training_markers)];
+        tag_interval = training_markers % 16;
         training_markers++;
         if (locked_all) locked_sent++;
         else locked_sent = 0;
@@ -614,6 +624,7 @@ module d2d_far_die
     train_phase = 1;
     training_markers = 1;
     tag = TAG_SEQUENCE[0];
+    tag_interval = -1;
 
     // Only the slots still queued in every slice are the port's own. The words that a late slice
     // holds beyond them stand for its lag in the PHY and the channel, which the reset leaves alone.

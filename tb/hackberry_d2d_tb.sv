@@ -1219,9 +1219,8 @@ module hackberry_d2d_tb;
     check_lost_count(lost_far, recent, what);
   endtask
 
-  // The link state and measuring windows are peeked at only to place the reset, because a STATUS
-  // read takes longer than a window. The far tag sequence starts again at the reset, and with the
-  // slices equal the tags still agree, so only the late window can restart the training.
+  // The far tag sequence starts again at the reset, and with the slices equal the tags still
+  // agree, so only the late window can restart the training.
   task automatic far_reset_in_offset(input real length, input string what);
     int lost_far;
     int recent;
@@ -1413,7 +1412,8 @@ module hackberry_d2d_tb;
     real watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
     watchdog_ns = (test_name == "retrain") ? 40000.0 : (test_name == "reset_sweep") ? 20000.0 :
-                  (test_name.substr(0, 6) == "offsets") ? 30000.0 : (test_name == "directed") ? 30000.0 : 12000.0;
+                  (test_name.substr(0, 6) == "offsets") ? 30000.0 : (test_name == "directed") ? 30000.0 :
+                  (test_name == "far_reset_late") ? 30000.0 : 12000.0;
     #(watchdog_ns);
     abort_run($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
   end
@@ -1445,6 +1445,7 @@ module hackberry_d2d_tb;
       "protocol": test_protocol();
       "lanes": test_lanes();
       "offsets", "offsets_wrap": test_offsets();
+      "far_reset_late": test_far_reset_late();
       "directed": begin
         // sign-off allows twelve runs, so the symmetry cases close this one
         test_directed();
