@@ -6,7 +6,7 @@ VERILATOR ?= verilator
 BENCH_TOP := hackberry_d2d_tb
 BENCH_BUILD := build/tb_top
 BENCH_TESTS := workload retrain errors drift resets reset_sweep registers stall far_restart protocol lanes \
-	offsets offsets_wrap directed
+	offsets offsets_wrap far_reset_late directed
 BENCH_FILES = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' tb/top_tb.f)
 BENCH_RTL = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*-f/d' -e '/^[[:space:]]*$$/d' rtl/slice.f rtl/top.f)
 BENCH_SEED ?= 1
@@ -56,6 +56,29 @@ bench-four-state:
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	echo "$(BENCH_FOUR_STATE_TEST) from X: $${verdict:-no verdict} (exit $$status, $$log)"; \
 	test "$$status" = 0 && test "$$verdict" = "BENCH PASS"
+
+# far resets inside the measuring windows of a late slice, seeds 1 to 8, four at a time; a seed
+# passes only with BENCH PASS as its verdict and exit 0 within the time limit
+FAR_RESET_SEEDS ?= 1 2 3 4 5 6 7 8
+FAR_RESET_JOBS ?= 4
+FAR_RESET_LIMIT ?= 300
+FAR_RESET_BUILD := $(BENCH_BUILD)/far_reset
+
+.PHONY: bench-far-reset
+
+bench-far-reset: $(BENCH_BUILD)/verilator/tb
+	@mkdir -p $(FAR_RESET_BUILD) && rm -f $(FAR_RESET_BUILD)/*.log $(FAR_RESET_BUILD)/verdicts.txt
+	@echo $(FAR_RESET_SEEDS) | tr ' ' '\n' | xargs -P $(FAR_RESET_JOBS) -I SEED sh -c \
+		'log=$(FAR_RESET_BUILD)/seedSEED.log; \
+		timeout $(FAR_RESET_LIMIT) $(BENCH_BUILD)/verilator/tb +test=far_reset_late +seed=SEED \
+			+period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		status=$$?; \
+		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+		ended=$$(grep -oE "finish at [0-9.]+[munp]?s" $$log | cut -d" " -f3); \
+		echo "seed SEED: $${verdict:-no verdict} (exit $$status, simulated $${ended:-?})" >> $(FAR_RESET_BUILD)/verdicts.txt' \
+		|| true
+	@sort -t' ' -k2n $(FAR_RESET_BUILD)/verdicts.txt
+	@test $$(grep -c ': BENCH PASS (exit 0,' $(FAR_RESET_BUILD)/verdicts.txt) = $(words $(FAR_RESET_SEEDS))
 
 # receive latency after each of the 20 retrainings, seeds 1 to 8, written up in runs/
 RETRAIN_SEEDS ?= 1 2 3 4 5 6 7 8
