@@ -324,8 +324,10 @@ specification.
        before, else the training restarts. A far reset leaves a gap of more
        than one interval, since the first marker after it comes 16 words
        after its release.
-     - Reasoned only. No bench run resets the far die within the four
-       measured windows of a slice that is more than 11 words late.
+     - Bench run ``far_reset_late``. Far resets of 40 ns inside the
+       windows restart the training with a slice 13 or 18 words late. A
+       9 ns reset 3 ns after a window brings the link up 16 words out at
+       18 words on seeds 2, 6 and 7 (a miss of the test plan).
    * - 29
      - A lag of 4.0 words is accepted with an offset of 3 when the four
        readings sum to 22 cycles, so the rule that a lag above 3 words

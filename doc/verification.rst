@@ -249,33 +249,33 @@ plusargs                  what it does
                           restart. Only the tags of the marker-follow words tell
                           these lags from a lead of 3 words and from none.
 ``+test=far_reset_late``  One far slice made 13 and then 18 words late, placed
-                          at the pins as in ``offsets_wrap``, and two far core
-                          resets of 40 ns in the measuring windows of OFFSET in
-                          each case. A reset follows the first marker-follow
-                          word of the three early slices that reaches the pins
-                          after ``STATUS`` reads OFFSET. That word belongs to
-                          one of the first three windows, so the window that
-                          the reset takes away is at most the fourth. The first
-                          reset is taken in the first OFFSET state and the
-                          second in the first one whose word carries tag number
-                          15. For the second, every window before the reset and
+                          at the pins as in ``offsets_wrap``, and three far core
+                          resets in the measuring windows of OFFSET in each
+                          case. A reset follows the first marker-follow word of
+                          the three early slices that reaches the pins after
+                          ``STATUS`` reads OFFSET. That word belongs to one of
+                          the first three windows, so the window that the reset
+                          takes away is at most the fourth. The first reset
+                          (40 ns) is taken in the first OFFSET state, and the
+                          second (40 ns) and third (9 ns, 3 ns after the word)
+                          each in the first one whose word carries tag number
+                          15. For those two, every window before the reset and
                           the first two after it carry equal tags in all four
                           slices, and only the window spacing check can restart
                           the training. After each reset the training must
                           restart (``STATUS`` back to TRAIN within 400 ns,
                           ``CNT_RETRAIN`` at least 1), and neither ``STATUS``
-                          nor the far die may pass OFFSET while the slice is
-                          late. The slices are then made equal, and the link must
-                          come up, carry traffic both ways, lose nothing that
-                          ``CNT_LOST`` does not count, and stay active for
-                          500 ns with ``CNT_RETRAIN`` and ``CNT_PARITY`` at 0.
-                          The run prints the time of each reset and the windows
+                          nor the far die may pass OFFSET. The slices are then
+                          made equal, and the link must come up, carry traffic
+                          both ways, lose nothing that ``CNT_LOST`` does not
+                          count, and stay active for 500 ns with
+                          ``CNT_RETRAIN`` and ``CNT_PARITY`` at 0. The run
+                          prints the time of each reset and the windows
                           replayed from the marker-follow words at the pins,
                           which the near die sees one receive latency later.
                           ``+late_words=W``, ``+late_slice=K``,
-                          ``+far_reset_ns=N`` (40) and ``+reset_delay_ns=N``
-                          (0, the time from the marker-follow word to the
-                          reset) change the case.
+                          ``+far_reset_ns=N`` (40), ``+short_reset_ns=N`` (9)
+                          and ``+short_delay_ns=N`` (3) change the case.
 ``+test=directed``        With the port disabled, so that both dies keep sending
                           a training marker every 16 words: every lane of slices 0
                           and 1 trained at slip 0 and of slices 2 and 3 at slip 15,
@@ -333,6 +333,7 @@ finding     runs
             cannot show the late pointer path itself)
 15          ``workload`` (``EVENTS`` underrun bits stay 0)
 17          ``retrain``, ``protocol``
+28          ``far_reset_late``, ``far_restart``
 ==========  =================================================================
 
 Running
@@ -344,15 +345,18 @@ builds it with ``--binary --timing`` (``--timescale 1ns/1ps`` only silences
 a warning, because the bench sets its own time unit), and each run takes
 ``+test=NAME`` and ``+period_ns=0.709``. ``make bench`` and
 its twin for the project's simulator (tools/sim.mk) build and run all of them but
-``symmetry``, whose cases end ``directed``, fourteen in all. The sign-off
-command allows twelve runs and runs every one but ``offsets`` and
-``offsets_wrap``, so ``retrain`` ends with a 13-word case of
-``offsets_wrap``. In Verilator the fourteen runs take about 40 s together on
-one thread, at about 3 us of simulated time per second (``directed`` takes
-14 us and 3.5 s), and every run
-has a watchdog in simulated time (40 us for ``retrain``, 30 us for
-``offsets``, ``offsets_wrap`` and ``directed``, 20 us for
-``reset_sweep``, 12 us for the others).
+``symmetry``, whose cases end ``directed``, fifteen in all. The sign-off
+command allows twelve runs and runs every one but ``offsets``,
+``offsets_wrap`` and ``far_reset_late``, so ``retrain`` ends with a 13-word
+case of ``offsets_wrap``. In Verilator the fourteen sign-off and offset runs
+take about 40 s together on one thread, at about 3 us of simulated time per
+second (``directed`` takes 14 us and 3.5 s), and ``far_reset_late`` adds
+about 3 s. Every run has a watchdog in simulated time (40 us for
+``retrain``, 30 us for ``offsets``, ``offsets_wrap``, ``far_reset_late`` and
+``directed``, 20 us for ``reset_sweep``, 12 us for the others).
+``make bench-far-reset`` runs ``far_reset_late`` with seeds 1 to 8, four at
+a time, prints one verdict line a seed and fails unless all eight end with
+``BENCH PASS`` and exit 0 within 300 s.
 
 Verilator starts every register at 0, which hides a register that reaches the
 lanes before it is written. ``make bench-four-state`` therefore runs
@@ -363,31 +367,38 @@ Results
 -------
 
 The table gives the results with seed 1 and a 0.709 ns core clock, in
-Verilator, on the current RTL (commit dd29e73). Seeds 1 to 8 of every run
-passed on it. Over seeds 1 to 8, ``rx_latency_spread_ps`` lies between 294
-and 487. On the RTL before the training tags, seeds 1 to 12 of
-``far_restart`` and ``reset_sweep`` passed as well.
+Verilator, on the current RTL (last changed at commit dfce7a9) with the far
+die that sends its first marker as the 16th word after its reset. With that
+far die every run passed on seed 1, ``far_restart``, ``offsets`` and
+``offsets_wrap`` passed on seeds 1 to 8, and ``far_reset_late`` failed on
+seeds 2, 6 and 7 (see below). The other runs were last run on seeds 2 to 8
+with the earlier far die, which sent its first marker at once, and passed.
+Over those seeds ``rx_latency_spread_ps`` lay between 294 and 487. On the
+RTL before the training tags, seeds 1 to 12 of ``far_restart`` and
+``reset_sweep`` passed as well.
 
-=================  ===========================================================
-run                result   figures
-=================  ===========================================================
-``workload``       pass     ``flits_per_kslot`` 995, ``rx_latency_ps`` 8,516
-``retrain``        pass     ``rx_latency_spread_ps`` 311
-``errors``         pass     ``recovered_flits_per_kslot`` 996
-``drift``          pass
-``resets``         pass
-``reset_sweep``    pass
-``registers``      pass
-``stall``          pass
-``far_restart``    pass     ``CNT_LOST`` 64 for 60 and for 61 payloads lost;
-                            ``CNT_RETRAIN`` 2 after a reset between windows
-``protocol``       pass     ``rate_after_held_acks_per_kslot`` 996
-``lanes``          pass     seeds 1 to 6
-``offsets``        pass     30 trainings in 4 us at 4.7 and at 5 words
-``offsets_wrap``   pass     35 trainings in 4 us at 13 and at 16 words
-``directed``       pass     seeds 1 to 8
-``symmetry``       pass     seeds 1 to 8
-=================  ===========================================================
+===================  ===========================================================
+run                  result   figures
+===================  ===========================================================
+``workload``         pass     ``flits_per_kslot`` 996, ``rx_latency_ps`` 8,516
+``retrain``          pass     ``rx_latency_spread_ps`` 278
+``errors``           pass     ``recovered_flits_per_kslot`` 996
+``drift``            pass
+``resets``           pass
+``reset_sweep``      pass
+``registers``        pass
+``stall``            pass
+``far_restart``      pass     ``CNT_LOST`` 64 for 60 payloads lost, twice;
+                              ``CNT_RETRAIN`` 2 after a reset between windows
+``protocol``         pass     ``rate_after_held_acks_per_kslot`` 996
+``lanes``            pass     seeds 1 to 6
+``offsets``          pass     29 and 30 trainings in 4 us at 4.7 and 5 words
+``offsets_wrap``     pass     35 trainings in 4 us at 13 and at 16 words
+``far_reset_late``   pass     six resets, each restarting the training;
+                              seeds 2, 6 and 7 fail
+``directed``         pass     seeds 1 to 8
+``symmetry``         pass     seeds 1 to 8
+===================  ===========================================================
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -447,6 +458,88 @@ elastic buffer plays no part in it. The ``offsets`` run places the lag at the
 pins and passes on seeds 1 to 8, and on seed 2 with slice 0 late. The RTL
 was not changed.
 
+Far reset in the measuring windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every 40 ns reset of ``far_reset_late`` restarted the training, at 13 and at
+18 words on seeds 1 to 8. The windows replayed at the pins show how. At 13
+words the early slices' first window after the reset opens alone, and the
+late slice's next one opens 18.3 cycles later, below the 20 allowed. At 18
+words the late slice's last marker-follow word from before the reset opens a
+window alone 25.4 cycles after the last complete window, and the early
+slices' first window after the reset opens 60.6 to 62.1 cycles after that.
+With the window spacing check tied off in a copy of the RTL (``interval_fault``
+held at 0), the run with the two 40 ns resets of each case failed on all
+eight seeds. The reset at tag number 15 brought the link up with the
+18-word slice on every seed and with the 13-word slice on seeds 1, 2 and 6,
+each time as ``link reached state 5 past OFFSET``. A copy of the bench that
+printed the link control's window registers (never committed, since the
+sign-off design check fails a bench that reaches inside the design) showed
+that every reset of the run fell after the first or the second complete
+window of its OFFSET state.
+
+The third reset of each case, 9 ns long and 3 ns after the word, fails at
+18 words on seeds 2, 6 and 7. The link comes up with the late slice 16
+words out and falls back to training about 55 ns later. The scoreboard
+found no payload corrupted or lost, since a far die that restarts sends no
+new DATA until a flit of the near die arrives. On seed 2 the pins show the following, and the near
+die sees each window about 7 ns later.
+
+::
+
+   window at 10837.230 ns complete at 10839.230 ns, intervals 15 15 15 14, tags agree
+   window opens at 10855.230 ns, 25.4 cycles after the last, after the reset
+   window at 10855.230 ns timed out with slices 1000
+   window opens at 10870.230 ns, 21.2 cycles after the last, after the reset
+   window at 10870.230 ns timed out with slices 0111
+   window opens at 10886.230 ns, 22.6 cycles after the last, after the reset
+   window at 10886.230 ns complete at 10888.230 ns, intervals 2 2 2 1, tags agree
+   window opens at 10902.230 ns, 22.6 cycles after the last, after the reset
+   window at 10902.230 ns complete at 10904.230 ns, intervals 3 3 3 2, tags agree
+   link states read after the reset: 2 3 4 5 1 2 1
+
+In the link control (``d2d_link_ctrl``), in the OFFSET state, the second
+complete window (intervals 15 and 14, tags 1111) ends at 10,847.0 ns. At
+10,861.9 ns slice 3's word of interval 14 opens a window alone with
+``interval_timer`` at 25, so ``interval_fault`` stays 0. The window times
+out at 10,870.5 ns without adding to ``groups``. At 10,876.8 ns the early
+slices' first word after the reset opens the next window with
+``interval_timer`` at 21, and it times out as well. The windows of
+10,893.2 and 10,908.8 ns pair intervals 2 and 3 with 1 and 2 (tags 0000),
+``measured`` rises at 10,911.6 ns with ``measure_fault`` at 0, and
+``ctl_rx_offset`` is set to 0x2a (2 words for slices 0 to 2). The state
+goes to ALIGN at 10,946.4 ns, EXCHANGE at 10,974.8 ns and ACTIVE at
+11,033.8 ns, and back to TRAIN at 11,088.4 ns. The gap that the reset leaves
+is split by the late slice's lone window into two spacings that each pass
+the check. A lone window 18 words after the last one is 25.4 cycles, which
+the timer reads as 25 or 26. It read 25 on seeds 2, 3, 6 and 7, and on seed
+3 the word that the reset followed was in the first window, so the fourth
+window paired intervals 4 and 3, whose tags differ. The 40 ns resets leave
+the second spacing far above 25 cycles.
+
+The smallest fix found restarts the training when a measuring window times
+out after the first complete one. With lags that the port accepts, every
+window completes within about 7 cycles, while a far reset inside the
+windows takes away the early slices' next word and leaves the late slice's
+word of that interval alone. In ``d2d_link_ctrl`` the condition that sets
+``tag_fault`` gains the term ``phase == MEASURE && !(&seen) && timer ==
+MEASURE_WINDOW && groups != 2'd0``. A copy of the RTL with that term
+passed ``far_reset_late`` on seeds 1 to 8 and the other fourteen runs on
+seed 1. The RTL was not changed.
+
+====  =======  ==========  ======================================================
+seed  verdict  simulated   minimum reset at 18 words
+====  =======  ==========  ======================================================
+1     pass     10,873 ns   lone window read 26 cycles, training restarted
+2     fail     12,512 ns   read 25 cycles, link active with offsets 2, 2, 2, 0
+3     pass     7,681 ns    read 25 cycles, tags differ in the fourth window
+4     pass     10,840 ns   read 26 cycles, training restarted
+5     pass     9,094 ns    read 26 cycles, training restarted
+6     fail     9,862 ns    read 25 cycles, link active
+7     fail     13,302 ns   read 25 cycles, link active
+8     pass     11,341 ns   read 26 cycles, training restarted
+====  =======  ==========  ======================================================
+
 Misses
 ~~~~~~
 
@@ -460,11 +553,16 @@ payload was corrupted or lost. The training tags of the specification
 (Alignment of the four slices) fixed it, and the run passes since
 (runs/2026-12-25-marker-tags.rst).
 
-Far reset between measuring windows. No run resets the far die within the
-measuring windows while a slice is more than 11 words late, the case for
-which the window spacing check exists. ``far_restart`` checks the spacing
-check with the slices equal. The far die model also sends its first marker
-as soon as its reset ends, where the RTL sends it 16 words later.
+Far reset in the measuring windows. ``far_reset_late`` fails on seeds 2, 6
+and 7. A 9 ns far reset 3 ns after a window brings the link up with a slice
+18 words late and 16 words out, because the late slice's lone window splits
+the gap of the reset into two spacings that the window spacing check
+accepts (Far reset in the measuring windows, above). 40 ns resets restart
+the training at 13 and at 18 words on seeds 1 to 8, and ``far_restart``
+covers the slices equal. The run does not sweep the reset length or its
+delay after the window, and no lag but 13 and 18 words is run. A far die
+that retrains without a reset still sends its first marker at once, where
+the port's slot count runs on.
 
 Mutants. The mutant check (``signoff run signoff/hackberry_d2d.toml --only
 mutants``) caught 17 of the 30 mutants drawn over all modules on the eleven

@@ -230,8 +230,9 @@
           agree = 1'b1;
           for (int k = 1; k < 4; k++)
             if (TAG_SEQUENCE[4'(intervals[k])] != TAG_SEQUENCE[4'(intervals[0])]) agree = 1'b0;
+          when = agree ? "agree" : "differ";
           $display("%s: window at %0.3f ns complete at %0.3f ns, intervals %0d %0d %0d %0d, tags %s", what, opened,
-                   events[i].at, intervals[0], intervals[1], intervals[2], intervals[3], agree ? "agree" : "differ");
+                   events[i].at, intervals[0], intervals[1], intervals[2], intervals[3], when);
           opened = -1.0;
         end
       end
@@ -244,10 +245,8 @@
   // interval 15 is taken, so that the three windows before the reset (intervals 13 to 15 against 12
   // to 14) and the two after it (2 and 3 against 1 and 2) all carry equal tags, and only the window
   // spacing check can restart the training.
-  real far_reset_ns = 40.0;
-  real reset_delay_ns = 0.0;
-
-  task automatic reset_in_windows(input int late, input bit tag_15, input string what);
+  task automatic reset_in_windows(input int late, input bit tag_15, input real length, input real delay,
+                                  input string what);
     int read_state;
     int state;
     int highest;
@@ -305,15 +304,15 @@
     check(earlier <= 2, $sformatf("%s: %0d marker-follow words at the pins since OFFSET may have been entered",
                                   what, earlier));
 
-    #(reset_delay_ns);
+    #(delay);
     mark_lossable(TOWARD_FAR);
     mark_lossable(TOWARD_NEAR);
     reset_at = $realtime;
     fork
-      u_far.core_reset(far_reset_ns);
+      u_far.core_reset(length);
     join_none
     $display("[%0.3f ns] %s: far core reset of %0.0f ns, %0.3f ns after the early slices' marker-follow word of interval %0d reached the pins",
-             reset_at, what, far_reset_ns, reset_at - at, interval);
+             reset_at, what, length, reset_at - at, interval);
     $display("%s: STATUS read before OFFSET started at %0.3f ns, OFFSET read at %0.3f ns, window of that word at most number %0d",
              what, previous_asked, read_at, earlier + 1);
 
@@ -346,6 +345,10 @@
     check(!far_active, $sformatf("%s: far die went active", what));
   endtask
 
+  real far_reset_ns = 40.0;
+  real short_reset_ns = 9.0;
+  real short_delay_ns = 3.0;
+
   task automatic far_reset_late_case(input int late, input real late_words);
     real lag;
     string what;
@@ -367,8 +370,13 @@
     lost_far = lost[TOWARD_FAR];
     recent = far_deliveries_since(start - 100.0);
 
-    reset_in_windows(late, 1'b0, $sformatf("%s, first OFFSET", what));
-    reset_in_windows(late, 1'b1, $sformatf("%s, windows at interval 15", what));
+    reset_in_windows(late, 1'b0, far_reset_ns, 0.0, $sformatf("%s, first OFFSET", what));
+    reset_in_windows(late, 1'b1, far_reset_ns, 0.0, $sformatf("%s, windows at interval 15", what));
+
+    // A minimum reset 3 ns after the word makes the early slices' first window after it open
+    // about one interval after the late slice's last window before it.
+    reset_in_windows(late, 1'b1, short_reset_ns, short_delay_ns,
+                     $sformatf("%s, minimum reset at interval 15", what));
 
     // slices equal again: the link comes up once and stays up
     place_slices(late, 0.0, lag);
@@ -397,10 +405,12 @@
     void'($value$plusargs("late_slice=%d", late));
     if ($value$plusargs("late_words=%f", late_words)) sweep = {late_words};
     void'($value$plusargs("far_reset_ns=%f", far_reset_ns));
-    void'($value$plusargs("reset_delay_ns=%f", reset_delay_ns));
+    void'($value$plusargs("short_reset_ns=%f", short_reset_ns));
+    void'($value$plusargs("short_delay_ns=%f", short_delay_ns));
     bring_up("far reset late");
     traffic(1'b1);
     #300;
     foreach (sweep[i]) far_reset_late_case(late, sweep[i]);
     drain("far reset late");
+    $display("far reset late: %0.0f ns simulated", $realtime);
   endtask
