@@ -74,8 +74,8 @@ bench-far-reset: $(BENCH_BUILD)/verilator/tb
 			+period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		status=$$?; \
 		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
-		ended=$$(grep -oE "finish at [0-9.]+[munp]?s" $$log | cut -d" " -f3); \
-		echo "seed SEED: $${verdict:-no verdict} (exit $$status, simulated $${ended:-?})" >> $(FAR_RESET_BUILD)/verdicts.txt' \
+		ended=$$(grep -oE "^far reset late: [0-9]+ ns" $$log | cut -d" " -f4); \
+		echo "seed SEED: $${verdict:-no verdict} (exit $$status, $${ended:-?} ns simulated)" >> $(FAR_RESET_BUILD)/verdicts.txt' \
 		|| true
 	@sort -t' ' -k2n $(FAR_RESET_BUILD)/verdicts.txt
 	@test $$(grep -c ': BENCH PASS (exit 0,' $(FAR_RESET_BUILD)/verdicts.txt) = $(words $(FAR_RESET_SEEDS))
