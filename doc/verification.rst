@@ -469,8 +469,8 @@ words the late slice's last marker-follow word from before the reset opens a
 window alone 25.4 cycles after the last complete window, and the early
 slices' first window after the reset opens 60.6 to 62.1 cycles after that.
 With the window spacing check tied off in a copy of the RTL (``interval_fault``
-held at 0), the run with the two 40 ns resets of each case failed on all
-eight seeds. The reset at tag number 15 brought the link up with the
+held at 0), the run of commit fa60951, with two 40 ns resets in each case,
+failed on all eight seeds. The reset at tag number 15 brought the link up with the
 18-word slice on every seed and with the 13-word slice on seeds 1, 2 and 6,
 each time as ``link reached state 5 past OFFSET``. A copy of the bench that
 printed the link control's window registers (never committed, since the
