@@ -78,6 +78,13 @@ an active far die retrain, as the specification requires of both sides.
 
 A far core reset clears its sequence state, sends training words without
 markers for the length of the reset and then trains with ``restart`` set.
+Its word schedule then starts as the port's slot count does after a core
+reset (Alignment of the four slices, tag bits), so the first word is the tag
+word of interval 0 and the first marker is the 16th word after the release.
+The far die starts the same way when it is first enabled. Words that a late
+slice holds beyond the other slices stand for its lag in the PHY and the
+channel and are still sent after the reset, so a slice keeps its lag across
+a far reset of any length.
 
 Every DATA word that decodes with good parity is also checked against the DBI
 rule. In each UI a byte group with its DBI bit set may carry at most three
@@ -150,136 +157,164 @@ Runs
 
 Every run takes ``+test=NAME`` and an optional ``+seed=N``.
 
-======================  ==========================================================
-plusargs                what it does
-======================  ==========================================================
-``+test=workload``      Sustained traffic both ways at full rate with random
-                        ``fab_rx_ready`` stalls of one to four cycles (5% chance
-                        after at least 12 ready cycles). Prints
-                        ``flits_per_kslot`` (at least 990) and ``rx_latency_ps``
-                        (at most 11,000) over 3,000 ns, then checks that no
-                        counter and no ``EVENTS`` bit moved.
-``+test=retrain``       20 software retrainings under traffic, each with new
-                        rx_clk phases and launch times and no drift. The worst
-                        latency after each is printed with the rx_clk phases
-                        and launch times drawn for it, and
-                        ``rx_latency_spread_ps`` (at most 709, or
-                        ``+spread_limit_ps=N``) is printed. ``CNT_RETRAIN``
-                        must read 20, and the four slices of every measured
-                        flit must arrive less than 3.0 ns apart. The run ends
-                        with the ``offsets_wrap`` case at 13 words, so that
-                        the sign-off command's runs reach the tag check.
-``+test=errors``        Single-bit errors on data, DBI and parity lanes of every
-                        slice, each counted once by ``CNT_PARITY``, NAKed once and
-                        replayed once. Two and six back-to-back errors take one
-                        NAK each, and the rate after recovery is printed as
-                        ``recovered_flits_per_kslot``. Errors toward the far die
-                        each cause one replay (``CNT_REPLAY``). A NAK lost to an
-                        error is covered by the replay timer.
-``+test=drift``         Two trainings with lanes at slip 15 and deskew 3, slip 0
-                        and deskew 0, slip 15 and deskew 0 and slip 0 and deskew
-                        1, each drifting one UI both ways, with no retraining and
-                        at most one parity error per drift. A lane moved two UI
-                        from its trained slip must retrain and set its ``EVENTS``
-                        bit.
-``+test=resets``        Each reset alone (``core_rst_n``, ``tx_rst_n``,
-                        ``rx_rst_n0..3``) at a random time in traffic, 9 ns to
-                        15 ns long, with a register write waiting at the port and
-                        ``fab_tx_valid`` held high across it.
-``+test=reset_sweep``   Each reset alone and all together at the minimum length
-                        of 9 ns, started at successive cycles after a
-                        ``fab_tx`` transfer (core and tx resets) or an rx_clk
-                        edge (rx resets).
-``+test=registers``     Reset values, unused addresses, the width of
-                        ``REPLAY_TIMEOUT``, retrain while training in each
-                        training state that a read can catch, counter reads while
-                        the counter counts (the reads must add up to the 50
-                        injected errors), ``EVENTS`` write-1-to-clear, and
-                        clearing link enable in traffic.
-``+test=stall``         A 300-cycle ``fab_rx_ready`` stall (flits dropped with the
-                        receive buffer full, NAKed, replayed, none lost), a far
-                        die whose buffer stays full for 200 ns, and core_clk
-                        slowed to 1.3 ns for 400 ns, after which every slice must
-                        show an underrun and an overrun in ``EVENTS`` and the
-                        link must retrain and lose no payload.
-``+test=far_restart``   Far core resets of 700 ns (the near die loses markers
-                        for more than 512 words) and of 40 ns, each checked
-                        against ``CNT_LOST``. Then a training with the slices
-                        equal, in which a 40 ns far core reset falls after
-                        the first measuring window of the OFFSET state. The
-                        next window opens late, so the training must restart
-                        (``CNT_RETRAIN`` at least 2 with the retrain write)
-                        and the link must come up and lose nothing that
-                        ``CNT_LOST`` does not count. The reset follows by
-                        20 ns the first ``STATUS`` read of OFFSET, which
-                        places it between the first and the fourth window
-                        (5 to 35 ns served on seed 1).
-``+test=protocol``      Cases from the protocol model: a NAK outside the window,
-                        a far replay of flits already taken, acknowledgments held
-                        back until the replay timer fires, the far die retraining
-                        on its own, and a lost INIT.
-``+test=lanes``         Two trainings with every lane of every slice at a random
-                        delay of 1 to 45 UI, each followed by a drift of every
-                        lane by one UI at the same marker and back, with no
-                        retraining and no ``EVENTS`` bit. Then one lane in each
-                        slice moves two UI from its trained slip, and every slice
-                        must report its loss of alignment.
-``+test=offsets``       One far slice made late by 2.5, 3.2 and 3.5 words, where
-                        the link must come up and stay up without another
-                        training, and by 4.7 and 5 words, where it must keep
-                        restarting its training (at least three trainings in
-                        4 us, ``STATUS`` never past OFFSET, far die never
-                        active). The lag is measured where each slot finishes
-                        at the lane pins, with all launch times at 200 ps, and
-                        the rx_clk pauses are set from it. A lag within half a
-                        word of 4 fails as having no verdict, because the
-                        offsets are summed over four marker intervals that can
-                        each be a core cycle off. After each case the slices
-                        are made equal again and the link must come back.
-                        ``+late_words=W`` runs one case, ``+late_slice=K``
-                        (3 by default) picks the late slice.
-``+test=offsets_wrap``  The same at 13 and 16 words, where the training must
-                        restart. Only the tags of the marker-follow words tell
-                        these lags from a lead of 3 words and from none.
-``+test=directed``      With the port disabled, so that both dies keep sending
-                        a training marker every 16 words: every lane of slices 0
-                        and 1 trained at slip 0 and of slices 2 and 3 at slip 15,
-                        at deskew 0 to 2, all moved one UI early, back, late and
-                        back with no loss of alignment (slips -1 and 16 reached).
-                        LOCKED markers with MARKER on lanes 0 to 19, then 12 to
-                        31, must clear the far-locked bits of ``STATUS``. One
-                        marker bit wrong on each lane in turn must be a loss of
-                        alignment in every slice, which must lock again once the
-                        pattern is right. 440 ns without a marker must leave
-                        ``EVENTS`` clear and 600 ns must set all four loss bits.
-                        After a core reset every counter reads 0. Then, with the
-                        link active and traffic both ways, even lanes at deskew 2
-                        and odd lanes at deskew 3, then the other way round: no
-                        parity error in 300 ns, none when every lane drifts one
-                        UI late, at most one flit when they drift back. Last, one slice's marker a word
-                        late must make the link retrain once (``CNT_RETRAIN``
-                        1) and lose no payload. The run ends with the symmetry
-                        cases below.
-``+test=symmetry``      The symmetry cases alone. With the port disabled, every
-                        lane of every slice at the
-                        same delay and every slice at the same clock phases and
-                        launch time, so that the four slices' bits of
-                        ``STATUS`` and ``EVENTS`` must always agree. A core reset
-                        at each of the 16 slips, released at each of the 16
-                        words of a marker interval, after which ``STATUS`` is
-                        read until all four slices are locked (300 ns at most).
-                        Six more in which every lane moves one UI between its
-                        candidate and its confirming marker, and sixteen at slip
-                        8 in which one marker word carries a marker pattern one
-                        UI early (at slip 7), with the release time swept so
-                        that one of them reaches the lanes in the word in which
-                        the search changes halves. Seventeen pauses of
-                        core_clk of 6 ns, 48 words apart, each of which must set
-                        the overrun bit of every slice. Last, the rx resets are
-                        released with core_clk stopped until the lanes have
-                        locked, and ``STATUS`` is read zero to three cycles
-                        after core_clk starts again.
-======================  ==========================================================
+========================  ==========================================================
+plusargs                  what it does
+========================  ==========================================================
+``+test=workload``        Sustained traffic both ways at full rate with random
+                          ``fab_rx_ready`` stalls of one to four cycles (5% chance
+                          after at least 12 ready cycles). Prints
+                          ``flits_per_kslot`` (at least 990) and ``rx_latency_ps``
+                          (at most 11,000) over 3,000 ns, then checks that no
+                          counter and no ``EVENTS`` bit moved.
+``+test=retrain``         20 software retrainings under traffic, each with new
+                          rx_clk phases and launch times and no drift. The worst
+                          latency after each is printed with the rx_clk phases
+                          and launch times drawn for it, and
+                          ``rx_latency_spread_ps`` (at most 709, or
+                          ``+spread_limit_ps=N``) is printed. ``CNT_RETRAIN``
+                          must read 20, and the four slices of every measured
+                          flit must arrive less than 3.0 ns apart. The run ends
+                          with the ``offsets_wrap`` case at 13 words, so that
+                          the sign-off command's runs reach the tag check.
+``+test=errors``          Single-bit errors on data, DBI and parity lanes of every
+                          slice, each counted once by ``CNT_PARITY``, NAKed once and
+                          replayed once. Two and six back-to-back errors take one
+                          NAK each, and the rate after recovery is printed as
+                          ``recovered_flits_per_kslot``. Errors toward the far die
+                          each cause one replay (``CNT_REPLAY``). A NAK lost to an
+                          error is covered by the replay timer.
+``+test=drift``           Two trainings with lanes at slip 15 and deskew 3, slip 0
+                          and deskew 0, slip 15 and deskew 0 and slip 0 and deskew
+                          1, each drifting one UI both ways, with no retraining and
+                          at most one parity error per drift. A lane moved two UI
+                          from its trained slip must retrain and set its ``EVENTS``
+                          bit.
+``+test=resets``          Each reset alone (``core_rst_n``, ``tx_rst_n``,
+                          ``rx_rst_n0..3``) at a random time in traffic, 9 ns to
+                          15 ns long, with a register write waiting at the port and
+                          ``fab_tx_valid`` held high across it.
+``+test=reset_sweep``     Each reset alone and all together at the minimum length
+                          of 9 ns, started at successive cycles after a
+                          ``fab_tx`` transfer (core and tx resets) or an rx_clk
+                          edge (rx resets).
+``+test=registers``       Reset values, unused addresses, the width of
+                          ``REPLAY_TIMEOUT``, retrain while training in each
+                          training state that a read can catch, counter reads while
+                          the counter counts (the reads must add up to the 50
+                          injected errors), ``EVENTS`` write-1-to-clear, and
+                          clearing link enable in traffic.
+``+test=stall``           A 300-cycle ``fab_rx_ready`` stall (flits dropped with the
+                          receive buffer full, NAKed, replayed, none lost), a far
+                          die whose buffer stays full for 200 ns, and core_clk
+                          slowed to 1.3 ns for 400 ns, after which every slice must
+                          show an underrun and an overrun in ``EVENTS`` and the
+                          link must retrain and lose no payload.
+``+test=far_restart``     Far core resets of 700 ns (the near die loses markers
+                          for more than 512 words) and of 40 ns, each checked
+                          against ``CNT_LOST``. Then a training with the slices
+                          equal, in which a 40 ns far core reset falls after
+                          the first measuring window of the OFFSET state. The
+                          next window opens late, so the training must restart
+                          (``CNT_RETRAIN`` at least 2 with the retrain write)
+                          and the link must come up and lose nothing that
+                          ``CNT_LOST`` does not count. The reset follows by
+                          20 ns the first ``STATUS`` read of OFFSET, which
+                          places it between the first and the fourth window
+                          (5 to 35 ns served on seed 1).
+``+test=protocol``        Cases from the protocol model: a NAK outside the window,
+                          a far replay of flits already taken, acknowledgments held
+                          back until the replay timer fires, the far die retraining
+                          on its own, and a lost INIT.
+``+test=lanes``           Two trainings with every lane of every slice at a random
+                          delay of 1 to 45 UI, each followed by a drift of every
+                          lane by one UI at the same marker and back, with no
+                          retraining and no ``EVENTS`` bit. Then one lane in each
+                          slice moves two UI from its trained slip, and every slice
+                          must report its loss of alignment.
+``+test=offsets``         One far slice made late by 2.5, 3.2 and 3.5 words, where
+                          the link must come up and stay up without another
+                          training, and by 4.7 and 5 words, where it must keep
+                          restarting its training (at least three trainings in
+                          4 us, ``STATUS`` never past OFFSET, far die never
+                          active). The lag is measured where each slot finishes
+                          at the lane pins, with all launch times at 200 ps, and
+                          the rx_clk pauses are set from it. A lag within half a
+                          word of 4 fails as having no verdict, because the
+                          offsets are summed over four marker intervals that can
+                          each be a core cycle off. After each case the slices
+                          are made equal again and the link must come back.
+                          ``+late_words=W`` runs one case, ``+late_slice=K``
+                          (3 by default) picks the late slice.
+``+test=offsets_wrap``    The same at 13 and 16 words, where the training must
+                          restart. Only the tags of the marker-follow words tell
+                          these lags from a lead of 3 words and from none.
+``+test=far_reset_late``  One far slice made 13 and then 18 words late, placed
+                          at the pins as in ``offsets_wrap``, and three far core
+                          resets in the measuring windows of OFFSET in each
+                          case. A reset follows the first marker-follow word of
+                          the three early slices that reaches the pins after
+                          ``STATUS`` reads OFFSET. That word belongs to one of
+                          the first three windows, so the window that the reset
+                          takes away is at most the fourth. The first reset
+                          (40 ns) is taken in the first OFFSET state, and the
+                          second (40 ns) and third (9 ns, 3 ns after the word)
+                          each in the first one whose word carries tag number
+                          15. For those two, every window before the reset and
+                          the first two after it carry equal tags in all four
+                          slices, and only the window spacing check can restart
+                          the training. After each reset the training must
+                          restart (``STATUS`` back to TRAIN within 400 ns,
+                          ``CNT_RETRAIN`` at least 1), and neither ``STATUS``
+                          nor the far die may pass OFFSET. The slices are then
+                          made equal, and the link must come up, carry traffic
+                          both ways, lose nothing that ``CNT_LOST`` does not
+                          count, and stay active for 500 ns with
+                          ``CNT_RETRAIN`` and ``CNT_PARITY`` at 0. The run
+                          prints the time of each reset and the windows
+                          replayed from the marker-follow words at the pins,
+                          which the near die sees one receive latency later.
+                          ``+late_words=W``, ``+late_slice=K``,
+                          ``+far_reset_ns=N`` (40), ``+short_reset_ns=N`` (9)
+                          and ``+short_delay_ns=N`` (3) change the case.
+``+test=directed``        With the port disabled, so that both dies keep sending
+                          a training marker every 16 words: every lane of slices 0
+                          and 1 trained at slip 0 and of slices 2 and 3 at slip 15,
+                          at deskew 0 to 2, all moved one UI early, back, late and
+                          back with no loss of alignment (slips -1 and 16 reached).
+                          LOCKED markers with MARKER on lanes 0 to 19, then 12 to
+                          31, must clear the far-locked bits of ``STATUS``. One
+                          marker bit wrong on each lane in turn must be a loss of
+                          alignment in every slice, which must lock again once the
+                          pattern is right. 440 ns without a marker must leave
+                          ``EVENTS`` clear and 600 ns must set all four loss bits.
+                          After a core reset every counter reads 0. Then, with the
+                          link active and traffic both ways, even lanes at deskew 2
+                          and odd lanes at deskew 3, then the other way round: no
+                          parity error in 300 ns, none when every lane drifts one
+                          UI late, at most one flit when they drift back. Last, one slice's marker a word
+                          late must make the link retrain once (``CNT_RETRAIN``
+                          1) and lose no payload. The run ends with the symmetry
+                          cases below.
+``+test=symmetry``        The symmetry cases alone. With the port disabled, every
+                          lane of every slice at the
+                          same delay and every slice at the same clock phases and
+                          launch time, so that the four slices' bits of
+                          ``STATUS`` and ``EVENTS`` must always agree. A core reset
+                          at each of the 16 slips, released at each of the 16
+                          words of a marker interval, after which ``STATUS`` is
+                          read until all four slices are locked (300 ns at most).
+                          Six more in which every lane moves one UI between its
+                          candidate and its confirming marker, and sixteen at slip
+                          8 in which one marker word carries a marker pattern one
+                          UI early (at slip 7), with the release time swept so
+                          that one of them reaches the lanes in the word in which
+                          the search changes halves. Seventeen pauses of
+                          core_clk of 6 ns, 48 words apart, each of which must set
+                          the overrun bit of every slice. Last, the rx resets are
+                          released with core_clk stopped until the lanes have
+                          locked, and ``STATUS`` is read zero to three cycles
+                          after core_clk starts again.
+========================  ==========================================================
 
 Review findings
 ---------------
@@ -298,6 +333,7 @@ finding     runs
             cannot show the late pointer path itself)
 15          ``workload`` (``EVENTS`` underrun bits stay 0)
 17          ``retrain``, ``protocol``
+28          ``far_reset_late``, ``far_restart``
 ==========  =================================================================
 
 Running
@@ -309,15 +345,18 @@ builds it with ``--binary --timing`` (``--timescale 1ns/1ps`` only silences
 a warning, because the bench sets its own time unit), and each run takes
 ``+test=NAME`` and ``+period_ns=0.709``. ``make bench`` and
 its twin for the project's simulator (tools/sim.mk) build and run all of them but
-``symmetry``, whose cases end ``directed``, fourteen in all. The sign-off
-command allows twelve runs and runs every one but ``offsets`` and
-``offsets_wrap``, so ``retrain`` ends with a 13-word case of
-``offsets_wrap``. In Verilator the fourteen runs take about 40 s together on
-one thread, at about 3 us of simulated time per second (``directed`` takes
-14 us and 3.5 s), and every run
-has a watchdog in simulated time (40 us for ``retrain``, 30 us for
-``offsets``, ``offsets_wrap`` and ``directed``, 20 us for
-``reset_sweep``, 12 us for the others).
+``symmetry``, whose cases end ``directed``, fifteen in all. The sign-off
+command allows twelve runs and runs every one but ``offsets``,
+``offsets_wrap`` and ``far_reset_late``, so ``retrain`` ends with a 13-word
+case of ``offsets_wrap``. In Verilator the fourteen sign-off and offset runs
+take about 40 s together on one thread, at about 3 us of simulated time per
+second (``directed`` takes 14 us and 3.5 s), and ``far_reset_late`` adds
+about 3 s. Every run has a watchdog in simulated time (40 us for
+``retrain``, 30 us for ``offsets``, ``offsets_wrap``, ``far_reset_late`` and
+``directed``, 20 us for ``reset_sweep``, 12 us for the others).
+``make bench-far-reset`` runs ``far_reset_late`` with seeds 1 to 8, four at
+a time, prints one verdict line a seed and fails unless all eight end with
+``BENCH PASS`` and exit 0 within 300 s.
 
 Verilator starts every register at 0, which hides a register that reaches the
 lanes before it is written. ``make bench-four-state`` therefore runs
@@ -328,31 +367,38 @@ Results
 -------
 
 The table gives the results with seed 1 and a 0.709 ns core clock, in
-Verilator, on the current RTL (commit dd29e73). Seeds 1 to 8 of every run
-passed on it. Over seeds 1 to 8, ``rx_latency_spread_ps`` lies between 294
-and 487. On the RTL before the training tags, seeds 1 to 12 of
-``far_restart`` and ``reset_sweep`` passed as well.
+Verilator, on the current RTL (last changed at commit dfce7a9) with the far
+die that sends its first marker as the 16th word after its reset. With that
+far die every run passed on seed 1, ``far_restart``, ``offsets`` and
+``offsets_wrap`` passed on seeds 1 to 8, and ``far_reset_late`` failed on
+seeds 2, 6 and 7 (see below). The other runs were last run on seeds 2 to 8
+with the earlier far die, which sent its first marker at once, and passed.
+Over those seeds ``rx_latency_spread_ps`` lay between 294 and 487. On the
+RTL before the training tags, seeds 1 to 12 of ``far_restart`` and
+``reset_sweep`` passed as well.
 
-=================  ===========================================================
-run                result   figures
-=================  ===========================================================
-``workload``       pass     ``flits_per_kslot`` 995, ``rx_latency_ps`` 8,516
-``retrain``        pass     ``rx_latency_spread_ps`` 311
-``errors``         pass     ``recovered_flits_per_kslot`` 996
-``drift``          pass
-``resets``         pass
-``reset_sweep``    pass
-``registers``      pass
-``stall``          pass
-``far_restart``    pass     ``CNT_LOST`` 64 for 60 and for 61 payloads lost;
-                            ``CNT_RETRAIN`` 2 after a reset between windows
-``protocol``       pass     ``rate_after_held_acks_per_kslot`` 996
-``lanes``          pass     seeds 1 to 6
-``offsets``        pass     30 trainings in 4 us at 4.7 and at 5 words
-``offsets_wrap``   pass     35 trainings in 4 us at 13 and at 16 words
-``directed``       pass     seeds 1 to 8
-``symmetry``       pass     seeds 1 to 8
-=================  ===========================================================
+===================  ===========================================================
+run                  result   figures
+===================  ===========================================================
+``workload``         pass     ``flits_per_kslot`` 996, ``rx_latency_ps`` 8,516
+``retrain``          pass     ``rx_latency_spread_ps`` 278
+``errors``           pass     ``recovered_flits_per_kslot`` 996
+``drift``            pass
+``resets``           pass
+``reset_sweep``      pass
+``registers``        pass
+``stall``            pass
+``far_restart``      pass     ``CNT_LOST`` 64 for 60 payloads lost, twice;
+                              ``CNT_RETRAIN`` 2 after a reset between windows
+``protocol``         pass     ``rate_after_held_acks_per_kslot`` 996
+``lanes``            pass     seeds 1 to 6
+``offsets``          pass     29 and 30 trainings in 4 us at 4.7 and 5 words
+``offsets_wrap``     pass     35 trainings in 4 us at 13 and at 16 words
+``far_reset_late``   pass     six resets, each restarting the training;
+                              seeds 2, 6 and 7 fail
+``directed``         pass     seeds 1 to 8
+``symmetry``         pass     seeds 1 to 8
+===================  ===========================================================
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -412,6 +458,88 @@ elastic buffer plays no part in it. The ``offsets`` run places the lag at the
 pins and passes on seeds 1 to 8, and on seed 2 with slice 0 late. The RTL
 was not changed.
 
+Far reset in the measuring windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every 40 ns reset of ``far_reset_late`` restarted the training, at 13 and at
+18 words on seeds 1 to 8. The windows replayed at the pins show how. At 13
+words the early slices' first window after the reset opens alone, and the
+late slice's next one opens 18.3 cycles later, below the 20 allowed. At 18
+words the late slice's last marker-follow word from before the reset opens a
+window alone 25.4 cycles after the last complete window, and the early
+slices' first window after the reset opens 60.6 to 62.1 cycles after that.
+With the window spacing check tied off in a copy of the RTL (``interval_fault``
+held at 0), the run of commit fa60951, with two 40 ns resets in each case,
+failed on all eight seeds. The reset at tag number 15 brought the link up with the
+18-word slice on every seed and with the 13-word slice on seeds 1, 2 and 6,
+each time as ``link reached state 5 past OFFSET``. A copy of the bench that
+printed the link control's window registers (never committed, since the
+sign-off design check fails a bench that reaches inside the design) showed
+that every reset of the run fell after the first or the second complete
+window of its OFFSET state.
+
+The third reset of each case, 9 ns long and 3 ns after the word, fails at
+18 words on seeds 2, 6 and 7. The link comes up with the late slice 16
+words out and falls back to training about 55 ns later. The scoreboard
+found no payload corrupted or lost, since a far die that restarts sends no
+new DATA until a flit of the near die arrives. On seed 2 the pins show the following, and the near
+die sees each window about 7 ns later.
+
+::
+
+   window at 10837.230 ns complete at 10839.230 ns, intervals 15 15 15 14, tags agree
+   window opens at 10855.230 ns, 25.4 cycles after the last, after the reset
+   window at 10855.230 ns timed out with slices 1000
+   window opens at 10870.230 ns, 21.2 cycles after the last, after the reset
+   window at 10870.230 ns timed out with slices 0111
+   window opens at 10886.230 ns, 22.6 cycles after the last, after the reset
+   window at 10886.230 ns complete at 10888.230 ns, intervals 2 2 2 1, tags agree
+   window opens at 10902.230 ns, 22.6 cycles after the last, after the reset
+   window at 10902.230 ns complete at 10904.230 ns, intervals 3 3 3 2, tags agree
+   link states read after the reset: 2 3 4 5 1 2 1
+
+In the link control (``d2d_link_ctrl``), in the OFFSET state, the second
+complete window (intervals 15 and 14, tags 1111) ends at 10,847.0 ns. At
+10,861.9 ns slice 3's word of interval 14 opens a window alone with
+``interval_timer`` at 25, so ``interval_fault`` stays 0. The window times
+out at 10,870.5 ns without adding to ``groups``. At 10,876.8 ns the early
+slices' first word after the reset opens the next window with
+``interval_timer`` at 21, and it times out as well. The windows of
+10,893.2 and 10,908.8 ns pair intervals 2 and 3 with 1 and 2 (tags 0000),
+``measured`` rises at 10,911.6 ns with ``measure_fault`` at 0, and
+``ctl_rx_offset`` is set to 0x2a (2 words for slices 0 to 2). The state
+goes to ALIGN at 10,946.4 ns, EXCHANGE at 10,974.8 ns and ACTIVE at
+11,033.8 ns, and back to TRAIN at 11,088.4 ns. The gap that the reset leaves
+is split by the late slice's lone window into two spacings that each pass
+the check. A lone window 18 words after the last one is 25.4 cycles, which
+the timer reads as 25 or 26. It read 25 on seeds 2, 3, 6 and 7, and on seed
+3 the word that the reset followed was in the first window, so the fourth
+window paired intervals 4 and 3, whose tags differ. The 40 ns resets leave
+the second spacing far above 25 cycles.
+
+The smallest fix found restarts the training when a measuring window times
+out after the first complete one. With lags that the port accepts, every
+window completes within about 7 cycles, while a far reset inside the
+windows takes away the early slices' next word and leaves the late slice's
+word of that interval alone. In ``d2d_link_ctrl`` the condition that sets
+``tag_fault`` gains the term ``phase == MEASURE && !(&seen) && timer ==
+MEASURE_WINDOW && groups != 2'd0``. A copy of the RTL with that term
+passed ``far_reset_late`` on seeds 1 to 8 and the other fourteen runs on
+seed 1. The RTL was not changed.
+
+====  =======  ==========  ======================================================
+seed  verdict  simulated   minimum reset at 18 words
+====  =======  ==========  ======================================================
+1     pass     10,873 ns   lone window read 26 cycles, training restarted
+2     fail     12,512 ns   read 25 cycles, link active with offsets 2, 2, 2, 0
+3     pass     7,681 ns    read 25 cycles, tags differ in the fourth window
+4     pass     10,840 ns   read 26 cycles, training restarted
+5     pass     9,094 ns    read 26 cycles, training restarted
+6     fail     9,862 ns    read 25 cycles, link active
+7     fail     13,302 ns   read 25 cycles, link active
+8     pass     11,341 ns   read 26 cycles, training restarted
+====  =======  ==========  ======================================================
+
 Misses
 ~~~~~~
 
@@ -425,11 +553,16 @@ payload was corrupted or lost. The training tags of the specification
 (Alignment of the four slices) fixed it, and the run passes since
 (runs/2026-12-25-marker-tags.rst).
 
-Far reset between measuring windows. No run resets the far die within the
-measuring windows while a slice is more than 11 words late, the case for
-which the window spacing check exists. ``far_restart`` checks the spacing
-check with the slices equal. The far die model also sends its first marker
-as soon as its reset ends, where the RTL sends it 16 words later.
+Far reset in the measuring windows. ``far_reset_late`` fails on seeds 2, 6
+and 7. A 9 ns far reset 3 ns after a window brings the link up with a slice
+18 words late and 16 words out, because the late slice's lone window splits
+the gap of the reset into two spacings that the window spacing check
+accepts (Far reset in the measuring windows, above). 40 ns resets restart
+the training at 13 and at 18 words on seeds 1 to 8, and ``far_restart``
+covers the slices equal. The run does not sweep the reset length or its
+delay after the window, and no lag but 13 and 18 words is run. A far die
+that retrains without a reset still sends its first marker at once, where
+the port's slot count runs on.
 
 Mutants. The mutant check (``signoff run signoff/hackberry_d2d.toml --only
 mutants``) caught 17 of the 30 mutants drawn over all modules on the eleven
