@@ -9,8 +9,10 @@ review of the outline at 72% utilization and of the slice's core-side
 budgets, made from the requirements and the changed plan alone. Rows 27 to
 31 come from a review of the tag bits that the training adds to the offset
 measurement, also made from the requirements and the changed plan alone.
-Every fault was shown by a worked case, none by a simulation, and every fix is part of the
-specification.
+Row 32 comes from the bench run ``far_reset_late``, and rows 33 to 36 from a
+review of its fix, made from the requirements and the changed plan alone.
+Every other fault was shown by a worked case, none by a simulation. Every
+fix is part of the specification, and rows 33 to 35 are open.
 
 .. list-table::
    :header-rows: 1
@@ -356,3 +358,54 @@ specification.
        1 to 4 of ``STATUS``, the fourth LOCKED word is followed by the INIT
        flit, and a tag word counts only where a TRAIN word would.
      - Bench runs ``registers`` and ``retrain``.
+   * - 32
+     - A 9 ns far core reset 3 ns after a measuring window, with a far slice
+       18 words late: the late slice's last word from before the reset
+       opens a window alone 25.4 cycles after the last complete one, which
+       times out, and the early slices' first window after the reset opens
+       21.2 cycles later. Both spacings pass, and the link came up with the
+       slice 16 words out on seeds 2, 6 and 7.
+     - serious
+     - A window that times out once a window has closed with all four
+       slices restarts the training (plan, Alignment of the four slices,
+       step 3).
+     - Bench run ``far_reset_late`` at 13 and 18 words, seeds 1 to 8.
+   * - 33
+     - A far reset whose first new word reaches the heads inside the late
+       slice's lone window (a far restart of 14 to 23 ns from its last
+       marker-follow word to its next) completes that window, so the
+       timeout never fires. At 18 words the windows then read tags K and
+       K-1, K and 0, 0 and 0, 0 and 0, which pass where the early tag and
+       the late tag agree, and the link comes up with the late slice 16
+       words out.
+     - serious
+     - Open. Checking the tags of every common read of marker-follow words
+       in ALIGN and EXCHANGE as well, and leaving the training only after
+       four equal reads in a row, would close it.
+     - Reasoned only.
+   * - 34
+     - The same with the reset before the first complete window, at a lag
+       of 21 words: the late slice's word and the early slices' first word
+       after the reset close the first window, and the following spacings
+       pass. Where the late tag reads 0 the link comes up 16 words out.
+     - serious
+     - Open, with the same fix as row 33.
+     - Reasoned only.
+   * - 35
+     - A window that times out before any window has closed with all four
+       slices still starts the spacing count. Where the late slice's word
+       opens such a window and the early slices' next word follows 22.6
+       cycles less the lag later, a lag above about 1.8 words restarts the
+       training for nothing.
+     - minor
+     - Open. Measuring the spacing only between windows that closed with
+       all four slices would avoid it. The trainings are repeated, never
+       wrong.
+     - Reasoned only. Bench run ``offsets`` comes up at 2.5 to 3.5 words.
+   * - 36
+     - The plan said that windows complete within about 7 cycles, where a
+       lag of 4.8 words with a cycle of jitter at each end takes 8.8, and
+       did not define a completed window.
+     - minor
+     - Within 9 cycles, and "closed with all four slices".
+     - Plan text.

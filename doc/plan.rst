@@ -290,8 +290,16 @@ software retrain.
    must also open 20 to 25 core cycles after the one before (one interval is
    22.6 cycles), or the training restarts, since a far core reset between
    two windows restarts the far die's tag sequence, and the tags would then
-   no longer show the lag. The tags repeat every 16 intervals (256 words),
-   and a lag of 251.2 to 256 words reads as a lead of up to 4.8 words, which
+   no longer show the lag. A window that closes after 12 cycles without all
+   four slices, once a window has closed with all four, restarts the
+   training as well. With the lags that the port accepts every window closes
+   with all four within 9 cycles, while a far core reset inside the windows
+   can take away the early slices' next words and leave a late slice's word
+   alone, which would split the gap of the reset into two spacings within
+   the bounds. These two rules do not catch every far core reset inside the
+   windows (hackberry-d2d design review, rows 33 and 34). The tags
+   repeat every 16 intervals (256 words), and a lag of 251.2 to 256 words
+   reads as a lead of up to 4.8 words, which
    may be accepted, so the far die's PHY and the channel must keep its
    slices within 251 words of each other. A far die that sends no tags is
    read as tag 0 in every slice, and for it the bound is 11 words, as

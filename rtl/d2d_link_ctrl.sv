@@ -95,6 +95,7 @@ module d2d_link_ctrl (
   logic [3:0] tag;
   logic       tag_mismatch;
   logic       tag_fault;
+  logic       window_lost;
   logic       measure_fault;
   logic [4:0] interval_timer;
   logic       opening;
@@ -166,6 +167,11 @@ module d2d_link_ctrl (
   assign opening        = (phase == MEASURE_WAIT) && (|head_marked);
   assign interval_fault = opening && (groups != 2'd0)
                        && (interval_timer < INTERVAL_SHORT || interval_timer > INTERVAL_LONG);
+  // With the lags that the port accepts every window completes within about 7
+  // cycles. One that times out after the first complete window lost the early
+  // slices' words to a far core reset, and a late slice's lone word between
+  // them can split the gap into two spacings that pass.
+  assign window_lost   = (phase == MEASURE) && !(&seen) && (timer == MEASURE_WINDOW) && (groups != 2'd0);
   assign measure_fault = offset_fault | tag_fault | tag_mismatch;
 
   assign measured = (phase == MEASURE) && (&seen) && (groups == 2'd3);
@@ -315,7 +321,7 @@ module d2d_link_ctrl (
   always_ff @(posedge clk) begin
     if (state != OFFSET) begin
       tag_fault <= 1'b0;
-    end else if ((phase == MEASURE && (&seen) && tag_mismatch) || interval_fault) begin
+    end else if ((phase == MEASURE && (&seen) && tag_mismatch) || interval_fault || window_lost) begin
       tag_fault <= 1'b1;
     end
     if (state == OFFSET && opening) begin
