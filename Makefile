@@ -359,7 +359,7 @@ signoff:
 	grep -E '^[a-z_]+: ' $(BENCH_BUILD)/bench.txt > $(BENCH_BUILD)/verdicts.txt; \
 	[ $$(grep -c 'BENCH PASS$$' $(BENCH_BUILD)/verdicts.txt) = $(words $(BENCH_TESTS)) ] \
 		&& ! grep -v 'BENCH PASS$$' $(BENCH_BUILD)/verdicts.txt || status=1; \
-	for target in measure scan-sim equiv; do \
+	for target in bench-far-reset measure scan-sim equiv; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAILED"; fi; \
