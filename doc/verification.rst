@@ -367,12 +367,14 @@ Results
 -------
 
 The table gives the results with seed 1 and a 0.709 ns core clock, in
-Verilator, on the current RTL (last changed at commit dfce7a9) with the far
-die that sends its first marker as the 16th word after its reset. With that
-far die every run passed on seed 1, ``far_restart``, ``offsets`` and
-``offsets_wrap`` passed on seeds 1 to 8, and ``far_reset_late`` failed on
-seeds 2, 6 and 7 (see below). The other runs were last run on seeds 2 to 8
-with the earlier far die, which sent its first marker at once, and passed.
+Verilator, on the current RTL (last changed at commit 3fc11d8, the window
+timeout of the offset measurement) with the far die that sends its first
+marker as the 16th word after its reset. On that RTL every run passed on
+seed 1, and ``far_reset_late`` (``make bench-far-reset``), ``far_restart``,
+``offsets`` and ``offsets_wrap`` passed on seeds 1 to 8. Before commit
+3fc11d8 ``far_reset_late`` failed on seeds 2, 6 and 7 (see below). The other
+runs were last run on seeds 2 to 8 with the earlier far die, which sent its
+first marker at once, and passed.
 Over those seeds ``rx_latency_spread_ps`` lay between 294 and 487. On the
 RTL before the training tags, seeds 1 to 12 of ``far_restart`` and
 ``reset_sweep`` passed as well.
@@ -395,7 +397,7 @@ run                  result   figures
 ``offsets``          pass     29 and 30 trainings in 4 us at 4.7 and 5 words
 ``offsets_wrap``     pass     35 trainings in 4 us at 13 and at 16 words
 ``far_reset_late``   pass     six resets, each restarting the training;
-                              seeds 2, 6 and 7 fail
+                              seeds 1 to 8
 ``directed``         pass     seeds 1 to 8
 ``symmetry``         pass     seeds 1 to 8
 ===================  ===========================================================
@@ -525,10 +527,12 @@ word of that interval alone. In ``d2d_link_ctrl`` the condition that sets
 ``tag_fault`` gains the term ``phase == MEASURE && !(&seen) && timer ==
 MEASURE_WINDOW && groups != 2'd0``. A copy of the RTL with that term
 passed ``far_reset_late`` on seeds 1 to 8 and the other fourteen runs on
-seed 1. The RTL was not changed.
+seed 1. Commit 3fc11d8 made that change in the RTL (``window_lost``), and
+the plan states it (design review, row 32). The table below is from the RTL
+before it. On commit 3fc11d8 all eight seeds pass.
 
 ====  =======  ==========  ======================================================
-seed  verdict  simulated   minimum reset at 18 words
+seed  verdict  simulated   minimum reset at 18 words, before commit 3fc11d8
 ====  =======  ==========  ======================================================
 1     pass     10,873 ns   lone window read 26 cycles, training restarted
 2     fail     12,512 ns   read 25 cycles, link active with offsets 2, 2, 2, 0
@@ -553,16 +557,22 @@ payload was corrupted or lost. The training tags of the specification
 (Alignment of the four slices) fixed it, and the run passes since
 (runs/2026-12-25-marker-tags.rst).
 
-Far reset in the measuring windows. ``far_reset_late`` fails on seeds 2, 6
-and 7. A 9 ns far reset 3 ns after a window brings the link up with a slice
-18 words late and 16 words out, because the late slice's lone window splits
-the gap of the reset into two spacings that the window spacing check
-accepts (Far reset in the measuring windows, above). 40 ns resets restart
-the training at 13 and at 18 words on seeds 1 to 8, and ``far_restart``
-covers the slices equal. The run does not sweep the reset length or its
-delay after the window, and no lag but 13 and 18 words is run. A far die
-that retrains without a reset still sends its first marker at once, where
-the port's slot count runs on.
+Far reset in the measuring windows. Up to commit 3fc11d8
+``far_reset_late`` failed on seeds 2, 6 and 7: a 9 ns far reset 3 ns after a
+window brought the link up with a slice 18 words late and 16 words out,
+because the late slice's lone window split the gap of the reset into two
+spacings that the window spacing check accepts (Far reset in the measuring
+windows, above). The window timeout of commit 3fc11d8 fixed that case, and
+the run passes on seeds 1 to 8 since. The review of that fix found two
+cases that it leaves open, both reasoned only and run by no bench: a far
+restart whose first word reaches the heads inside the late slice's lone
+window, which then completes, and the same before the first complete
+window (design review, rows 33 and 34). Either needs the far die's first
+marker-follow word after the reset 14 to 23 ns after its last one before
+it, and no run places it there. The run does not sweep the reset length or
+its delay after the window, and no lag but 13 and 18 words is run. A far
+die that retrains without a reset still sends its first marker at once,
+where the port's slot count runs on.
 
 Mutants. The mutant check (``signoff run signoff/hackberry_d2d.toml --only
 mutants``) caught 17 of the 30 mutants drawn over all modules on the eleven
