@@ -326,10 +326,11 @@ fix is part of the specification, and rows 33 to 35 are open.
        before, else the training restarts. A far reset leaves a gap of more
        than one interval, since the first marker after it comes 16 words
        after its release.
-     - Bench run ``far_reset_late``. Far resets of 40 ns inside the
-       windows restart the training with a slice 13 or 18 words late. A
-       9 ns reset 3 ns after a window brings the link up 16 words out at
-       18 words on seeds 2, 6 and 7 (a miss of the test plan).
+     - Bench run ``far_reset_late`` at 13 and 18 words, seeds 1 to 8.
+       Far resets of 40 ns inside the windows restart the training. A 9 ns
+       reset 3 ns after a window brought the link up 16 words out at 18
+       words on seeds 2, 6 and 7 until the fix of row 32. Rows 33 and 34
+       remain open.
    * - 29
      - A lag of 4.0 words is accepted with an offset of 3 when the four
        readings sum to 22 cycles, so the rule that a lag above 3 words
