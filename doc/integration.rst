@@ -91,13 +91,14 @@ is not in this budget and must be allowed for by the die.
 ====================================  ==========  ===============================
 part                                  budget      measured on the final layouts
 ====================================  ==========  ===============================
-bump points to the slices' M6 pins    2.5%        1.40% VDD, 1.55% VSS
+bump points to the slices' M6 pins    2.5%        1.40% VDD, 1.76% VSS
 slice M6 pins to any cell             0.5%        0.311% VDD, 0.319% VSS
 ====================================  ==========  ===============================
 
-The figures are from the sign-off runs of release 1.1
-(runs/2026-12-26-release-1.1-signoff.rst, and runs/measurements.rst). By the estimate of the specification
-the port draws about 2.3 W/mm2, some 0.24 W over the outline.
+The figures are from the sign-off runs of release 1.2
+(runs/2026-12-26-release-1.2-signoff.rst, and runs/measurements.rst). By the
+estimate of the specification the port draws about 2.3 W/mm2, some 0.24 W
+over the outline.
 
 Clocks
 ------
@@ -218,7 +219,8 @@ file                               contents
 ``<level>_<corner>.lib``           timing model at ``slow`` (SS), ``typical`` (TT) and ``fast``
                                    (FF)
 ``<level>.v``                      final netlist
-``<level>.spef``                   parasitics of the final layout, for every corner
+``<level>.spef``                   parasitics of the final layout as sign-off extracts them, for
+                                   every corner
 ``<level>_<mode>_<corner>.sdc``    stand-alone constraints, ``func`` or ``shift``, for each
                                    corner
 ``<level>_scan_chains.tsv``        chain lengths and inversions
@@ -226,43 +228,105 @@ file                               contents
 
 The slice's LEF and Liberty views are those its views step wrote from its
 final layout, and the top was built with them. The top's are written from its
-final layout in the same way, one session a corner with the final SPEF, in
-functional mode and from constraints without ``set_driving_cell``. The model
-leaves out path exceptions that have ``-through`` or ``-to``, so it is too
-tight on ``reg_req`` into its synchronizer and times ``scan_out`` in
-functional mode. No timing model of shift mode is written, and shift mode is
-timed with the netlist.
+final layout in the same way, one session a corner, in functional mode and
+from constraints without ``set_driving_cell``. The model leaves out path
+exceptions that have ``-through`` or ``-to``, so it is too tight on
+``reg_req`` into its synchronizer and times ``scan_out`` in functional mode.
+No timing model of shift mode is written (see Shift mode below).
 
-The kit has one extraction model, so the one SPEF of each level serves all
-three corners, as it does in the flow's own timing.
+The SPEF of each level is extracted from its final layout with the kit's
+extraction rules and cut resistance, in the same way as sign-off extracts
+it, so that the views time the layout as it was signed off. The kit has one
+extraction model, so the one SPEF of each level serves all three corners.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
 
-A timing session reads, in this order: the kit's technology and cell LEFs, the
-slice and SRAM LEFs, the Liberty of the kit's cells at one corner with the
-slice view of that corner and the SRAM view, the netlist, the SPEF and the
-constraints of the mode at the same corner. ``make handoff-check`` does so for
-every corner and mode of both levels.
+A timing session reads, in this order: the Liberty of the kit's cells at one
+corner with the slice view of that corner and the SRAM view, the netlist, the
+SPEF and the constraints of the mode at the same corner. The constraint files
+are plain SDC in ps and fF with every clock propagated, and read without any
+script of the project. ``make handoff-check`` reads every corner and mode of
+both levels in this way, in OpenSTA, and compares the worst setup and hold
+slack of every path group with the sign-off run of the same layout, mode and
+corner. It fails on a negative slack and on a difference of more than 2 ps.
 
-The project's constraints time the core-side ports from the mean clock arrival
-at the registers, which they measure in the layout. The hand-off constraints
-are written from a timing session on the routed layout with its parasitics at
-each corner, and each such delay is turned into a delay against the clock
-port. An input delay grows by the reference register's clock arrival, late
-for ``-max`` and early for ``-min``. An output delay shrinks by it, early for
-``-max`` and late for ``-min``. The head of each file names the script, the
-layout, its parasitics and the constraints, with their checksums. Every clock
-is propagated.
+The kit's ICG cells give their clock arc the condition ``(ENA) + (!ENA *
+SE)``, under which OpenSTA passes no rising edge while ``SE`` is held at 1. In
+shift mode every register behind a clock gate then loses its clock. A timer
+that behaves so must read the sequential Liberty files without that condition
+in shift mode, as ``make handoff-check`` does.
 
-Two differences from the project's constraints follow. Outputs lose the credit
-for the clock path that the launching register shares with the reference, a
-few ps of pessimism (9.6 ps at the slice's core outputs at SS). Paths under
-``set_max_delay -ignore_clock_latency`` that end at such an output, from the
-reset pins, gain the reference's early arrival (159 to 254 ps at the earlier
-top), because the timer leaves it out of a reference pin's delay there. Both
-were measured on the earlier layouts (run record "Hand-off views of the
-earlier final layouts").
+Port budgets
+~~~~~~~~~~~~
+
+The budgets of the core-side ports count from the mean clock arrival at the
+port's registers, not from the clock pin, so that they stay with the
+registers when the clock tree changes. In the constraint files each such
+delay names a reference register with ``-reference_pin``: the clock pin whose
+arrival at that corner lies nearest the mean of all the registers of its
+clock, chosen when the file is written. The timer adds the reference's clock
+arrival to the delay, and credits the clock path that a launching or
+capturing register shares with it.
+
+======================================================  ====================  ============================================
+ports                                                   budget (ps)           counted from
+======================================================  ====================  ============================================
+``fab_tx_valid``, ``fab_tx_data``, ``fab_rx_ready``     input 0 to 355        mean ``core_clk`` arrival at the registers
+``fab_tx_ready``, ``fab_rx_valid``, ``fab_rx_data``     output 0 to 355       mean ``core_clk`` arrival at the registers
+``reg_ack``, ``reg_rdata``                              output 0 to 355       mean ``core_clk`` arrival at the registers
+``reg_req``                                             at most 709 into its  the pin, without clock latency
+                                                        first synchronizer
+                                                        stage
+``reg_write``, ``reg_addr``, ``reg_wdata``              at most 1,400 to any  the pin, without clock latency
+                                                        register
+``rx_lane_*`` of slice k                                input 550 to 900      ``rx_clk<k>`` at its pin
+``tx_lane_*`` of slice k                                output -30 to 350     ``tx_clk<k>`` at its pin
+``scan_in``, ``scan_out`` of the ``core_clk`` chains    input 30 to 300,      mean ``core_clk`` arrival at the registers
+                                                        output 0 to 300
+``scan_in``, ``scan_out`` of the lane-clock chains      input 30 to 300,      ``tx_clk<k>`` or ``rx_clk<k>`` at its pin
+                                                        output 0 to 300
+resets                                                  at most 1,000 (1,400  the pin, without clock latency
+                                                        in shift mode)
+======================================================  ====================  ============================================
+
+The mean clock arrival at the registers, from the clock pin, with the 5%
+derates taken midway between early and late, on the layouts of release 1.2
+(runs/2026-12-26-handoff-1.2.rst). The fabric side of the die can budget
+against the top's ``core_clk`` figures. The slice's are from its own clock
+pins and serve its stand-alone constraints.
+
+=====================  ===========  ===========  ===========
+clock                  SS (ps)      TT (ps)      FF (ps)
+=====================  ===========  ===========  ===========
+top ``core_clk``       322.9        248.5        208.8
+slice ``core_clk``     190.1        143.2        117.4
+slice ``rx_clk``       225.1        168.3        136.7
+slice ``tx_clk``       213.6        159.0        128.3
+=====================  ===========  ===========  ===========
+
+In each file the reference register's own arrival equals the mean to within
+0.01 ps at that corner. An input delay of 355 ps therefore means that the
+data reaches the pin at most 355 ps after the ``core_clk`` edge as it
+reaches the registers, which at SS is 355 + 322.9 = 677.9 ps after the edge
+at the ``core_clk`` pin.
+
+Shift mode
+~~~~~~~~~~
+
+The slices' timing views are functional only, so a session with them does not
+see the scan paths that cross a slice's edge. Shift mode is timed flat
+instead: read the Liberty of the kit's cells and the SRAM view of one corner,
+both netlists, link ``hackberry_d2d``, read the top's SPEF and then the
+slice's SPEF once for each slice with ``-path g_slice[k].u_slice``, and read
+the top's shift-mode constraints of that corner. The slice's shift-mode
+constraints add the exceptions of its crossings: read them once inside each
+slice (``current_instance g_slice[k].u_slice``) for their ``set_max_delay``
+and ``set_false_path`` commands alone, since its clocks, port delays, loads,
+derates and case analysis are the top's here. ``make handoff-check`` times
+shift mode in this way at every corner, in the timer of the flat run of
+``make signoff``, and compares the worst setup and hold of every clock with
+that run, within 2 ps.
 
 PHY view
 --------
@@ -334,22 +398,22 @@ Open items
 - The SRAMs are the kit's ``fakeram7_64x256``, with no layout and a typical
   timing view only (see SRAMs).
 - The views of the final layouts were built and read back by
-  ``make handoff handoff-check`` (runs/2026-12-25-handoff-1.1.rst). No
+  ``make handoff handoff-check`` (runs/2026-12-26-handoff-1.2.rst). No
   tool of the die's own flow has read them yet.
-- The top's stand-alone functional constraints read -1.2 ps of setup at SS
-  with the top's netlist and parasitics (+25.8 ps at sign-off), since they
-  give the outputs a plain delay from the clock port and lose the credit of
-  the shared clock path.
 - The M1 and M2 rails and the V1 vias at the south and north edges reach
   23 nm outside the outline, and the GDS of the final top measures
   440.208 x 244.666 um against the 440.208 x 244.620 um outline.
-- Flat timing of the final layouts meets setup and hold on every clock at SS
-  and FF in both modes (runs/2026-12-26-release-1.1-signoff.rst). The
-  slices' timing views are functional only, so a die flow that times the
+- The slices' timing views are functional only. A die flow that times the
   port in shift mode with those views does not see the scan paths across a
-  slice's edge.
-- In one ``make signoff`` from a clean checkout of commit d664e58, whose
-  design files are those of 5d474c2 (runs/2026-12-26-release-1.1-signoff.rst),
-  the sign-off command said SIGNOFF PASS at its release bars on both levels
-  and the project's own checks all passed. The views above were built in
-  that checkout (runs/2026-12-26-handoff-1.1.rst).
+  slice's edge, and must time shift mode flat (see Shift mode).
+- The flat timing of ``make signoff`` runs in the layout tool's timer, which
+  read the flat shift-mode ``core_clk`` setup at SS about 25 ps below
+  OpenSTA on the layouts of release 1.1 (runs/2026-12-26-handoff-1.2.rst).
+  How far the two differ for hold was not measured.
+- In one ``make signoff`` from a clean checkout of commit f0bbf9b
+  (runs/2026-12-26-release-1.2-signoff.rst), the sign-off command said
+  SIGNOFF PASS at its release bars on the slice. On the top every check
+  passed but ``record``, whose power figure had been recorded wrong, so the
+  top is not signed off in release 1.2. The project's own checks all
+  passed, and the views above were built and checked in that checkout
+  (runs/2026-12-26-handoff-1.2.rst).

@@ -599,7 +599,11 @@ caught the same 28 of 30 and 19 of 20, with the same three survivors, and
 so did the signed-off release run of runs/2026-12-26-release-1.1-signoff.rst. One
 control mutant of that draw fell into the new window spacing check (its
 lower bound inverted), and ``lanes`` caught it. Coverage there was 99.1% of
-lines and 98.4% of branches.
+lines and 98.4% of branches. On the RTL with the window timeout (commit
+3fc11d8) the release run of runs/2026-12-26-release-1.2-signoff.rst caught
+28 of 30 and 19 of 20 again, with the same three survivors, and set aside
+mutant 17 (an SRAM address pin). Coverage there was 99.1% of lines and 98.6%
+of branches.
 
 =======  ===========================================  ==========================================
 draw     mutant                                       first failed check
