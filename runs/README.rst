@@ -76,4 +76,9 @@ retrain_latency_netlist            simulation   \-                  \-         \
                                                 top +25.8
 2026-12-26-handoff-1.1             hand-off     slice +2.0,         \-         +9.3   \-        \-     \-
                                                 top -1.2
+2026-12-26-release-1.2-signoff     sign-off     slice +37.3,        0          +8.8   \-        0      15,068
+                                                top +15.7 (top
+                                                fails ``record``)
+2026-12-26-handoff-1.2             hand-off     slice +37.4,        \-         +8.8   \-        \-     \-
+                                                top +15.7
 =================================  ===========  ==================  =========  =====  ========  =====  ==========

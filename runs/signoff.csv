@@ -25,7 +25,7 @@ hackberry_d2d,exceptions,10
 hackberry_d2d,hold_slack_ns,0.008794
 hackberry_d2d,max_delays_ns,3.109
 hackberry_d2d,period_ns,0.709
-hackberry_d2d,power_mw,135.933
+hackberry_d2d,power_mw,266.525
 hackberry_d2d,setup_slack_ns,0.015689
 hackberry_d2d,synth_cells,46525
 hackberry_d2d,timed_endpoints,121651
