@@ -41,9 +41,15 @@ rx_clk     ``rx_clk`` (slice),         1.000 ns          RX lane pipeline, deske
            ``rx_clk0..3`` (top)                          elastic buffer write side and storage
 =========  ==========================  ================  ========================================
 
-All clocks are asynchronous to each other. In scan shift mode (``shift``)
-every clock pin carries a 4.0 ns test clock, and ``scan_en`` and
-``test_mode`` are 1.
+The four ``tx_clk0..3`` have one frequency, from one PHY transmit PLL, and
+any fixed phase to each other. So do the four ``rx_clk0..3``, which are
+forwarded from the far die's one transmit PLL. In all else the clocks are
+asynchronous to each other. The common write and the common read serve the
+four slices together, so a slice whose clock ran faster on average would
+empty its TX FIFO or overrun its elastic buffer.
+
+In scan shift mode (``shift``) every clock pin carries a 4.0 ns test clock,
+and ``scan_en`` and ``test_mode`` are 1.
 
 Flit format
 -----------
@@ -352,10 +358,11 @@ of step 3, which are taken in the first cycle that a marker-follow word
 shows at the head.
 
 In the active state the transmitter sends a MARKER every 256 flit slots
-(one marker and 255 flits), and the receiver checks at every common read
-that the four marker-follow flags agree. A disagreement is a loss of
-alignment. The receiver discards every flit until it has accepted an INIT
-after training.
+(one marker and 255 flits). The first MARKER takes the 256th slot after the
+last LOCKED word, so the INIT is the first of its 255 flits. The receiver
+checks at every common read that the four marker-follow flags agree. A
+disagreement is a loss of alignment. The receiver discards every flit until
+it has accepted an INIT after training.
 
 Link protocol
 -------------
@@ -423,10 +430,12 @@ be written to the SRAM, only once the last read has left the read register.
 
 Replay timer. While flits are unacknowledged, a counter runs in core
 cycles; it restarts when ``ack_base`` moves or a replay starts. When it
-reaches ``REPLAY_TIMEOUT`` the sender replays from ``ack_base``. This also
-covers a lost NAK. The counter is held at 0 outside the active state and
-until the far INIT has been accepted. ``REPLAY_TIMEOUT`` must exceed the
-round trip, or the timer replays flits whose acknowledgment is on its way.
+reaches ``REPLAY_TIMEOUT`` the sender replays from ``ack_base``. While
+nothing is acknowledged, timer replays therefore follow one another every
+``REPLAY_TIMEOUT`` + 1 core cycles. This also covers a lost NAK. The counter
+is held at 0 outside the active state and until the far INIT has been
+accepted. ``REPLAY_TIMEOUT`` must exceed the round trip, or the timer
+replays flits whose acknowledgment is on its way.
 
 INIT. Sent when the link becomes active, with seq = next_seq and
 ack = expected, and repeated in every flit slot until the side's own
@@ -455,6 +464,13 @@ it took our restart and their ack would then belong to the old sequence.
 Either way a retraining without a reset loses and duplicates nothing, and
 after a reset of one side the other side sees its unacknowledged flits
 counted as lost and the sequence restart.
+
+A core reset sets ``next_seq``, ``ack_base`` and ``expected`` to 0, and the
+far die must reset its own to 0 as well. When the restart INITs of both dies
+cross, each die takes the other's, and the sequence numbers agree only where
+each die's reset ``next_seq`` equals the other's reset ``expected``. A far
+die that resets to seq 69, for example, and whose restart INIT crosses this
+port's leaves every far flit out of order.
 
 ``CNT_LOST`` counts every unacknowledged flit dropped, including those that
 the reset die had delivered before its reset and not yet acknowledged, so
