@@ -100,11 +100,14 @@ Register port
 The register port is a four-phase handshake. The requester sets
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` at least two core cycles
 before it raises ``reg_req``, and keeps them until ``reg_ack`` rises. The
-port synchronizes ``reg_req`` in two stages, performs the access in the cycle
-after it sees the request, drives ``reg_rdata`` and then raises ``reg_ack``.
-The requester lowers ``reg_req``; the port lowers ``reg_ack`` once it sees
-that. While ``core_rst_n`` is low, ``reg_ack`` is 0 and no access happens. A
-request that is high when the reset ends is served as a new request.
+port synchronizes ``reg_req`` in two stages and performs the access in the
+cycle after it sees the request. It loads ``reg_rdata`` at the fourth and
+raises ``reg_ack`` at the fifth core_clk edge after ``reg_req`` rises. The
+requester then lowers ``reg_req``, and the port lowers ``reg_ack`` at the
+third edge after that. A synchronizer stage that resolves late adds one edge
+to either figure. While ``core_rst_n`` is low, ``reg_ack`` is 0 and no
+access happens. A request that is high when the reset ends is served as a
+new request.
 
 ===========  ======================  ====  ==========  ==========================================
 address      name                    type  reset       meaning
@@ -114,11 +117,14 @@ address      name                    type  reset       meaning
                                                          reads 0)
 0x008        ``STATUS``              RO                [2:0] link state, [7:4] slices locked,
                                                          [11:8] slices far locked, [12] aligned
-0x00C        ``REPLAY_TIMEOUT``      RW    0x00000100  [15:0] replay timer in core cycles
+0x00C        ``REPLAY_TIMEOUT``      RW    0x00000100  [15:0] replay timer in core cycles (timer
+                                                         replays repeat every value + 1 cycles
+                                                         while nothing is acknowledged)
 0x010        ``CNT_PARITY``          RC    0           flits with parity error or bad check byte
 0x014        ``CNT_NAK``             RC    0           NAKs sent
 0x018        ``CNT_REPLAY``          RC    0           replays started (NAK or timer)
-0x01C        ``CNT_RETRAIN``         RC    0           trainings started after the first
+0x01C        ``CNT_RETRAIN``         RC    0           trainings started after the first since
+                                                         the core reset, re-enables included
 0x020        ``CNT_LOST``            RC    0           flits dropped on a far-side restart
 0x024        ``CNT_DROP_FULL``       RC    0           flits discarded with the receive buffer full
 0x028        ``EVENTS``              W1C   0           sticky: [3:0] loss of alignment per slice,
@@ -127,25 +133,38 @@ address      name                    type  reset       meaning
 
 Link states: 0 DISABLED, 1 TRAIN, 2 OFFSET, 3 ALIGN, 4 EXCHANGE, 5 ACTIVE.
 
-Access rules. Other addresses read 0 and ignore writes. RC counters
-saturate at 0xFFFFFFFF and clear when read. A read returns the value before
-any event of the same cycle, and an event in the cycle of a clearing read
-counts from 0, so no event is lost. In ``EVENTS``, an event in the same cycle
-as a write of 1 to its bit leaves the bit set. A write of ``CTRL`` retrain
-while training restarts the training. Clearing link enable stops sending
-and receiving flits at once; the link returns to DISABLED. A disabled port
-sends TRAIN words with a MARKER every 16th word, so that an active far die
-sees a training and leaves the active state, and it discards every word it
-receives. ``CNT_PARITY`` counts only flits that arrive after the first INIT
-of a training, because the far die's training words read as bad flits.
+Access rules. Other addresses, and the bits without a name (``CTRL``
+[31:2], ``REPLAY_TIMEOUT`` [31:16], ``STATUS`` [3] and [31:13], ``EVENTS``
+[31:12]), read 0 and ignore writes. A write to an RO or RC register is
+ignored. RC counters saturate at 0xFFFFFFFF and clear when read. A read
+returns the value before any event of the same cycle, and an event in the
+cycle of a clearing read counts from 0, so no event is lost. In ``EVENTS``,
+an event in the same cycle as a write of 1 to its bit leaves the bit set. A
+write of ``CTRL`` retrain while training restarts the training. Clearing
+link enable stops sending and receiving flits at once; the link returns to
+DISABLED. A disabled port sends TRAIN words with a MARKER every 16th word, so
+that an active far die sees a training and leaves the active state, and it
+discards every word it receives. ``CNT_PARITY`` counts only flits that
+arrive after the first INIT of a training, because the far die's training
+words read as bad flits.
+
+Events. A bit of ``EVENTS`` [3:0] is set only by its slice's own loss of
+alignment (``sts_rx_loa``). A loss of alignment that the flit layer finds
+(an early MARKER in the active state, IDLE or DATA before the first INIT,
+or marker-follow flags that disagree) sets no bit and only starts a
+training. When one slice loses alignment, the other slices can report
+overruns in [7:4] before the training reaches them.
 
 Fabric interfaces
 -----------------
 
 A transfer happens in a cycle in which valid and ready are both 1.
-``fab_tx_ready`` is 0 while ``core_rst_n`` is low or the two-entry input
-buffer is full; the port takes flits while the link trains and sends them
-once it is active. ``fab_rx_valid`` is 0 during reset and is held with its
-data until taken. Payloads are delivered in order, each exactly once, across
-bit errors, replays and retrainings; only a core reset of either die loses
-flits, which ``CNT_LOST`` counts on the far die.
+``fab_tx_ready`` is 0 while ``core_rst_n`` is low or its input buffer,
+which holds three payloads, is full. The port takes flits while the link
+trains and sends them once it is active. ``fab_tx_valid`` may fall, and
+``fab_tx_data`` change, in any cycle without a transfer, because the port
+takes only the payload of a transfer cycle. ``fab_rx_valid`` is 0 during
+reset and is held with its data until taken. Payloads are delivered in
+order, each exactly once, across bit errors, replays and retrainings; only a
+core reset of either die loses flits, which ``CNT_LOST`` counts on the far
+die.
