@@ -103,10 +103,15 @@ over the outline.
 Clocks
 ------
 
-All clocks are asynchronous to each other. The constraints declare no clock
-groups, and every crossing is bounded by its own ``set_max_delay`` with a
-``set_false_path -hold``, so the die's constraints must leave those paths as
-the port's constraints give them.
+The four ``tx_clk<k>`` must have one frequency, from one PHY transmit PLL,
+and may have any fixed phase to each other. The four ``rx_clk<k>`` are
+alike, forwarded from the far die's one transmit PLL. The common write and
+the common read serve the four slices together, so a slice whose clock runs
+faster on average empties its TX FIFO or overruns its elastic buffer. In
+all else the clocks are asynchronous to each other. The constraints declare
+no clock groups, and every crossing is bounded by its own ``set_max_delay``
+with a ``set_false_path -hold``, so the die's constraints must leave those
+paths as the port's constraints give them.
 
 =============  ===========================  =============  =========  ===========================
 clock          source                       period (func)  (shift)    tree
@@ -386,11 +391,25 @@ functional constraints: the clocks, their uncertainties, the windows above as
 ``set_input_delay`` and ``set_output_delay``, and the drivers and loads of the
 lane pins. It reads alone with the top's netlist.
 
-The far die's PHY and the channel must keep the far die's four slices within
-251 words of each other, or within 11 words where the far die sends no
-training tags (specification, section "Alignment of the four slices"). A
-larger lag can be read as a small one, since the tags repeat every 256
-words.
+Far die
+-------
+
+The link comes up for certain only where every lane of the far die's four
+slices reaches the pins within 3 words of the latest lane, because the skew
+of a lane inside its slice and the lag of its slice add up in the deskew
+delay (specification, sections "Receive pipeline (rx_clk)" and "Alignment
+of the four slices", step 3). From a slice lag of about 4.8 words the
+training restarts without end, and in between it may go either way. The far
+die's PHY and the channel must also keep its four slices within 251 words of
+each other, or within 11 words where the far die sends no training tags, but
+only so that a larger lag is not read as a small one, since the tags repeat
+every 256 words.
+
+The far die must reset its ``next_seq``, ``ack_base`` and ``expected`` to
+0, as the port does. When the restart INITs of both dies cross, the
+sequence numbers agree only where each die's reset ``next_seq`` equals the
+other's reset ``expected``, and otherwise every far flit arrives out of
+order (specification, section "Link protocol").
 
 Open items
 ----------
