@@ -105,6 +105,8 @@ module d2d_retry_ctrl (
   logic        squash;
   logic        replaying_next;
 
+  logic        init_sent;
+  logic        init_due;
   logic        flit_slot;
   logic        send_new;
   logic        send_replay;
@@ -212,12 +214,17 @@ module d2d_retry_ctrl (
   assign count_lost   = event_restart ? unacked : 8'd0;
 
   // flit slot decisions
+  // The first flit slot of the active state carries an INIT even where the
+  // far INIT came during the exchange, and INITs repeat until it has come.
+  // A NAK waits for the first IDLE or DATA flit, since a receiver that has
+  // its INIT discards the fields of a later one.
   assign flit_slot   = word_load & (word_class == CLASS_FLIT);
-  assign send_replay = got_init & replaying & fetch_held;
-  assign send_new    = got_init & !replaying & skid_ready & (unacked < WINDOW) & !restart_flag & !event_restart;
+  assign init_due    = !got_init | !init_sent;
+  assign send_replay = !init_due & replaying & fetch_held;
+  assign send_new    = !init_due & !replaying & skid_ready & (unacked < WINDOW) & !restart_flag & !event_restart;
   assign take        = flit_slot & send_new;
   assign consume     = flit_slot & send_replay;
-  assign nak_sent    = flit_slot & nak_request;
+  assign nak_sent    = flit_slot & nak_request & !init_due;
   assign payload_next = take | consume;
   assign count_nak   = nak_sent;
 
@@ -247,8 +254,15 @@ module d2d_retry_ctrl (
       replay_seq   <= 8'd0;
       read_seq     <= 8'd0;
       timer        <= 16'd0;
+      init_sent    <= 1'b0;
     end else begin
       replaying <= replaying_next;
+
+      if (!link_active) begin
+        init_sent <= 1'b0;
+      end else if (flit_slot) begin
+        init_sent <= 1'b1;
+      end
 
       if (event_restart) begin
         next_seq <= event_value;
@@ -302,7 +316,7 @@ module d2d_retry_ctrl (
 
   // header of the next word
   always_comb begin
-    if (!got_init) begin
+    if (init_due) begin
       send_type = TYPE_INIT;
       send_seq  = next_seq;
     end else if (send_replay) begin
@@ -318,7 +332,7 @@ module d2d_retry_ctrl (
   end
 
   // a tag word of the training goes as type 3, which every receiver discards
-  assign header_next = {CHECK, expected, send_seq, 4'd0, restart_flag & !got_init, nak_request,
+  assign header_next = {CHECK, expected, send_seq, 4'd0, restart_flag & init_due, nak_request & !init_due,
                         (word_class == CLASS_TAG) ? TYPE_TAG : send_type};
 
   always_comb begin
