@@ -79,7 +79,6 @@ module d2d_link_ctrl (
   logic [8:0] timer;
   logic [7:0] slot;
   logic [2:0] locked_words;
-  logic       far_seen;
   logic [8:0] marker_gap;
   logic       far_training;
   logic       trained_before;
@@ -207,7 +206,7 @@ module d2d_link_ctrl (
           end
         end
         EXCHANGE: begin
-          if (word_load && word_class == CLASS_LOCKED && far_seen && locked_words == 3'd3) begin
+          if (word_load && word_class == CLASS_LOCKED && all_far_locked && locked_words == 3'd3) begin
             next_state = ACTIVE;
           end
         end
@@ -384,17 +383,13 @@ module d2d_link_ctrl (
     if (!rst_n) begin
       slot         <= 8'd0;
       locked_words <= 3'd0;
-      far_seen     <= 1'b0;
     end else begin
       if (word_load) begin
         slot <= (next_state == ACTIVE && state == EXCHANGE) ? 8'd1 : slot + 8'd1;
       end
-      if (state != EXCHANGE || far_training) begin
-        far_seen <= 1'b0;
-      end else if (all_far_locked) begin
-        far_seen <= 1'b1;
-      end
-      if (!far_seen) begin
+
+      // the exchange counts only LOCKED words sent while every slice is far locked
+      if (state != EXCHANGE || !all_far_locked) begin
         locked_words <= 3'd0;
       end else if (word_load && word_class == CLASS_LOCKED) begin
         locked_words <= locked_words + 3'd1;
