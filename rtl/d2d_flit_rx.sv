@@ -12,6 +12,7 @@ module d2d_flit_rx (
   input  logic          read_drain,
   input  logic          read_hold,
   input  logic          read_common,
+  input  logic [3:0]    rx_active,
   output logic [3:0]    head_waiting,
 
   output logic          flit_valid,
@@ -93,6 +94,8 @@ module d2d_flit_rx (
     end
   end
 
+  // A flit read while a slice's RX side goes into reset can hold a stale
+  // quarter, so it is dropped from the edge at which the active flag falls.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading        <= 4'd0;
@@ -101,7 +104,7 @@ module d2d_flit_rx (
     end else begin
       reading        <= read_next;
       common_reading <= common & read_all;
-      flit_valid     <= common_reading & read_common;
+      flit_valid     <= common_reading & read_common & (&rx_active);
     end
   end
 

@@ -3,6 +3,7 @@ module d2d_holding_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             side_active,
   input  logic             entry_ready,
   input  logic [WIDTH-1:0] entry,
   output logic             take,
@@ -18,7 +19,7 @@ module d2d_holding_buffer #(
   logic [WIDTH-1:0] tail;
 
   // the copy decision ignores the late read, so the buffer takes only while not full
-  assign take = entry_ready && !tail_valid;
+  assign take = entry_ready && !tail_valid && side_active;
 
   // next state with and without a read, from registered state alone
   // With the buffer empty both sets agree, so the read selects them directly
@@ -50,8 +51,14 @@ module d2d_holding_buffer #(
     middle_pop  = tail_valid ? tail : ((take && middle_valid) ? entry : middle);
   end
 
+  // An RX reset clears the flags at the edge after the active flag falls,
+  // so the flit layer sees them change only at an edge.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      valid        <= 1'b0;
+      middle_valid <= 1'b0;
+      tail_valid   <= 1'b0;
+    end else if (!side_active) begin
       valid        <= 1'b0;
       middle_valid <= 1'b0;
       tail_valid   <= 1'b0;
@@ -80,13 +87,13 @@ module d2d_holding_buffer #(
   end
 
   a_middle_behind_head: assert property (
-    @(posedge clk) disable iff (!reset_n || !reset_seen) !middle_valid || valid);
+    @(posedge clk) disable iff (!reset_n || !side_active || !reset_seen) !middle_valid || valid);
 
   a_tail_behind_middle: assert property (
-    @(posedge clk) disable iff (!reset_n || !reset_seen) !tail_valid || middle_valid);
+    @(posedge clk) disable iff (!reset_n || !side_active || !reset_seen) !tail_valid || middle_valid);
 
   a_read_only_valid: assert property (
-    @(posedge clk) disable iff (!reset_n || !reset_seen) !read || valid);
+    @(posedge clk) disable iff (!reset_n || !side_active || !reset_seen) !read || valid);
 `endif
 
 endmodule

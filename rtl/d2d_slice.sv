@@ -53,8 +53,10 @@ module d2d_slice #(
 
   // resets: each reset is synchronized on its own into every domain it
   // reaches, and a domain side of a crossing is cleared by both resets.
-  // Pointers, valid flags and synchronizers take them asynchronously, the
-  // rest of each domain synchronously.
+  // Pointers and synchronizers take them asynchronously, the rest of each
+  // domain synchronously. The flit layer samples the core-side outputs in
+  // many places at once, so a TX or RX reset reaches every one of them at a
+  // core_clk edge, through the registered active flags.
   logic core_core_reset_n;
   logic core_tx_side_n;
   logic core_rx_side_n;
@@ -124,20 +126,14 @@ module d2d_slice #(
   assign tx_reset_n      = tx_tx_reset_n & tx_core_reset_n;
   assign rx_reset_n      = rx_rx_reset_n & rx_core_reset_n;
 
-  // own flops, cleared with the reset, so that the ports do not load the reset nets
-  always_ff @(posedge core_clk or negedge core_tx_side_n) begin
-    if (!core_tx_side_n) begin
+  // side resets registered in core_clk
+  always_ff @(posedge core_clk or negedge core_core_reset_n) begin
+    if (!core_core_reset_n) begin
       sts_tx_active <= 1'b0;
-    end else begin
-      sts_tx_active <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge core_clk or negedge core_rx_side_n) begin
-    if (!core_rx_side_n) begin
       sts_rx_active <= 1'b0;
     end else begin
-      sts_rx_active <= 1'b1;
+      sts_tx_active <= core_tx_side_n;
+      sts_rx_active <= core_rx_side_n;
     end
   end
 
@@ -149,6 +145,8 @@ module d2d_slice #(
   d2d_tx_fifo #(.LANES(LANES)) u_tx_fifo (
     .core_clk     (core_clk),
     .core_reset_n (core_tx_reset_n),
+    .flag_reset_n (core_core_reset_n),
+    .side_active  (sts_tx_active),
     .test_enable  (scan_en),
     .write        (txf_write),
     .write_kind   (txf_kind),
@@ -234,7 +232,8 @@ module d2d_slice #(
 
   d2d_holding_buffer #(.WIDTH(16*LANES+2)) u_holding_buffer (
     .clk         (core_clk),
-    .reset_n     (core_rx_reset_n),
+    .reset_n     (core_core_reset_n),
+    .side_active (sts_rx_active),
     .entry_ready (entry_ready),
     .entry       ({entry_flags, entry_data}),
     .take        (entry_take),

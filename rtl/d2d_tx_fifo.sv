@@ -5,6 +5,8 @@ module d2d_tx_fifo
 ) (
   input  logic                core_clk,
   input  logic                core_reset_n,
+  input  logic                flag_reset_n,
+  input  logic                side_active,
   input  logic                test_enable,
   input  logic                write,
   input  logic [1:0]          write_kind,
@@ -44,13 +46,22 @@ module d2d_tx_fifo
     if (!core_reset_n) begin
       write_binary <= 4'd0;
       write_gray   <= 4'd0;
-      ready        <= 1'b0;
-      room         <= 1'b0;
     end else begin
       write_binary <= write_binary_next;
       write_gray   <= binary_to_gray(write_binary_next);
-      ready        <= used_next <= 4'd6;
-      room         <= used_next <= 4'd7;
+    end
+  end
+
+  // The room flags follow a TX reset at the next edge only, because the
+  // common write samples them in several registers. A write in between is
+  // dropped while the pointers are held.
+  always_ff @(posedge core_clk or negedge flag_reset_n) begin
+    if (!flag_reset_n) begin
+      ready <= 1'b0;
+      room  <= 1'b0;
+    end else begin
+      ready <= side_active && used_next <= 4'd6;
+      room  <= side_active && used_next <= 4'd7;
     end
   end
 

@@ -302,6 +302,7 @@ module hackberry_d2d (
     .read_drain           (read_drain),
     .read_hold            (read_hold),
     .read_common          (read_common),
+    .rx_active            (sts_rx_active),
     .head_waiting         (head_waiting),
     .flit_valid           (flit_valid),
     .flit_bad             (flit_bad),

@@ -648,10 +648,12 @@ module d2d_slice_tb;
     last_far_locked = (sts_rx_far_locked === 1'b1);
   end
 
-  // no port takes a transfer while the logic behind it is in reset
+  // no port takes a transfer while the logic behind it is in reset; a TX or
+  // RX reset clears the active flag at the first core_clk edge and the flags
+  // of the ports at the second
   bit core_reset_seen;
-  bit tx_reset_seen;
-  bit rx_reset_seen;
+  int tx_reset_edges;
+  int rx_reset_edges;
   int port_checks;
 
   always @(posedge core_clk) begin
@@ -660,19 +662,37 @@ module d2d_slice_tb;
       if (rxf_valid !== 1'b0) fail("rxf_valid high in core reset");
       port_checks++;
     end
-    if (tx_reset_seen && !tx_rst_n) begin
-      if (txf_ready !== 1'b0 || txf_room !== 1'b0) fail("txf_ready or txf_room high in tx reset");
+    if (tx_reset_edges >= 1 && !tx_rst_n) begin
       if (sts_tx_active !== 1'b0) fail("sts_tx_active high in tx reset");
       port_checks++;
     end
-    if (rx_reset_seen && !rx_rst_n) begin
-      if (rxf_valid !== 1'b0) fail("rxf_valid high in rx reset");
+    if (tx_reset_edges >= 2 && !tx_rst_n) begin
+      if (txf_ready !== 1'b0 || txf_room !== 1'b0) fail("txf_ready or txf_room high in tx reset");
+    end
+    if (rx_reset_edges >= 1 && !rx_rst_n) begin
       if (sts_rx_active !== 1'b0) fail("sts_rx_active high in rx reset");
       port_checks++;
     end
+    if (rx_reset_edges >= 2 && !rx_rst_n) begin
+      if (rxf_valid !== 1'b0) fail("rxf_valid high in rx reset");
+    end
     core_reset_seen = !core_rst_n;
-    tx_reset_seen = !tx_rst_n;
-    rx_reset_seen = !rx_rst_n;
+    tx_reset_edges = tx_rst_n ? 0 : tx_reset_edges + int'($realtime > tx_reset_fall);
+    rx_reset_edges = rx_rst_n ? 0 : rx_reset_edges + int'($realtime > rx_reset_fall);
+  end
+
+  // a reset that falls with an edge is taken at the next one
+  realtime tx_reset_fall;
+  realtime rx_reset_fall;
+
+  always @(negedge tx_rst_n) begin
+    tx_reset_fall = $realtime;
+    tx_reset_edges = 0;
+  end
+
+  always @(negedge rx_rst_n) begin
+    rx_reset_fall = $realtime;
+    rx_reset_edges = 0;
   end
 
   // helpers for the test sequences
