@@ -11,8 +11,10 @@ budgets, made from the requirements and the changed plan alone. Rows 27 to
 measurement, also made from the requirements and the changed plan alone.
 Row 32 comes from the bench run ``far_reset_late``, and rows 33 to 36 from a
 review of its fix, made from the requirements and the changed plan alone.
+Rows 37 to 39 come from a reading of release 1.2's flit layer against the
+specification, and rows 40 and 41 from working through the fix of row 39.
 Every other fault was shown by a worked case, none by a simulation. Every
-fix is part of the specification, and rows 33 to 35 are open.
+fix is part of the specification, and rows 33 to 35 and 41 are open.
 
 .. list-table::
    :header-rows: 1
@@ -410,3 +412,58 @@ fix is part of the specification, and rows 33 to 35 are open.
      - minor
      - Within 9 cycles, and "closed with all four slices".
      - Plan text.
+   * - 37
+     - With the port enabled first, the far INIT reached the port during the
+       exchange, before its fourth LOCKED word. The port then sent IDLE in
+       its first flit slot and no INIT, and no restart bit either. A far
+       die built to the specification read IDLE before INIT as a loss of
+       alignment and trained, and two such ports swapped roles at every
+       training.
+     - serious
+     - The first flit slot of the active state always carries an INIT, and
+       INITs repeat until the far INIT has come. A NAK waits for the first
+       IDLE or DATA flit.
+     - Bench run ``init_after_exchange``.
+   * - 38
+     - A far die that started training again as the port sent its fourth
+       LOCKED word let the port go active on a latched far-locked flag, set
+       its slot count to 1 and return to training at once, so that the far
+       die saw a 15-word interval and a restarted tag sequence.
+     - minor
+     - The exchange counts only LOCKED words sent while all four slices
+       report far locked, and goes active only if they still do.
+     - Bench run ``exchange_far_retrain``.
+   * - 39
+     - ``tx_rst_n`` cleared ``txf_ready`` and ``txf_room`` between two edges.
+       Registers of the flit layer spread over the band sampled the common
+       write at one edge and could disagree, so the header and three
+       columns loaded a new flit while one column kept its old quarter. The
+       torn flit went into the retry buffer with good parity and was
+       delivered by the replay after the retraining. ``sts_tx_active`` and
+       ``sts_rx_active`` reached the multi-bit link state in the same way.
+     - serious
+     - The active flags are the side resets registered in core_clk, and the
+       room and valid flags clear at the edge after them, so the flit layer
+       sees every slice output change only at an edge.
+     - Bench run ``tx_reset_race``, which models the registers' disagreement
+       wherever the common write changes within a cycle.
+   * - 40
+     - The same holds for an RX reset. A common read decided from
+       ``rxf_more`` just before the reset took the slice's head after the
+       clear had dropped the word behind it, so a stale quarter went with
+       three new ones and was accepted.
+     - serious
+     - The flit layer drops a flit whose registered read falls in a cycle
+       in which any ``sts_rx_active`` is 0.
+     - Reasoned only. The bench's RX resets run in zero delay, where the
+       read and the clear cannot race.
+   * - 41
+     - The drop of row 40 covers the head loaded at the edge at which the
+       RX reset arrives only where the reset reaches ``sts_rx_active`` no
+       later than the elastic buffer's read pointer plus its clear-to-output
+       and decode delay. A reset tree skewed further the other way could
+       let one stale flit through.
+     - minor
+     - Open. Timing the reset tree's skew inside the slice, or clearing the
+       elastic buffer's read side at the edge as well, would close it.
+     - Reasoned only.

@@ -76,8 +76,8 @@ port                       dir    clock      meaning
 ``sts_rx_loa``             out    core_clk   one-cycle pulse per loss of alignment
 ``sts_rx_overrun``         out    core_clk   one-cycle pulse per elastic overrun
 ``sts_tx_underrun``        out    core_clk   one-cycle pulse per TX FIFO underrun
-``sts_rx_active``          out    core_clk   the rx_clk domain is out of reset
-``sts_tx_active``          out    core_clk   the tx_clk domain is out of reset
+``sts_rx_active``          out    core_clk   the rx_clk domain is out of reset, registered
+``sts_tx_active``          out    core_clk   the tx_clk domain is out of reset, registered
 ``scan_en``                in
 ``test_mode``              in
 ``scan_in[11:0]``          in                chains 0-3 core_clk, 4-5 tx_clk, 6-11 rx_clk
@@ -92,7 +92,8 @@ against a full FIFO is ignored and counted as nothing.
 Slice read rules. ``rxf_read`` may be 1 only while ``rxf_valid`` is 1. Both
 flags are register outputs, so a registered ``rxf_read`` may be 1 in a cycle
 after one in which ``rxf_valid`` was 1 and ``rxf_read`` was 0, or after one
-in which ``rxf_more`` and ``rxf_read`` were both 1.
+in which ``rxf_more`` and ``rxf_read`` were both 1. A read that meets
+``rxf_valid`` cleared by an RX reset is ignored.
 
 Register port
 -------------

@@ -320,7 +320,10 @@ software retrain.
 5. Exchange. An aligned receiver makes its transmitter send LOCKED in place
    of MARKER. When the receiver is aligned and every slice reports
    ``sts_rx_far_locked``, the transmitter sends four more LOCKED words at
-   the training interval, then an INIT flit, and the link is active.
+   the training interval, then an INIT flit, and the link is active. Only
+   LOCKED words sent while all four slices report ``sts_rx_far_locked``
+   count, the count starts again when one stops, and the link goes active
+   only if all four still report it as the fourth is sent.
    Neither side leaves training on its own lock alone, so a side never
    stops sending training markers while the other still needs them.
 
@@ -437,9 +440,11 @@ is held at 0 outside the active state and until the far INIT has been
 accepted. ``REPLAY_TIMEOUT`` must exceed the round trip, or the timer
 replays flits whose acknowledgment is on its way.
 
-INIT. Sent when the link becomes active, with seq = next_seq and
-ack = expected, and repeated in every flit slot until the side's own
-receiver has accepted the far INIT. No IDLE or DATA goes before that, so
+INIT. Sent in the first flit slot of the active state, with seq = next_seq
+and ack = expected, also where the receiver accepted the far INIT during the
+exchange, and repeated in every flit slot until the side's own receiver has
+accepted the far INIT. An INIT carries no NAK: a NAK waiting for its slot
+goes in the first IDLE or DATA flit. No IDLE or DATA goes before that, so
 the first IDLE or DATA a side receives after training shows that the far
 side has accepted its INIT. A single INIT would be lost to one parity
 error, and the far receiver would then discard every flit until the next
@@ -507,18 +512,30 @@ reset                     domain          also clears
 Every reset is asserted asynchronously and released through a reset
 synchronizer in each domain it reaches. A reset of one domain is brought
 into each partner domain by a reset synchronizer that asserts at once and
-releases on the partner's clock. There it clears the FIFO pointer, the
-pointer's synchronizer stages and the ``rxf_valid`` or ``txf_ready`` and
-``txf_room`` flags in the same instant as its own side.
+releases on the partner's clock. There it clears the FIFO pointer and the
+pointer's synchronizer stages in the same instant as its own side.
 
-Only pointers, synchronizer stages, reset synchronizers and the valid flags
-named above are reset asynchronously. Data registers (FIFO entries, T1, the
-holding buffer) are not reset. A read that races an asynchronous clear
-therefore takes a whole word that was already stored. Two rules keep such
-races harmless:
+The flit layer samples the slices' core-side outputs in many registers at
+once, spread along the band, so a TX or RX reset changes those outputs only
+at core_clk edges. ``sts_tx_active`` and ``sts_rx_active`` are the side's
+synchronized reset registered in core_clk, and fall at the first core_clk
+edge after the reset. ``txf_ready`` and ``txf_room``, and the holding
+buffer's valid flags behind ``rxf_valid`` and ``rxf_more``, clear at the
+next edge. A write in between is dropped by the FIFO, whose pointers are
+held, and the retraining replays the flit. A read in flight when
+``rxf_valid`` clears is ignored by the slice. The flit layer
+drops the flit of a common read whose registered read is high in a cycle in
+which any slice's ``sts_rx_active`` is 0, because from the edge at which the
+RX side went into reset that slice's head may be stale.
+
+Only pointers, synchronizer stages and reset synchronizers are reset
+asynchronously by every reset, and the active and valid flags by the core
+reset. Data registers (FIFO entries, T1, the holding buffer) are not reset.
+A read that races an asynchronous clear therefore takes a whole word that
+was already stored. Two rules keep such races harmless:
 
 - The holding buffer is a shift register whose head is a fixed register, so
-  that clearing its valid flags never changes ``rxf_data`` in mid-cycle.
+  that clearing its valid flags never changes ``rxf_data``.
 - In the TX pipeline, T2 inverts the parity of every DATA word while the
   slice's TX-side reset is asserted, so that a T1 capture disturbed by the
   clear of the read pointer is sent with bad parity and NAKed. TRAIN words
@@ -528,7 +545,7 @@ races harmless:
 Every reset makes the link fall back to training. While a domain is in
 reset, every port behind it refuses transfers: ``fab_tx_ready``,
 ``fab_rx_valid``, ``reg_ack``, ``txf_ready``, ``txf_room`` and ``rxf_valid``
-are 0.
+are 0, the last three from the second core_clk edge of a TX or RX reset.
 
 Minimum reset length. A reset must stay low long enough for every domain it
 reaches to see clock edges with its synchronized reset asserted: two edges
