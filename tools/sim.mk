@@ -108,7 +108,9 @@ RETRAIN_GATES_BUILD ?= build/retrain_gates
 RETRAIN_GATES_RECORD ?= runs/retrain_latency_netlist.rst
 RETRAIN_GATES_TITLE ?= Receive latency over 20 retrainings, final netlists
 RETRAIN_GATES_JOBS ?= 3
-RETRAIN_GATES_FILES = $(RETRAIN_GATES_BUILD)/cells.v $(filter-out tb/models/AO22x1_ASAP7_75t_R.sv,$(BENCH_FILES))
+# the probe reaches inside the RTL, so the netlist bench goes without it
+RETRAIN_GATES_FILES = $(RETRAIN_GATES_BUILD)/cells.v \
+	$(filter-out tb/models/AO22x1_ASAP7_75t_R.sv tb/hackberry_d2d_probe.sv,$(BENCH_FILES))
 netlist_stamp = $(2) (sha256 $$(sha256sum $(1) | cut -c1-12), written $$(date -r $(1) '+%Y-%m-%d %H:%M'))
 RETRAIN_GATES_DESIGN ?= The netlists were the top's $(call netlist_stamp,$(RETRAIN_TOP_NETLIST),$(RETRAIN_TOP_NETLIST)) \
 	and the slice's $(call netlist_stamp,$(RETRAIN_SLICE_NETLIST),$(RETRAIN_SLICE_NETLIST)) in its four instances
