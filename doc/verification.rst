@@ -30,13 +30,28 @@ file                              contents
 ``tb/d2d_directed.svh``           the ``directed`` run and the DBI rule check,
                                   included by the bench
 ``tb/d2d_symmetry.svh``           the symmetry cases, included by the bench
+``tb/d2d_exchange.svh``           the checks of the exchange and of the transmit
+                                  slot count, and the ``init_after_exchange``
+                                  and ``exchange_far_retrain`` runs, included by
+                                  the bench
+``tb/d2d_tx_race.svh``            the ``tx_reset_race`` run, included by the
+                                  bench
+``tb/hackberry_d2d_probe.sv``     probe bound into the bench, which reads the
+                                  flit layer's state and the retry buffer writes
+                                  and forces the split write of
+                                  ``tx_reset_race``
 ``tb/top_tb.f``                   testbench file list, read after
                                   ``rtl/top.f``
 ================================  ===============================================
 
 The clock and SRAM models in ``tb/models/`` are compiled with it. The bench
-instantiates the design once as ``dut`` with its default parameters and
-never refers to signals inside it.
+instantiates the design once as ``dut`` with its default parameters. The
+bench files refer to no signal inside it, because the sign-off runs build
+them alone (``design.json``) and run them on the netlists as well. The probe
+is listed in ``tb/top_tb.f`` only, so that ``make bench`` has it, and the
+runs ``init_after_exchange``, ``exchange_far_retrain`` and
+``tx_reset_race`` stop with a failed check in a build without it. In the
+other runs it adds its checks (see Exchange checks).
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -73,8 +88,16 @@ LOCKED, then INIT in every flit slot until the near die's INIT arrives, and a
 MARKER every 256 slots. Its sender and receiver follow the table of the
 specification, with one NAK per gap, duplicates discarded, later INITs of a
 training ignored, replay on NAK or on a timer of 300 ns, and the restart
-rules of INIT. A MARKER less than 256 slots after the previous marker makes
-an active far die retrain, as the specification requires of both sides.
+rules of INIT. An IDLE or DATA flit before the first INIT of a training is a
+loss of alignment, after which the far die trains again. A MARKER less than
+256 slots after the previous marker makes an active far die retrain, as the
+specification requires of both sides.
+
+A disabled far die sends training words only. With ``disabled_markers`` set
+it sends a MARKER every 16th word and no tags, as the interface description
+has a disabled port do, and its slot count runs on into the training once it
+is enabled. The far die also notes every word that it decodes at slice 0,
+for the checks at the pins.
 
 A far core reset clears its sequence state, sends training words without
 markers for the length of the reset and then trains with ``restart`` set.
@@ -131,6 +154,33 @@ The bench also checks, at every core_clk edge, that ``fab_tx_ready``,
 outside reset, and that an offered ``fab_rx`` payload stays until it is
 taken.
 
+Exchange checks
+~~~~~~~~~~~~~~~
+
+In every run the bench reads the near die's words at slice 0 as the far die
+decodes them. A flit that follows a LOCKED word ends the exchange and must be
+an INIT, and no INIT may carry the nak bit. Where the probe is built in, the
+bench also checks the following at every core_clk edge:
+
+- The port goes from EXCHANGE to ACTIVE only where all four
+  ``sts_rx_far_locked`` are 1 in the cycle in which it loads its fourth
+  LOCKED word.
+- The INIT after that word carries seq = ``next_seq``, ack = ``expected``
+  and restart equal to the restart flag, as the probe reads them when the
+  port goes active. A port that goes active and sends no flit after its
+  LOCKED word fails as well.
+- Every write to the retry buffer writes all eight SRAMs at the address of
+  the flit's seq, with a DATA header and a payload that is one fabric
+  payload whole.
+
+In ``init_after_exchange`` and ``exchange_far_retrain`` the bench also keeps
+the transmitter's slot count, from the first marker after a core reset. In
+training a marker must fill slot 15 of every 16, and slot 0 of every 16
+must carry the tag of interval (slot / 16) mod 16 once the port is enabled.
+In the active state a MARKER fills every 256th slot. The count is set to 1
+only at the INIT that follows the fourth LOCKED word, and runs on through
+every training.
+
 Register driver
 ~~~~~~~~~~~~~~~
 
@@ -157,164 +207,199 @@ Runs
 
 Every run takes ``+test=NAME`` and an optional ``+seed=N``.
 
-========================  ==========================================================
-plusargs                  what it does
-========================  ==========================================================
-``+test=workload``        Sustained traffic both ways at full rate with random
-                          ``fab_rx_ready`` stalls of one to four cycles (5% chance
-                          after at least 12 ready cycles). Prints
-                          ``flits_per_kslot`` (at least 990) and ``rx_latency_ps``
-                          (at most 11,000) over 3,000 ns, then checks that no
-                          counter and no ``EVENTS`` bit moved.
-``+test=retrain``         20 software retrainings under traffic, each with new
-                          rx_clk phases and launch times and no drift. The worst
-                          latency after each is printed with the rx_clk phases
-                          and launch times drawn for it, and
-                          ``rx_latency_spread_ps`` (at most 709, or
-                          ``+spread_limit_ps=N``) is printed. ``CNT_RETRAIN``
-                          must read 20, and the four slices of every measured
-                          flit must arrive less than 3.0 ns apart. The run ends
-                          with the ``offsets_wrap`` case at 13 words, so that
-                          the sign-off command's runs reach the tag check.
-``+test=errors``          Single-bit errors on data, DBI and parity lanes of every
-                          slice, each counted once by ``CNT_PARITY``, NAKed once and
-                          replayed once. Two and six back-to-back errors take one
-                          NAK each, and the rate after recovery is printed as
-                          ``recovered_flits_per_kslot``. Errors toward the far die
-                          each cause one replay (``CNT_REPLAY``). A NAK lost to an
-                          error is covered by the replay timer.
-``+test=drift``           Two trainings with lanes at slip 15 and deskew 3, slip 0
-                          and deskew 0, slip 15 and deskew 0 and slip 0 and deskew
-                          1, each drifting one UI both ways, with no retraining and
-                          at most one parity error per drift. A lane moved two UI
-                          from its trained slip must retrain and set its ``EVENTS``
-                          bit.
-``+test=resets``          Each reset alone (``core_rst_n``, ``tx_rst_n``,
-                          ``rx_rst_n0..3``) at a random time in traffic, 9 ns to
-                          15 ns long, with a register write waiting at the port and
-                          ``fab_tx_valid`` held high across it.
-``+test=reset_sweep``     Each reset alone and all together at the minimum length
-                          of 9 ns, started at successive cycles after a
-                          ``fab_tx`` transfer (core and tx resets) or an rx_clk
-                          edge (rx resets).
-``+test=registers``       Reset values, unused addresses, the width of
-                          ``REPLAY_TIMEOUT``, retrain while training in each
-                          training state that a read can catch, counter reads while
-                          the counter counts (the reads must add up to the 50
-                          injected errors), ``EVENTS`` write-1-to-clear, and
-                          clearing link enable in traffic.
-``+test=stall``           A 300-cycle ``fab_rx_ready`` stall (flits dropped with the
-                          receive buffer full, NAKed, replayed, none lost), a far
-                          die whose buffer stays full for 200 ns, and core_clk
-                          slowed to 1.3 ns for 400 ns, after which every slice must
-                          show an underrun and an overrun in ``EVENTS`` and the
-                          link must retrain and lose no payload.
-``+test=far_restart``     Far core resets of 700 ns (the near die loses markers
-                          for more than 512 words) and of 40 ns, each checked
-                          against ``CNT_LOST``. Then a training with the slices
-                          equal, in which a 40 ns far core reset falls after
-                          the first measuring window of the OFFSET state. The
-                          next window opens late, so the training must restart
-                          (``CNT_RETRAIN`` at least 2 with the retrain write)
-                          and the link must come up and lose nothing that
-                          ``CNT_LOST`` does not count. The reset follows by
-                          20 ns the first ``STATUS`` read of OFFSET, which
-                          places it between the first and the fourth window
-                          (5 to 35 ns served on seed 1).
-``+test=protocol``        Cases from the protocol model: a NAK outside the window,
-                          a far replay of flits already taken, acknowledgments held
-                          back until the replay timer fires, the far die retraining
-                          on its own, and a lost INIT.
-``+test=lanes``           Two trainings with every lane of every slice at a random
-                          delay of 1 to 45 UI, each followed by a drift of every
-                          lane by one UI at the same marker and back, with no
-                          retraining and no ``EVENTS`` bit. Then one lane in each
-                          slice moves two UI from its trained slip, and every slice
-                          must report its loss of alignment.
-``+test=offsets``         One far slice made late by 2.5, 3.2 and 3.5 words, where
-                          the link must come up and stay up without another
-                          training, and by 4.7 and 5 words, where it must keep
-                          restarting its training (at least three trainings in
-                          4 us, ``STATUS`` never past OFFSET, far die never
-                          active). The lag is measured where each slot finishes
-                          at the lane pins, with all launch times at 200 ps, and
-                          the rx_clk pauses are set from it. A lag within half a
-                          word of 4 fails as having no verdict, because the
-                          offsets are summed over four marker intervals that can
-                          each be a core cycle off. After each case the slices
-                          are made equal again and the link must come back.
-                          ``+late_words=W`` runs one case, ``+late_slice=K``
-                          (3 by default) picks the late slice.
-``+test=offsets_wrap``    The same at 13 and 16 words, where the training must
-                          restart. Only the tags of the marker-follow words tell
-                          these lags from a lead of 3 words and from none.
-``+test=far_reset_late``  One far slice made 13 and then 18 words late, placed
-                          at the pins as in ``offsets_wrap``, and three far core
-                          resets in the measuring windows of OFFSET in each
-                          case. A reset follows the first marker-follow word of
-                          the three early slices that reaches the pins after
-                          ``STATUS`` reads OFFSET. That word belongs to one of
-                          the first three windows, so the window that the reset
-                          takes away is at most the fourth. The first reset
-                          (40 ns) is taken in the first OFFSET state, and the
-                          second (40 ns) and third (9 ns, 3 ns after the word)
-                          each in the first one whose word carries tag number
-                          15. For those two, every window before the reset and
-                          the first two after it carry equal tags in all four
-                          slices, and only the window spacing check can restart
-                          the training. After each reset the training must
-                          restart (``STATUS`` back to TRAIN within 400 ns,
-                          ``CNT_RETRAIN`` at least 1), and neither ``STATUS``
-                          nor the far die may pass OFFSET. The slices are then
-                          made equal, and the link must come up, carry traffic
-                          both ways, lose nothing that ``CNT_LOST`` does not
-                          count, and stay active for 500 ns with
-                          ``CNT_RETRAIN`` and ``CNT_PARITY`` at 0. The run
-                          prints the time of each reset and the windows
-                          replayed from the marker-follow words at the pins,
-                          which the near die sees one receive latency later.
-                          ``+late_words=W``, ``+late_slice=K``,
-                          ``+far_reset_ns=N`` (40), ``+short_reset_ns=N`` (9)
-                          and ``+short_delay_ns=N`` (3) change the case.
-``+test=directed``        With the port disabled, so that both dies keep sending
-                          a training marker every 16 words: every lane of slices 0
-                          and 1 trained at slip 0 and of slices 2 and 3 at slip 15,
-                          at deskew 0 to 2, all moved one UI early, back, late and
-                          back with no loss of alignment (slips -1 and 16 reached).
-                          LOCKED markers with MARKER on lanes 0 to 19, then 12 to
-                          31, must clear the far-locked bits of ``STATUS``. One
-                          marker bit wrong on each lane in turn must be a loss of
-                          alignment in every slice, which must lock again once the
-                          pattern is right. 440 ns without a marker must leave
-                          ``EVENTS`` clear and 600 ns must set all four loss bits.
-                          After a core reset every counter reads 0. Then, with the
-                          link active and traffic both ways, even lanes at deskew 2
-                          and odd lanes at deskew 3, then the other way round: no
-                          parity error in 300 ns, none when every lane drifts one
-                          UI late, at most one flit when they drift back. Last, one slice's marker a word
-                          late must make the link retrain once (``CNT_RETRAIN``
-                          1) and lose no payload. The run ends with the symmetry
-                          cases below.
-``+test=symmetry``        The symmetry cases alone. With the port disabled, every
-                          lane of every slice at the
-                          same delay and every slice at the same clock phases and
-                          launch time, so that the four slices' bits of
-                          ``STATUS`` and ``EVENTS`` must always agree. A core reset
-                          at each of the 16 slips, released at each of the 16
-                          words of a marker interval, after which ``STATUS`` is
-                          read until all four slices are locked (300 ns at most).
-                          Six more in which every lane moves one UI between its
-                          candidate and its confirming marker, and sixteen at slip
-                          8 in which one marker word carries a marker pattern one
-                          UI early (at slip 7), with the release time swept so
-                          that one of them reaches the lanes in the word in which
-                          the search changes halves. Seventeen pauses of
-                          core_clk of 6 ns, 48 words apart, each of which must set
-                          the overrun bit of every slice. Last, the rx resets are
-                          released with core_clk stopped until the lanes have
-                          locked, and ``STATUS`` is read zero to three cycles
-                          after core_clk starts again.
-========================  ==========================================================
+==============================  ==========================================================
+plusargs                        what it does
+==============================  ==========================================================
+``+test=workload``              Sustained traffic both ways at full rate with random
+                                ``fab_rx_ready`` stalls of one to four cycles (5% chance
+                                after at least 12 ready cycles). Prints
+                                ``flits_per_kslot`` (at least 990) and ``rx_latency_ps``
+                                (at most 11,000) over 3,000 ns, then checks that no
+                                counter and no ``EVENTS`` bit moved.
+``+test=retrain``               20 software retrainings under traffic, each with new
+                                rx_clk phases and launch times and no drift. The worst
+                                latency after each is printed with the rx_clk phases
+                                and launch times drawn for it, and
+                                ``rx_latency_spread_ps`` (at most 709, or
+                                ``+spread_limit_ps=N``) is printed. ``CNT_RETRAIN``
+                                must read 20, and the four slices of every measured
+                                flit must arrive less than 3.0 ns apart. The run ends
+                                with the ``offsets_wrap`` case at 13 words, so that
+                                the sign-off command's runs reach the tag check.
+``+test=errors``                Single-bit errors on data, DBI and parity lanes of every
+                                slice, each counted once by ``CNT_PARITY``, NAKed once and
+                                replayed once. Two and six back-to-back errors take one
+                                NAK each, and the rate after recovery is printed as
+                                ``recovered_flits_per_kslot``. Errors toward the far die
+                                each cause one replay (``CNT_REPLAY``). A NAK lost to an
+                                error is covered by the replay timer.
+``+test=drift``                 Two trainings with lanes at slip 15 and deskew 3, slip 0
+                                and deskew 0, slip 15 and deskew 0 and slip 0 and deskew
+                                1, each drifting one UI both ways, with no retraining and
+                                at most one parity error per drift. A lane moved two UI
+                                from its trained slip must retrain and set its ``EVENTS``
+                                bit.
+``+test=resets``                Each reset alone (``core_rst_n``, ``tx_rst_n``,
+                                ``rx_rst_n0..3``) at a random time in traffic, 9 ns to
+                                15 ns long, with a register write waiting at the port and
+                                ``fab_tx_valid`` held high across it.
+``+test=reset_sweep``           Each reset alone and all together at the minimum length
+                                of 9 ns, started at successive cycles after a
+                                ``fab_tx`` transfer (core and tx resets) or an rx_clk
+                                edge (rx resets).
+``+test=registers``             Reset values, unused addresses, the width of
+                                ``REPLAY_TIMEOUT``, retrain while training in each
+                                training state that a read can catch, counter reads while
+                                the counter counts (the reads must add up to the 50
+                                injected errors), ``EVENTS`` write-1-to-clear, and
+                                clearing link enable in traffic.
+``+test=stall``                 A 300-cycle ``fab_rx_ready`` stall (flits dropped with the
+                                receive buffer full, NAKed, replayed, none lost), a far
+                                die whose buffer stays full for 200 ns, and core_clk
+                                slowed to 1.3 ns for 400 ns, after which every slice must
+                                show an underrun and an overrun in ``EVENTS`` and the
+                                link must retrain and lose no payload.
+``+test=far_restart``           Far core resets of 700 ns (the near die loses markers
+                                for more than 512 words) and of 40 ns, each checked
+                                against ``CNT_LOST``. Then a training with the slices
+                                equal, in which a 40 ns far core reset falls after
+                                the first measuring window of the OFFSET state. The
+                                next window opens late, so the training must restart
+                                (``CNT_RETRAIN`` at least 2 with the retrain write)
+                                and the link must come up and lose nothing that
+                                ``CNT_LOST`` does not count. The reset follows by
+                                20 ns the first ``STATUS`` read of OFFSET, which
+                                places it between the first and the fourth window
+                                (5 to 35 ns served on seed 1).
+``+test=protocol``              Cases from the protocol model: a NAK outside the window,
+                                a far replay of flits already taken, acknowledgments held
+                                back until the replay timer fires, the far die retraining
+                                on its own, and a lost INIT.
+``+test=lanes``                 Two trainings with every lane of every slice at a random
+                                delay of 1 to 45 UI, each followed by a drift of every
+                                lane by one UI at the same marker and back, with no
+                                retraining and no ``EVENTS`` bit. Then one lane in each
+                                slice moves two UI from its trained slip, and every slice
+                                must report its loss of alignment.
+``+test=offsets``               One far slice made late by 2.5, 3.2 and 3.5 words, where
+                                the link must come up and stay up without another
+                                training, and by 4.7 and 5 words, where it must keep
+                                restarting its training (at least three trainings in
+                                4 us, ``STATUS`` never past OFFSET, far die never
+                                active). The lag is measured where each slot finishes
+                                at the lane pins, with all launch times at 200 ps, and
+                                the rx_clk pauses are set from it. A lag within half a
+                                word of 4 fails as having no verdict, because the
+                                offsets are summed over four marker intervals that can
+                                each be a core cycle off. After each case the slices
+                                are made equal again and the link must come back.
+                                ``+late_words=W`` runs one case, ``+late_slice=K``
+                                (3 by default) picks the late slice.
+``+test=offsets_wrap``          The same at 13 and 16 words, where the training must
+                                restart. Only the tags of the marker-follow words tell
+                                these lags from a lead of 3 words and from none.
+``+test=far_reset_late``        One far slice made 13 and then 18 words late, placed
+                                at the pins as in ``offsets_wrap``, and three far core
+                                resets in the measuring windows of OFFSET in each
+                                case. A reset follows the first marker-follow word of
+                                the three early slices that reaches the pins after
+                                ``STATUS`` reads OFFSET. That word belongs to one of
+                                the first three windows, so the window that the reset
+                                takes away is at most the fourth. The first reset
+                                (40 ns) is taken in the first OFFSET state, and the
+                                second (40 ns) and third (9 ns, 3 ns after the word)
+                                each in the first one whose word carries tag number
+                                15. For those two, every window before the reset and
+                                the first two after it carry equal tags in all four
+                                slices, and only the window spacing check can restart
+                                the training. After each reset the training must
+                                restart (``STATUS`` back to TRAIN within 400 ns,
+                                ``CNT_RETRAIN`` at least 1), and neither ``STATUS``
+                                nor the far die may pass OFFSET. The slices are then
+                                made equal, and the link must come up, carry traffic
+                                both ways, lose nothing that ``CNT_LOST`` does not
+                                count, and stay active for 500 ns with
+                                ``CNT_RETRAIN`` and ``CNT_PARITY`` at 0. The run
+                                prints the time of each reset and the windows
+                                replayed from the marker-follow words at the pins,
+                                which the near die sees one receive latency later.
+                                ``+late_words=W``, ``+late_slice=K``,
+                                ``+far_reset_ns=N`` (40), ``+short_reset_ns=N`` (9)
+                                and ``+short_delay_ns=N`` (3) change the case.
+``+test=directed``              With the port disabled, so that both dies keep sending
+                                a training marker every 16 words: every lane of slices 0
+                                and 1 trained at slip 0 and of slices 2 and 3 at slip 15,
+                                at deskew 0 to 2, all moved one UI early, back, late and
+                                back with no loss of alignment (slips -1 and 16 reached).
+                                LOCKED markers with MARKER on lanes 0 to 19, then 12 to
+                                31, must clear the far-locked bits of ``STATUS``. One
+                                marker bit wrong on each lane in turn must be a loss of
+                                alignment in every slice, which must lock again once the
+                                pattern is right. 440 ns without a marker must leave
+                                ``EVENTS`` clear and 600 ns must set all four loss bits.
+                                After a core reset every counter reads 0. Then, with the
+                                link active and traffic both ways, even lanes at deskew 2
+                                and odd lanes at deskew 3, then the other way round: no
+                                parity error in 300 ns, none when every lane drifts one
+                                UI late, at most one flit when they drift back. Last, one slice's marker a word
+                                late must make the link retrain once (``CNT_RETRAIN``
+                                1) and lose no payload. The run ends with the symmetry
+                                cases below.
+``+test=symmetry``              The symmetry cases alone. With the port disabled, every
+                                lane of every slice at the
+                                same delay and every slice at the same clock phases and
+                                launch time, so that the four slices' bits of
+                                ``STATUS`` and ``EVENTS`` must always agree. A core reset
+                                at each of the 16 slips, released at each of the 16
+                                words of a marker interval, after which ``STATUS`` is
+                                read until all four slices are locked (300 ns at most).
+                                Six more in which every lane moves one UI between its
+                                candidate and its confirming marker, and sixteen at slip
+                                8 in which one marker word carries a marker pattern one
+                                UI early (at slip 7), with the release time swept so
+                                that one of them reaches the lanes in the word in which
+                                the search changes halves. Seventeen pauses of
+                                core_clk of 6 ns, 48 words apart, each of which must set
+                                the overrun bit of every slice. Last, the rx resets are
+                                released with core_clk stopped until the lanes have
+                                locked, and ``STATUS`` is read zero to three cycles
+                                after core_clk starts again.
+``+test=init_after_exchange``   Both dies from reset, the far die's schedule starting 0 to
+                                16 ns after the port's in eight steps. The port is enabled
+                                at once and trains on the markers of the disabled far die
+                                (``disabled_markers``) up to EXCHANGE, and the far die is
+                                enabled 5 to 30 ns later, about 200 ns after the port. It
+                                aligns at once, sees the port's LOCKED words and sends its
+                                own four and its INIT, which the port can take before its
+                                own fourth LOCKED word. ``far_init_first`` counts the
+                                exchanges in which it did, and must be at least 1. Every
+                                exchange must bring the link up without another training
+                                (``CNT_RETRAIN`` 0, no loss of alignment in the far die)
+                                and carry traffic both ways, and the exchange and slot
+                                count checks must hold. ``+steps=N`` sets the number of
+                                steps.
+``+test=exchange_far_retrain``  28 software retrainings in traffic. In each, the far die
+                                trains again while the port counts its LOCKED words with
+                                every slice far locked, ahead of the port's fourth LOCKED
+                                word by a lead swept from 4 ns in steps of one core cycle.
+                                ``far_retrain_cases`` counts the fourth LOCKED words
+                                loaded after the far-locked bits fell and before the far
+                                MARKER's marker-follow word was read, and must not be 0.
+                                The port must go active only with all four slices far
+                                locked, the slot count check must hold throughout, and the
+                                link must come back each time. ``+lead_low=NS`` and
+                                ``+steps=N`` change the sweep.
+``+test=tx_reset_race``         Twelve ``tx_rst_n`` pulses of 9 to 12 ns in full traffic,
+                                each falling at 0.3, 0.5 or 0.75 of a core cycle in which
+                                the common write decision (``write_next`` of
+                                ``d2d_flit_tx``) is 1, three for each column. Where the
+                                decision changes with the fall, the probe lets that
+                                column's copy of the write take the new value at the next
+                                edge and every other register the old one
+                                (``split_writes``). Every retry buffer write must hold one
+                                payload whole, and every payload must arrive once and
+                                whole after the retraining and the replays.
+==============================  ==========================================================
 
 Review findings
 ---------------
@@ -345,15 +430,17 @@ builds it with ``--binary --timing`` (``--timescale 1ns/1ps`` only silences
 a warning, because the bench sets its own time unit), and each run takes
 ``+test=NAME`` and ``+period_ns=0.709``. ``make bench`` and
 its twin for the project's simulator (tools/sim.mk) build and run all of them but
-``symmetry``, whose cases end ``directed``, fifteen in all. The sign-off
+``symmetry``, whose cases end ``directed``, eighteen in all. The sign-off
 command allows twelve runs and runs every one but ``offsets``,
 ``offsets_wrap`` and ``far_reset_late``, so ``retrain`` ends with a 13-word
 case of ``offsets_wrap``. In Verilator the fourteen sign-off and offset runs
 take about 40 s together on one thread, at about 3 us of simulated time per
 second (``directed`` takes 14 us and 3.5 s), and ``far_reset_late`` adds
 about 3 s. Every run has a watchdog in simulated time (40 us for
-``retrain``, 30 us for ``offsets``, ``offsets_wrap``, ``far_reset_late`` and
-``directed``, 20 us for ``reset_sweep``, 12 us for the others).
+``retrain`` and ``exchange_far_retrain``, 30 us for ``offsets``,
+``offsets_wrap``, ``far_reset_late`` and ``directed``, 20 us for
+``reset_sweep``, ``init_after_exchange`` and ``tx_reset_race``, 12 us for
+the others).
 ``make bench-far-reset`` runs ``far_reset_late`` with seeds 1 to 8, four at
 a time, prints one verdict line a seed and fails unless all eight end with
 ``BENCH PASS`` and exit 0 within 300 s.
@@ -673,6 +760,14 @@ The resets are swept in whole cycles after a fabric transfer or an rx_clk
 edge, not against the design's internal pointer values, and a zero-delay
 simulation shows the mid-cycle races only in part. Counter saturation at
 0xFFFFFFFF is not reached. The far die's own replay timer is fixed at 300 ns.
+
+``tx_reset_race`` models one such race, a ``tx_rst_n`` that falls inside a
+core cycle in which the common write decision changes. It splits the
+decision between one column's copy of the write and every other register
+that samples it, one column at a time, and models neither a metastable
+register nor the same race for an RX reset. The probe reads the decision
+1 ps after the fall, because a ``#0`` continuation runs in Verilator before
+the design has reacted to the fall.
 
 The check that every bench check can fail was made once on bad input:
 payloads corrupted, dropped or duplicated in a copy of the far die's

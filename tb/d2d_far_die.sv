@@ -32,6 +32,7 @@ module d2d_far_die
 
   // link state
   bit enabled = 1'b0;
+  bit disabled_markers = 1'b0;
   bit quiet = 1'b0;
   bit active = 1'b0;
   bit aligned = 1'b0;
@@ -80,6 +81,9 @@ module d2d_far_die
   // scoreboard traffic, drained by the bench
   logic [2015:0] delivered [$];
   logic [31:0] sent_serials [$];
+
+  // the near die's words at slice 0, drained by the bench
+  word_note_t near_words [$];
 
   // error injection, far to near
   int inject_count = 0;
@@ -202,11 +206,16 @@ module d2d_far_die
   for (genvar k = 0; k < 4; k++) begin : g_receive
     always @(negedge tx_clk[k]) begin
       rx_entry_t entry;
+      word_note_t note;
       line_t line;
       int markers;
       int locks;
       line = {tx_lane_par[16*k +: 16], tx_lane_dbi[64*k +: 64], tx_lane_data[512*k +: 512]};
       rx_words[k]++;
+      note.at = $realtime;
+      note.kind = KIND_DATA;
+      note.header = '0;
+      note.error = 1'b1;
       if ($isunknown(line)) begin
         entry.line = line;
         entry.prbs = '0;
@@ -221,6 +230,7 @@ module d2d_far_die
         locks = count_lanes(line, LOCKED_PATTERN);
         if (markers >= 24 || locks >= 24) begin
           rx_markers[k]++;
+          note.kind = (locks > markers) ? KIND_LOCKED : KIND_MARKER;
           far_locked[k] = (locks > markers);
           marker_spacing[k] = since_marker[k] + 1;
           if (locks <= markers && since_marker[k] < 255) train_seen[k] = 1'b1;
@@ -233,10 +243,13 @@ module d2d_far_die
           if (line == train_line(entry.prbs)) begin
             entry.word = '0;
             entry.error = 1'b1;
+            note.kind = KIND_TRAIN;
           end else begin
             entry.error = |decode_data(line, entry.prbs, entry.word);
             if (entry.error) rx_data_errors[k]++;
             if (enabled && !entry.error && !dbi_balanced(line)) dbi_faults++;
+            note.header = entry.word[31:0];
+            note.error = entry.error;
           end
           entry.follow = rx_follow[k];
           rx_follow[k] = 1'b0;
@@ -245,6 +258,7 @@ module d2d_far_die
           if (rx_queue[k].size() < 64) rx_queue[k].push_back(entry);
         end
       end
+      if (k == 0 && near_words.size() < 256) near_words.push_back(note);
     end
   end
 
@@ -573,6 +587,20 @@ module d2d_far_die
     active_slot++;
   endfunction
 
+  // a disabled die sends TRAIN words with a MARKER every 16th word and no tags, and its slot
+  // count runs on into the training once it is enabled
+  function automatic void send_disabled_slot();
+    if (train_phase == 0) begin
+      push_marker(KIND_MARKER);
+      tag = TAG_SEQUENCE[4'(training_markers)];
+      tag_interval = training_markers % 16;
+      training_markers++;
+    end else begin
+      push_slot(KIND_TRAIN, '0, -1, -1);
+    end
+    train_phase = (train_phase + 1) % 16;
+  endfunction
+
   function automatic int tx_depth();
     int depth;
     depth = tx_queue[0].size();
@@ -606,6 +634,7 @@ module d2d_far_die
       for (int pass = 0; pass < 2; pass++) if (tx_depth() < 3) send_slot();
     end else begin
       for (int k = 0; k < 4; k++) rx_queue[k].delete();
+      if (disabled_markers) for (int pass = 0; pass < 2; pass++) if (tx_depth() < 3) send_disabled_slot();
     end
   end
 

@@ -25,6 +25,14 @@ package d2d_tb_pkg;
   typedef logic [LINE_BITS-1:0] line_t;
   typedef logic [22:0] lfsr_t;
 
+  // a word as the receiver decodes it: its kind, the header bits of a DATA word and its parity
+  typedef struct {
+    realtime at;
+    logic [1:0] kind;
+    logic [31:0] header;
+    bit error;
+  } word_note_t;
+
   // scrambler
   function automatic lfsr_t lane_seed(input int lane);
     logic [5:0] number;

@@ -1406,6 +1406,8 @@ module hackberry_d2d_tb;
   `include "tb/hackberry_d2d_offsets.svh"
   `include "tb/d2d_directed.svh"
   `include "tb/d2d_symmetry.svh"
+  `include "tb/d2d_exchange.svh"
+  `include "tb/d2d_tx_race.svh"
 
   // watchdog, in simulated time: about twice the longest passing run of each test
   initial begin
@@ -1413,7 +1415,8 @@ module hackberry_d2d_tb;
     void'($value$plusargs("test=%s", test_name));
     watchdog_ns = (test_name == "retrain") ? 40000.0 : (test_name == "reset_sweep") ? 20000.0 :
                   (test_name.substr(0, 6) == "offsets") ? 30000.0 : (test_name == "directed") ? 30000.0 :
-                  (test_name == "far_reset_late") ? 30000.0 : 12000.0;
+                  (test_name == "far_reset_late") ? 30000.0 : (test_name == "exchange_far_retrain") ? 40000.0 :
+                  (test_name == "init_after_exchange" || test_name == "tx_reset_race") ? 20000.0 : 12000.0;
     #(watchdog_ns);
     abort_run($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
   end
@@ -1452,6 +1455,9 @@ module hackberry_d2d_tb;
         test_symmetry();
       end
       "symmetry": test_symmetry();
+      "init_after_exchange": test_init_after_exchange();
+      "exchange_far_retrain": test_exchange_far_retrain();
+      "tx_reset_race": test_tx_reset_race();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
     $display("delivered near to far %0d, far to near %0d, lost %0d and %0d", delivered[TOWARD_FAR],

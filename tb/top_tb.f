@@ -5,3 +5,4 @@ tb/d2d_tb_pkg.sv
 tb/d2d_channel.sv
 tb/d2d_far_die.sv
 tb/hackberry_d2d_tb.sv
+tb/hackberry_d2d_probe.sv
