@@ -6,7 +6,7 @@ VERILATOR ?= verilator
 BENCH_TOP := hackberry_d2d_tb
 BENCH_BUILD := build/tb_top
 BENCH_TESTS := workload retrain errors drift resets reset_sweep registers stall far_restart protocol lanes \
-	offsets offsets_wrap far_reset_late directed
+	offsets offsets_wrap far_reset_late directed init_after_exchange exchange_far_retrain tx_reset_race
 BENCH_FILES = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' tb/top_tb.f)
 BENCH_RTL = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*-f/d' -e '/^[[:space:]]*$$/d' rtl/slice.f rtl/top.f)
 BENCH_SEED ?= 1
