@@ -28,6 +28,7 @@ module d2d_far_die
     logic [511:0] word;
     logic error;
     logic follow;
+    realtime at;
   } rx_entry_t;
 
   // link state
@@ -213,6 +214,7 @@ module d2d_far_die
       line = {tx_lane_par[16*k +: 16], tx_lane_dbi[64*k +: 64], tx_lane_data[512*k +: 512]};
       rx_words[k]++;
       note.at = $realtime;
+      entry.at = $realtime;
       note.kind = KIND_DATA;
       note.header = '0;
       note.error = 1'b1;
@@ -406,11 +408,25 @@ module d2d_far_die
     logic [2047:0] flit;
     logic error;
     bit ready;
+    realtime latest;
     if (!aligned) begin
       ready = 1'b1;
       for (int k = 0; k < 4; k++) begin
         while (rx_queue[k].size() > 0 && !rx_queue[k][0].follow) void'(rx_queue[k].pop_front());
         if (rx_queue[k].size() == 0) ready = 1'b0;
+      end
+      if (!ready) return;
+
+      // The four copies of a marker arrive within a word or two. Where the queues were emptied
+      // between them, as while the far die is disabled, a slice's oldest marker-follow word
+      // belongs to an earlier marker than the others' and is dropped.
+      latest = 0;
+      for (int k = 0; k < 4; k++) if (rx_queue[k][0].at > latest) latest = rx_queue[k][0].at;
+      for (int k = 0; k < 4; k++) begin
+        if (rx_queue[k][0].at < latest - 8.0) begin
+          void'(rx_queue[k].pop_front());
+          ready = 1'b0;
+        end
       end
       if (!ready) return;
       aligned = 1'b1;
