@@ -81,7 +81,9 @@ pattern is a marker, which reseeds the descramblers and flags the next word.
 A word equal to the lane PRBS (with the parity lane inverted) is a training
 word, and any other word is
 descrambled and checked for parity in every UI. It aligns its four slices on
-the marker-follow flags, checks that they agree at every common read, and
+the marker-follow flags, taking only marker-follow words that arrived within
+8 ns of each other as one marker's, checks that they agree at every common
+read, and
 runs the link protocol of the specification: training markers every 16
 words, LOCKED once aligned, four more LOCKED once every slice has seen
 LOCKED, then INIT in every flit slot until the near die's INIT arrives, and a
@@ -436,7 +438,8 @@ command allows twelve runs and runs every one but ``offsets``,
 case of ``offsets_wrap``. In Verilator the fourteen sign-off and offset runs
 take about 40 s together on one thread, at about 3 us of simulated time per
 second (``directed`` takes 14 us and 3.5 s), and ``far_reset_late`` adds
-about 3 s. Every run has a watchdog in simulated time (40 us for
+about 3 s. ``init_after_exchange`` (5 us), ``exchange_far_retrain`` (15 us)
+and ``tx_reset_race`` (7 us) add about 13 s. Every run has a watchdog in simulated time (40 us for
 ``retrain`` and ``exchange_far_retrain``, 30 us for ``offsets``,
 ``offsets_wrap``, ``far_reset_late`` and ``directed``, 20 us for
 ``reset_sweep``, ``init_after_exchange`` and ``tx_reset_race``, 12 us for
@@ -454,8 +457,8 @@ Results
 -------
 
 The table gives the results with seed 1 and a 0.709 ns core clock, in
-Verilator, on the current RTL (last changed at commit 3fc11d8, the window
-timeout of the offset measurement) with the far die that sends its first
+Verilator, on the RTL of commit 3fc11d8 (the window timeout of the offset
+measurement) with the far die that sends its first
 marker as the 16th word after its reset. On that RTL every run passed on
 seed 1, and ``far_reset_late`` (``make bench-far-reset``), ``far_restart``,
 ``offsets`` and ``offsets_wrap`` passed on seeds 1 to 8. Before commit
@@ -488,6 +491,43 @@ run                  result   figures
 ``directed``         pass     seeds 1 to 8
 ``symmetry``         pass     seeds 1 to 8
 ===================  ===========================================================
+
+Flit layer runs
+~~~~~~~~~~~~~~~
+
+The runs ``init_after_exchange``, ``exchange_far_retrain`` and
+``tx_reset_race`` were run on seeds 1 to 4 on the RTL of commit f0bbf9b and
+on that of commit e9cc8df. The later RTL sends an INIT in the first flit slot
+of every active period, counts the LOCKED words of the exchange only while
+every slice is far locked, and lets the slices' ready, room and active flags
+change only at core_clk edges. On it ``make bench`` passed all eighteen runs
+on seed 1 in 71 s, with ``flits_per_kslot`` 996, ``rx_latency_ps`` 8,516 and
+``rx_latency_spread_ps`` 315, and ``make bench-four-state`` passed.
+
+=========================  =====================================  ===========================
+run                        f0bbf9b, first failed check            e9cc8df
+=========================  =====================================  ===========================
+``init_after_exchange``    a flit of type 0 after the LOCKED      pass, the far INIT first in
+                           word that ends the exchange, where     6 or 7 of 8 exchanges
+                           the INIT goes (far INIT first in 7
+                           or 8 of 8 exchanges)
+``exchange_far_retrain``   port went active with slices far       pass, 2 to 4 of 28 far
+                           locked 1001 (1110, 1101, 0010 on       restarts between the fall of
+                           seeds 2 to 4) at its fourth LOCKED     the far-locked bits and the
+                           word                                   far MARKER
+``tx_reset_race``          retry entry 36 (seq 36) holds a torn   pass, the write decision
+                           payload, then a corrupted payload      never changed inside the
+                           delivered to the far die (decision     cycle
+                           split in 12 of 12 resets)
+=========================  =====================================  ===========================
+
+On f0bbf9b ``exchange_far_retrain`` also shows the pins of the case. On seed
+1 the port went active at 9,965 ns with no slice far locked, and its fourth
+LOCKED word was followed by a TRAIN word where tag 1 of interval 8 was due,
+and by a MARKER at slot 142 of the running count. The same run hit the first
+fault as well, a DATA flit after the LOCKED word, where the far die had gone
+active first after its own restart. The fifteen earlier runs pass on both RTLs
+with the new checks.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -661,6 +701,16 @@ its delay after the window, and no lag but 13 and 18 words is run. A far
 die that retrains without a reset still sends its first marker at once,
 where the port's slot count runs on.
 
+Flit layer faults. Before commits f3446f4, 992b9fd and e9cc8df the RTL sent
+no INIT where the far
+INIT had come during the exchange, went active at its fourth LOCKED word on
+a far die that had started training again, and could store a torn flit in
+the retry buffer when ``tx_rst_n`` fell inside a core cycle. No run let the
+far INIT reach the port ahead of its fourth LOCKED word, restarted the far
+training while the port counted, or split the common write decision, and no
+check read the word after the LOCKED words. The flit layer runs and the
+exchange checks do (Flit layer runs).
+
 Mutants. The mutant check (``signoff run signoff/hackberry_d2d.toml --only
 mutants``) caught 17 of the 30 mutants drawn over all modules on the eleven
 runs before ``directed`` (output folder ``build/mut1``), and 24 of 30 with
@@ -772,7 +822,10 @@ the design has reacted to the fall.
 The check that every bench check can fail was made once on bad input:
 payloads corrupted, dropped or duplicated in a copy of the far die's
 delivery path, rate and latency limits set past the measured values, and the
-failing runs above.
+failing runs above. The checks of the flit layer runs failed on the RTL of
+commit f0bbf9b (Flit layer runs). The INIT fields, the nak bit of an INIT,
+the header of a retry entry and the two case counts, which that RTL does not
+trip, each failed on a copy of the bench with the check inverted.
 
 The checks of ``directed`` and the DBI rule check were each seen to fail on a
 copy of the RTL with one survivor of ``build/mut1`` applied by hand and
