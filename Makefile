@@ -341,16 +341,23 @@ measure:
 
 # sign-off of both levels from RTL: both layouts to GDS, the sign-off command on
 # each, then every check of the project's own; any failure fails the target, and
-# a level counts only with the verdict SIGNOFF PASS (OPEN exits 0, yet signs nothing off)
+# a level counts only with the verdict SIGNOFF PASS (OPEN exits 0, yet signs nothing off).
+# The two levels run side by side; the top reads the slice's report in its last
+# check, some 45 minutes after the slice's run has ended.
 SIGNOFF_RUN ?= signoff
 SIGNOFF_ARGS ?= -j 4
 .PHONY: signoff
 signoff:
 	$(MAKE) final views
 	$(MAKE) top-final
-	@status=0; \
+	@status=0; mkdir -p $(MEASURE_REPORTS); \
 	for level in $(SLICE) $(TOP); do \
-		$(SIGNOFF_RUN) run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(MEASURE_REPORTS)/$$level || status=1; \
+		$(SIGNOFF_RUN) run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(MEASURE_REPORTS)/$$level \
+			> $(MEASURE_REPORTS)/$$level.log 2>&1 & \
+	done; \
+	wait; \
+	for level in $(SLICE) $(TOP); do \
+		cat $(MEASURE_REPORTS)/$$level.log; \
 		python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
 			$(MEASURE_REPORTS)/$$level/report.json || { echo "$$level: not SIGNOFF PASS"; status=1; }; \
 	done; \
