@@ -15,9 +15,9 @@ CI_TOP_LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,slack
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-layout ci-equiv ci-scan
+.PHONY: ci ci-function ci-bench ci-flow ci-early ci-floorplan ci-layout ci-equiv ci-scan
 
-ci: ci-function ci-flow ci-early ci-floorplan ci-layout ci-equiv ci-scan
+ci: ci-function ci-bench ci-flow ci-early ci-floorplan ci-layout ci-equiv ci-scan
 
 # sources, benches, coverage (since the RTL freeze) and mutants at both levels,
 # and the top bench from X in four states
@@ -25,6 +25,13 @@ ci-function:
 	$(SIGNOFF) run signoff/d2d_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/d2d_slice-function
 	$(SIGNOFF) run signoff/hackberry_d2d.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hackberry_d2d-function
 	$(MAKE) bench-four-state
+
+# every run of the top bench, the probe's runs included, which sign-off's bench
+# check does not build
+ci-bench:
+	@mkdir -p $(BENCH_BUILD)
+	@$(MAKE) --no-print-directory bench | tee $(BENCH_BUILD)/ci-bench.txt
+	@test $$(grep -c 'BENCH PASS$$' $(BENCH_BUILD)/ci-bench.txt) = $(words $(BENCH_TESTS))
 
 # both levels at full size: the slice to GDS and its views, the top as far as its flow goes
 ci-flow:
