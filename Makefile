@@ -340,34 +340,35 @@ measure:
 	done; exit $$status
 
 # sign-off of both levels from RTL: both layouts to GDS, the sign-off command on
-# each, then every check of the project's own; any failure fails the target, and
+# each, and every check of the project's own; any failure fails the target, and
 # a level counts only with the verdict SIGNOFF PASS (OPEN exits 0, yet signs nothing off).
-# The two levels run side by side; the top reads the slice's report in its last
-# check, some 45 minutes after the slice's run has ended.
+# The two sign-off runs go side by side in the background while the project's
+# checks run; the top reads the slice's report only in its last check, some 45
+# minutes after the slice's run has ended.
 SIGNOFF_RUN ?= signoff
 SIGNOFF_ARGS ?= -j 4
 .PHONY: signoff
 signoff:
 	$(MAKE) final views
 	$(MAKE) top-final
-	@status=0; mkdir -p $(MEASURE_REPORTS); \
+	@status=0; mkdir -p $(MEASURE_REPORTS) $(BENCH_BUILD); \
 	for level in $(SLICE) $(TOP); do \
 		$(SIGNOFF_RUN) run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(MEASURE_REPORTS)/$$level \
 			> $(MEASURE_REPORTS)/$$level.log 2>&1 & \
+	done; \
+	$(MAKE) --no-print-directory clocks || status=1; \
+	$(MAKE) --no-print-directory bench | tee $(BENCH_BUILD)/bench.txt; \
+	grep -E '^[a-z_]+: ' $(BENCH_BUILD)/bench.txt > $(BENCH_BUILD)/verdicts.txt; \
+	[ $$(grep -c 'BENCH PASS$$' $(BENCH_BUILD)/verdicts.txt) = $(words $(BENCH_TESTS)) ] \
+		&& ! grep -v 'BENCH PASS$$' $(BENCH_BUILD)/verdicts.txt || status=1; \
+	for target in bench-far-reset measure scan-sim equiv; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	wait; \
 	for level in $(SLICE) $(TOP); do \
 		cat $(MEASURE_REPORTS)/$$level.log; \
 		python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
 			$(MEASURE_REPORTS)/$$level/report.json || { echo "$$level: not SIGNOFF PASS"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory clocks || status=1; \
-	mkdir -p $(BENCH_BUILD); $(MAKE) --no-print-directory bench | tee $(BENCH_BUILD)/bench.txt; \
-	grep -E '^[a-z_]+: ' $(BENCH_BUILD)/bench.txt > $(BENCH_BUILD)/verdicts.txt; \
-	[ $$(grep -c 'BENCH PASS$$' $(BENCH_BUILD)/verdicts.txt) = $(words $(BENCH_TESTS)) ] \
-		&& ! grep -v 'BENCH PASS$$' $(BENCH_BUILD)/verdicts.txt || status=1; \
-	for target in bench-far-reset measure scan-sim equiv; do \
-		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
