@@ -344,7 +344,8 @@ measure:
 # a level counts only with the verdict SIGNOFF PASS (OPEN exits 0, yet signs nothing off).
 # The two sign-off runs go side by side in the background while the project's
 # checks run; the top reads the slice's report only in its last check, some 45
-# minutes after the slice's run has ended.
+# minutes after the slice's run has ended. The measurements read both reports,
+# so they come last.
 SIGNOFF_RUN ?= signoff
 SIGNOFF_ARGS ?= -j 4
 .PHONY: signoff
@@ -361,7 +362,7 @@ signoff:
 	grep -E '^[a-z_]+: ' $(BENCH_BUILD)/bench.txt > $(BENCH_BUILD)/verdicts.txt; \
 	[ $$(grep -c 'BENCH PASS$$' $(BENCH_BUILD)/verdicts.txt) = $(words $(BENCH_TESTS)) ] \
 		&& ! grep -v 'BENCH PASS$$' $(BENCH_BUILD)/verdicts.txt || status=1; \
-	for target in bench-far-reset measure scan-sim equiv; do \
+	for target in bench-far-reset flat-timing gray-buses scan-sim equiv; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	wait; \
@@ -370,6 +371,7 @@ signoff:
 		python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
 			$(MEASURE_REPORTS)/$$level/report.json || { echo "$$level: not SIGNOFF PASS"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory measurements || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
 
