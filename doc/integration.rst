@@ -95,8 +95,8 @@ bump points to the slices' M6 pins    2.5%        1.40% VDD, 1.76% VSS
 slice M6 pins to any cell             0.5%        0.311% VDD, 0.319% VSS
 ====================================  ==========  ===============================
 
-The figures are from the sign-off runs of release 1.2
-(runs/2026-12-26-release-1.2-signoff.rst, and runs/measurements.rst). By the
+The figures are from the sign-off runs of release 1.3
+(runs/2026-12-27-release-1.3-signoff.rst, and runs/measurements.rst). By the
 estimate of the specification the port draws about 2.3 W/mm2, some 0.24 W
 over the outline.
 
@@ -296,24 +296,24 @@ resets                                                  at most 1,000 (1,400  th
 ======================================================  ====================  ============================================
 
 The mean clock arrival at the registers, from the clock pin, with the 5%
-derates taken midway between early and late, on the layouts of release 1.2
-(runs/2026-12-26-handoff-1.2.rst). The fabric side of the die can budget
+derates taken midway between early and late, on the layouts of release 1.3
+(runs/2026-12-27-handoff-1.3.rst). The fabric side of the die can budget
 against the top's ``core_clk`` figures. The slice's are from its own clock
 pins and serve its stand-alone constraints.
 
 =====================  ===========  ===========  ===========
 clock                  SS (ps)      TT (ps)      FF (ps)
 =====================  ===========  ===========  ===========
-top ``core_clk``       322.9        248.5        208.8
-slice ``core_clk``     190.1        143.2        117.4
-slice ``rx_clk``       225.1        168.3        136.7
-slice ``tx_clk``       213.6        159.0        128.3
+top ``core_clk``       310.8        234.6        193.4
+slice ``core_clk``     182.7        136.8        111.9
+slice ``rx_clk``       209.6        158.3        129.5
+slice ``tx_clk``       187.6        138.6        111.5
 =====================  ===========  ===========  ===========
 
 In each file the reference register's own arrival equals the mean to within
 0.01 ps at that corner. An input delay of 355 ps therefore means that the
 data reaches the pin at most 355 ps after the ``core_clk`` edge as it
-reaches the registers, which at SS is 355 + 322.9 = 677.9 ps after the edge
+reaches the registers, which at SS is 355 + 310.8 = 665.8 ps after the edge
 at the ``core_clk`` pin.
 
 Shift mode
@@ -417,7 +417,7 @@ Open items
 - The SRAMs are the kit's ``fakeram7_64x256``, with no layout and a typical
   timing view only (see SRAMs).
 - The views of the final layouts were built and read back by
-  ``make handoff handoff-check`` (runs/2026-12-26-handoff-1.2.rst). No
+  ``make handoff handoff-check`` (runs/2026-12-27-handoff-1.3.rst). No
   tool of the die's own flow has read them yet.
 - The M1 and M2 rails and the V1 vias at the south and north edges reach
   23 nm outside the outline, and the GDS of the final top measures
@@ -429,10 +429,10 @@ Open items
   read the flat shift-mode ``core_clk`` setup at SS about 25 ps below
   OpenSTA on the layouts of release 1.1 (runs/2026-12-26-handoff-1.2.rst).
   How far the two differ for hold was not measured.
-- In one ``make signoff`` from a clean checkout of commit f0bbf9b
-  (runs/2026-12-26-release-1.2-signoff.rst), the sign-off command said
-  SIGNOFF PASS at its release bars on the slice. On the top every check
-  passed but ``record``, whose power figure had been recorded wrong, so the
-  top is not signed off in release 1.2. The project's own checks all
-  passed, and the views above were built and checked in that checkout
-  (runs/2026-12-26-handoff-1.2.rst).
+- In one ``make signoff`` at the release bars at commit bee3655
+  (runs/2026-12-27-release-1.3-signoff.rst), the sign-off command said
+  SIGNOFF PASS on the slice. The top's run was stopped with 23 checks passed,
+  none failed, and its constraint audit, ``clocks`` and ``record`` checks
+  unfinished, so the top is not signed off in release 1.3. The project's own
+  checks passed, and the views above were built and checked in that
+  checkout (runs/2026-12-27-handoff-1.3.rst).
