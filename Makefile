@@ -342,10 +342,10 @@ measure:
 # sign-off of both levels from RTL: both layouts to GDS, the sign-off command on
 # each, and every check of the project's own; any failure fails the target, and
 # a level counts only with the verdict SIGNOFF PASS (OPEN exits 0, yet signs nothing off).
-# The two sign-off runs go side by side in the background while the project's
-# checks run; the top reads the slice's report only in its last check, some 45
-# minutes after the slice's run has ended. The measurements read both reports,
-# so they come last.
+# The top counts the slice's power and checks its level from the slice's run,
+# and beside it found none, so the slice's run comes first. The top's run then goes on
+# in the background while the project's checks run, and the measurements, which
+# read both reports, come last.
 SIGNOFF_RUN ?= signoff
 SIGNOFF_ARGS ?= -j 4
 .PHONY: signoff
@@ -353,10 +353,10 @@ signoff:
 	$(MAKE) final views
 	$(MAKE) top-final
 	@status=0; mkdir -p $(MEASURE_REPORTS) $(BENCH_BUILD); \
-	for level in $(SLICE) $(TOP); do \
-		$(SIGNOFF_RUN) run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(MEASURE_REPORTS)/$$level \
-			> $(MEASURE_REPORTS)/$$level.log 2>&1 & \
-	done; \
+	$(SIGNOFF_RUN) run signoff/$(SLICE).toml $(SIGNOFF_ARGS) --out $(MEASURE_REPORTS)/$(SLICE) \
+		> $(MEASURE_REPORTS)/$(SLICE).log 2>&1; \
+	$(SIGNOFF_RUN) run signoff/$(TOP).toml $(SIGNOFF_ARGS) --out $(MEASURE_REPORTS)/$(TOP) \
+		> $(MEASURE_REPORTS)/$(TOP).log 2>&1 & \
 	$(MAKE) --no-print-directory clocks || status=1; \
 	$(MAKE) --no-print-directory bench | tee $(BENCH_BUILD)/bench.txt; \
 	grep -E '^[a-z_]+: ' $(BENCH_BUILD)/bench.txt > $(BENCH_BUILD)/verdicts.txt; \
