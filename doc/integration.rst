@@ -431,8 +431,8 @@ Open items
   How far the two differ for hold was not measured.
 - In one ``make signoff`` at the release bars at commit bee3655
   (runs/2026-12-27-release-1.3-signoff.rst), the sign-off command said
-  SIGNOFF PASS on the slice. The top's run was stopped with 23 checks passed,
-  none failed, and its constraint audit, ``clocks`` and ``record`` checks
-  unfinished, so the top is not signed off in release 1.3. The project's own
+  SIGNOFF PASS on the slice. The top's run passed 28 checks and failed
+  ``levels`` and ``record``, since it ran beside the slice's run and counted
+  no slice run, so the top is not signed off in release 1.3. The project's own
   checks passed, and the views above were built and checked in that
   checkout (runs/2026-12-27-handoff-1.3.rst).

@@ -3,8 +3,7 @@ Release 1.3 sign-off
 
 ``make signoff THREADS=8 SIGNOFF_ARGS="-j 6 --release"`` was run at commit
 bee3655 (the design of commit e9cc8df) in the working checkout, with
-``git status`` empty, from 03:06 UTC until it was stopped at 05:50. Its build
-folder, a link to a folder under /var/cache, had begun empty on this machine at 00:10 the same
+``git status`` empty, from 03:06 to 05:30 UTC. Its build folder, a link to a folder under /var/cache, had begun empty on this machine at 00:10 the same
 day and held only what the commits since then had built: the two layouts,
 from RTL to GDS, were made from the same RTL, constraints and flow by
 ``make final views top-final`` from 00:33 to 00:41. ``make signoff`` found every
@@ -18,56 +17,59 @@ layouts from a clean checkout. The final netlists are sha256 13d4b835c78a
 Result
 ------
 
-The slice said SIGNOFF PASS at the release bars. The top had passed 23
-checks and failed none when the run was stopped at 05:50 UTC, 2 h 44 min in,
-so that the work could land within its time. Its constraint audit, which
-walks some 27,000 port constraints in each mode at SS and feeds ``sdc``,
-``constrained`` and ``exceptions``, had some 4,000 of its 8,900 ports left in
-its second pass at 05:08, and ``clocks``,
-``levels``, ``goals`` and ``record`` wait for it. The top is therefore not
-signed off by this run::
+The slice said SIGNOFF PASS at the release bars. The top passed 28 checks
+and failed two, ``levels`` and ``record``, so it is not signed off by this
+run::
 
     SIGNOFF PASS d2d_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    PASS  drc          3 of 3 items passed, 6367 s
-    PASS  mutants      2 of 2 items passed, 6704 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail d2d_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       19 of 20 items passed, 0 s
+            fail power_mw: 133.36, recorded as 261.98 (within 5.24)
+    SIGNOFF FAIL hackberry_d2d (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: FAILED
 
-In release 1.2 the top's whole run took 95 minutes with the slice's run
-before it. Here the audit wrote about 137 lines a minute in each mode, with
-the slice's run, the project's checks and the hand-off beside it, and had
-written 104,600 lines of its table by 05:08, 100 minutes after it began.
+Both failures come from the new order of ``make signoff``, which started the
+two levels' runs side by side. A top counts each hardened block's power, and
+checks its level, from the block's own sign-off run under build/signoff. The
+slice's run, which empties its folder as it starts, ended at 03:56, after the
+top's power check (03:36), and the top's ``levels`` check still found no slice
+run at 05:30. The power of 133.36 mW therefore leaves out the four slices'
+32.15 mW each, as the power-only recording run with the slice's run in place
+gave 261.98 mW on the same layouts. Commit 2926285 runs the slice's
+sign-off first again. Run afterwards with the slice's run in place,
+``signoff run signoff/hackberry_d2d.toml -j 8 --only power,levels`` on the
+same layouts (05:31 to 05:42, 619 s) gave::
+
+    PASS  power        11 of 11 items passed, 619 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: power_mw=261.97
+    SIGNOFF PARTIAL hackberry_d2d (not signed off): 2 passed; not run: ...
+
+That power lies within 0.01 mW of the record, so every check of the top has
+passed on these layouts in one run or the other, but no single whole run
+has passed, and the top is not signed off.
+
+The top's constraint audit, which walks some 27,000 port constraints in each
+mode at SS and feeds ``sdc``, ``constrained`` and ``exceptions``, took most
+of the run: its last check ended at 8,503 s, against 5,704 s for the whole
+top run of release 1.2, which ran alone.
 
 ===========================  ===========  ================================================
 step                         time         result
 ===========================  ===========  ================================================
 layouts and views            none         up to date by content
 slice sign-off, --release    50 min       SIGNOFF PASS, 28 passed (last check at 2,990 s)
-top sign-off, --release      stopped      23 passed, none failed; the audit, ``clocks``,
-                             after 2 h    ``levels``, ``goals`` and ``record`` unfinished
-                             44 min
+top sign-off, --release      2 h 22 min   SIGNOFF FAIL, 28 passed, ``levels`` and
+                                          ``record`` failed (last check at 8,503 s)
 project checks               15 min       all passed but ``measurements``, which ran
-                                          before the sign-off reports were written
+                                          before the sign-off reports were written,
+                                          and passed after the run
 ===========================  ===========  ================================================
 
-The top's checks that ended::
-
-    PASS  placement    4 of 4 items passed, 51 s
-    PASS  coverage     3 of 3 items passed, 873 s
-    PASS  routing      5 of 5 items passed, 1273 s
-    PASS  bench        23 of 23 items passed, 1304 s
-    PASS  slack        45 of 45 items passed, 1324 s
-    PASS  lvs          7 of 7 items passed, 1395 s
-    PASS  power        11 of 11 items passed, 1799 s
-    PASS  rtl          6 of 6 items passed, 2070 s
-    PASS  ir           2 of 2 items passed, 2117 s
-    PASS  gatesim      24 of 24 items passed, 2169 s
-    PASS  drc          3 of 3 items passed, 6367 s
-    PASS  mutants      2 of 2 items passed, 6704 s
-
-with lock, antenna (not applicable), size, design, structure, grid, equiv,
-crossings, parasitics, electrical, macros and corners passed as well. The
-top's mutant check caught 28 of 30 (93.3%) and 19 of 20 in control logic;
-the survivors are 2, 8 and 104. The supply drop is 1.38% on VDD and 1.50% on
-VSS.
+The top's mutant check caught 28 of 30 (93.3%) and 19 of 20 in control
+logic; the survivors are 2, 8 and 104. The supply drop is 1.38% on VDD and
+1.50% on VSS.
 
 ==============================  ====================  ==========================
 figure                          slice                 top
@@ -83,8 +85,7 @@ cell area                       12,493 um2            14,268 um2
 utilization (sign-off's count)  73.04%                \-
 wire length                     452,365 um            844,004 um
 mutants caught, all / control   96.7% / 90%           93.3% / 95%
-lines, branches covered         100%, 100%            passed (figures not
-                                                      read)
+lines, branches covered         100%, 100%            99.1%, 98.6%
 power (TT)                      32.2 mW               262.0 mW
 ==============================  ====================  ==========================
 
@@ -123,9 +124,9 @@ and in this run they came before the two sign-off runs had ended. That was
 an error of the new order in ``make signoff``, not of the design: commit
 3c136c0 moves the measurements after the sign-off runs. The measurements that did not need the reports passed: SLVT share 4.6%
 (slice) and 4.0% (top), slice utilization 72.6%, channels 8.06 um, receive
-latency 8,516 ps and its spread over 20 trainings 315 ps on seed 1. The
-measurement table was not recorded into runs/, which still holds that of
-release 1.2.
+latency 8,516 ps and its spread over 20 trainings 315 ps on seed 1. After the
+run, ``make measurements`` passed all ten items, the supply drops included,
+and its table was recorded into runs/measurements.rst.
 
 The 18 bench runs include ``init_after_exchange``, ``exchange_far_retrain``
 and ``tx_reset_race``, which fail on release 1.2 (hackberry-d2d
@@ -165,6 +166,7 @@ sign-off runs at once.
 What was not run
 ----------------
 
-The netlist receive-latency record (runs/retrain_latency_netlist.rst) is
-still that of release 1.1's netlists. No bench run reaches the RX reset race
+No whole run of the top after the slice's was made, so the top is not
+signed off. The netlist receive-latency record
+(runs/retrain_latency_netlist.rst) is still that of release 1.1's netlists. No bench run reaches the RX reset race
 of design review row 40, and row 41 is reasoned only.

@@ -82,7 +82,9 @@ retrain_latency_netlist            simulation   \-                  \-         \
 2026-12-26-handoff-1.2             hand-off     slice +37.4,        \-         +8.8   \-        \-     \-
                                                 top +15.7
 2026-12-27-release-1.3-signoff     sign-off     slice +21.0,        0          +9.1   \-        0      14,268
-                                                top +30.5
+                                                top +30.5 (top
+                                                fails ``levels``,
+                                                ``record``)
 2026-12-27-handoff-1.3             hand-off     slice +21.5,        \-         +9.1   \-        \-     \-
                                                 top +32.0
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
