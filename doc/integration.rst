@@ -13,6 +13,9 @@ databases of both levels into ``build/handoff/``, and ``make handoff-check``
 reads each of them back. Figures that depend on the layout, such as the
 outline, the pin positions and the scan chain lengths, are read from those
 files. Where a figure is quoted below, the layout it was measured on is named.
+The views of release 1.3 come from layouts on which the sign-off command
+said SIGNOFF PASS at both levels, in a ``make signoff`` from a clean
+checkout (runs/2026-12-27-release-1.3-clean.rst).
 
 Outline and pins
 ----------------
@@ -91,12 +94,14 @@ is not in this budget and must be allowed for by the die.
 ====================================  ==========  ===============================
 part                                  budget      measured on the final layouts
 ====================================  ==========  ===============================
-bump points to the slices' M6 pins    2.5%        1.40% VDD, 1.76% VSS
-slice M6 pins to any cell             0.5%        0.311% VDD, 0.319% VSS
+bump points to the slices' M6 pins    2.5%        1.39% VDD, 1.52% VSS
+slice M6 pins to any cell             0.5%        0.322% VDD, 0.292% VSS
 ====================================  ==========  ===============================
 
 The figures are from the sign-off runs of release 1.3
-(runs/2026-12-27-release-1.3-signoff.rst, and runs/measurements.rst). By the
+(runs/2026-12-27-release-1.3-clean.rst, and runs/measurements.rst):
+the first row is the top's worst drop, which takes each slice at its pins,
+and the second the slice's own. By the
 estimate of the specification the port draws about 2.3 W/mm2, some 0.24 W
 over the outline.
 
@@ -297,7 +302,7 @@ resets                                                  at most 1,000 (1,400  th
 
 The mean clock arrival at the registers, from the clock pin, with the 5%
 derates taken midway between early and late, on the layouts of release 1.3
-(runs/2026-12-27-handoff-1.3.rst). The fabric side of the die can budget
+(runs/2026-12-27-handoff-1.3-clean.rst). The fabric side of the die can budget
 against the top's ``core_clk`` figures. The slice's are from its own clock
 pins and serve its stand-alone constraints.
 
@@ -417,7 +422,7 @@ Open items
 - The SRAMs are the kit's ``fakeram7_64x256``, with no layout and a typical
   timing view only (see SRAMs).
 - The views of the final layouts were built and read back by
-  ``make handoff handoff-check`` (runs/2026-12-27-handoff-1.3.rst). No
+  ``make handoff handoff-check`` (runs/2026-12-27-handoff-1.3-clean.rst). No
   tool of the die's own flow has read them yet.
 - The M1 and M2 rails and the V1 vias at the south and north edges reach
   23 nm outside the outline, and the GDS of the final top measures
@@ -429,10 +434,3 @@ Open items
   read the flat shift-mode ``core_clk`` setup at SS about 25 ps below
   OpenSTA on the layouts of release 1.1 (runs/2026-12-26-handoff-1.2.rst).
   How far the two differ for hold was not measured.
-- In one ``make signoff`` at the release bars at commit bee3655
-  (runs/2026-12-27-release-1.3-signoff.rst), the sign-off command said
-  SIGNOFF PASS on the slice. The top's run passed 28 checks and failed
-  ``levels`` and ``record``, since it ran beside the slice's run and counted
-  no slice run, so the top is not signed off in release 1.3. The project's own
-  checks passed, and the views above were built and checked in that
-  checkout (runs/2026-12-27-handoff-1.3.rst).

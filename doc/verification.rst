@@ -741,7 +741,7 @@ lines and 98.4% of branches. On the RTL with the window timeout (commit
 28 of 30 and 19 of 20 again, with the same three survivors, and set aside
 mutant 17 (an SRAM address pin). Coverage there was 99.1% of lines and 98.6%
 of branches. On the RTL of release 1.3 (commit e9cc8df) the release run of
-runs/2026-12-27-release-1.3-signoff.rst caught 28 of 30 and 19 of 20, with
+runs/2026-12-27-release-1.3-clean.rst caught 28 of 30 and 19 of 20, with
 the same three survivors, numbered 2, 8 and 104 in that draw.
 
 =======  ===========================================  ==========================================

@@ -87,4 +87,8 @@ retrain_latency_netlist            simulation   \-                  \-         \
                                                 ``record``)
 2026-12-27-handoff-1.3             hand-off     slice +21.5,        \-         +9.1   \-        \-     \-
                                                 top +32.0
+2026-12-27-release-1.3-clean       sign-off     slice +21.0,        0          +9.1   \-        0      14,268
+                                                top +30.5
+2026-12-27-handoff-1.3-clean       hand-off     slice +21.5,        \-         +9.1   \-        \-     \-
+                                                top +32.0
 =================================  ===========  ==================  =========  =====  ========  =====  ==========
